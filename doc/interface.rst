@@ -160,7 +160,8 @@ ignored, also inside a cell. Each link is framed on its own.
 * A beat with ``lnk_sop`` low while no cell is open is dropped and counted in
   the link's ``DROPPED_BEATS`` register.
 * A short cell gets verdict FRAME. Its source and sequence number are taken as
-  carried in its first beat, if at all, and are not checked.
+  carried in its first beat, if at all, and are not checked. Its descriptor
+  carries ``dsc_stat`` = 2'b10, with the CRC bit low.
 
 Cell tags
 ---------
@@ -174,7 +175,8 @@ ended. The reassembly buffer numbers its cells by the same rule. It raises
 ``lnk_tag_clear`` for at least one cycle after each reset of either block,
 and can raise it at any time to realign the two counts.
 
-A descriptor that finds its queue full is dropped with its tag. Its cell gets
+A descriptor that finds its queue full is dropped with its tag, even when the
+queue's head leaves in the same cycle. Its cell gets
 no verdict, so the reassembly buffer sees a tag skipped.
 
 Verdicts
@@ -263,8 +265,9 @@ Latency
 Without contention at the merges, the verdict of a cell whose last beat is on
 ``lnk_*`` in cycle 0 is on ``vrd_*`` in cycle 10, and a mask bit that its
 verdict clears is low on ``spray_mask`` in cycle 11. The bounds are 11 and 13
-cycles. The top level never stalls after its merge. A descriptor that wins the top
-merge in cycle *t* has its verdict on ``vrd_*`` in cycle *t* + 4.
+cycles. The top level never stalls after its merge. A descriptor that is held in the
+top's issue register in cycle *t* has its verdict on ``vrd_*`` in cycle
+*t* + 4.
 
 Streaks and the spray mask
 --------------------------
@@ -277,10 +280,13 @@ comparison uses the threshold in force when the verdict is counted, so
 lowering the threshold below a running streak removes the link at its next
 bad verdict.
 
-Software restores a link by writing 1 to its bit of ``SPRAY_MASK``. This sets
-the bit and clears the link's streak. When a restore and a clear of one bit
-fall in the same cycle, the bit is left clear and the streak is cleared.
-Software reads the register back to see which won.
+Software restores a link by writing 1 to its bit of ``SPRAY_MASK``. The write
+takes effect at the edge that raises ``reg_ack``. It sets the bit and clears
+the link's streak. A verdict of the link counted at the same edge is counted
+after the restore, so a bad verdict leaves the streak at 1 and clears the bit
+only if the threshold is 0. A clear that a bad verdict of the previous cycle
+ordered wins against a restore at the same edge: the bit is left clear and the
+streak is cleared. Software reads the register back to see which won.
 
 Register port
 -------------
@@ -441,7 +447,10 @@ Macro numbers in ``BIST_FAIL`` are 4\ *k*\ +\ *j* for the counter macro of link
 
 While ``bist_en`` is high, link beats are ignored, register writes to counter
 words are acknowledged and ignored, counter reads return 0, and snapshot
-writes are acknowledged and ignored. Other registers work as usual. A BIST run
+writes are acknowledged and leave ``SNAPSHOT_SOURCE`` unchanged. Other
+registers work as usual. ``bist_start`` is taken only while ``bist_en`` is
+high. The slices' ``bist_fail`` bits are sticky and are meaningful once
+``bist_done`` is high. A BIST run
 leaves test patterns in the macros, so a reset is required before traffic.
 
 Reset
@@ -449,7 +458,8 @@ Reset
 
 ``rst_n`` must be held low for at least 320 cycles of ``clk``, with the clock
 running. The block synchronizes it in two stages and distributes it by
-register. While it is applied, and for at most 4 cycles after it is released,
+register. If it is released before a slice's 256-word walk has finished, the
+walk runs to its end and that slice withholds ``sreg_ack`` until then. While it is applied, and for at most 4 cycles after it is released,
 ``vrd_valid`` and ``reg_ack`` are low, ``spray_mask`` is all ones,
 ``bist_done`` and ``bist_fail`` are low, link beats are ignored and every
 memory is cleared by an address walk. A cell whose ``lnk_sop`` beat arrives

@@ -1,0 +1,181 @@
+Monrovia-FIC design review
+==========================
+
+The architecture of Monrovia-FIC was reviewed against its requirements by
+working concrete cases through it. Only faults shown by a failing case are
+listed. Rows 1 to 9 are the findings of the first review, rows 10 to 13 the
+cases of a second review of the changed architecture, and rows 14 to 16
+faults found while writing the specification. Every fix is part of the
+specification or the interface manual. No test or layout run has been made
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 14 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - All sixteen links run at full rate with every cell from sources 0 to
+       127. Each register read of a word of that half stalls the top for a
+       cycle that is never paid back (verdict latency 12 after the second
+       read). Once the queue guard forbids stalls, the next read never
+       completes and blocks every later register access, a mask restore
+       included.
+     - serious
+     - The top never stalls. Per-source words are read only through a
+       snapshot, acknowledged at once, which reads at the first free port
+       cycle with no write of the source in flight and then sets done.
+     - ``+test=registers``
+     - not run yet
+   * - 2
+     - ``lnk_sop`` stuck high on link 0 ends a short cell on every beat, and
+       each result needs a read-modify-write of the counter macro, which
+       manages one in two cycles. The result buffer overflows, and register
+       accesses to that macro never find the port free.
+     - serious
+     - Framing errors are counted per link in flops and never reach the
+       macro. Only full cells update counter words, at most one per 16
+       cycles plus a drained queue, which a buffer of ``DESC_DEPTH``/2 + 2
+       entries covers.
+     - ``+test=malformed``
+     - not run yet
+   * - 3
+     - An update of source 3 on link 2 reads the word (value N), and a
+       register write of 0 takes the free port edge before the update writes
+       N + 1. The word ends at N + 1, a value that neither order of the two
+       requests gives.
+     - serious
+     - A register access waits until no read-modify-write is open on its
+       macro and then goes ahead of buffered updates. The write lands after
+       every update already read and before any later one.
+     - ``+test=registers``
+     - not run yet
+   * - 4
+     - After a reset in mid-traffic every ``next`` is 0. A source at
+       sequence 40,000 gives a difference of -25,536, is judged STALE and
+       writes nothing, so its next 25,471 cells are STALE too.
+     - serious
+     - A synchronized bit per source, cleared by the reset walk. The first
+       good cell of a source after reset is taken as in order.
+     - ``+test=reset``
+     - not run yet
+   * - 5
+     - Links 0 to 3 of one slice end cells in cycles 0 to 3. With one top
+       input register behind a registered ``dsc_ready``, descriptors cross
+       every other cycle and link 3's verdict comes 13 cycles after its last
+       beat without any contention at a merge.
+     - minor
+     - A two-entry input buffer per slice at the top.
+     - ``+test=latency``
+     - not run yet
+   * - 6
+     - Link 4 is removed with its streak one above the threshold and then
+       goes idle. With a level clear, a restore always meets a clear in the
+       same cycle and loses, so the bit stays clear.
+     - minor
+     - The mask bit is cleared on the event of a bad verdict, not on the
+       level of the streak.
+     - ``+test=mask``
+     - not run yet
+   * - 7
+     - With one source point per bump at a 50 um pitch, a recorded ASAP7
+       case read 2.7% at 1.6 W/mm2. This die draws about 1.5 W/mm2 (54 mW of
+       macros and 25 to 35 mW of logic), which gives about 2.5% in the top
+       alone against its 2.0% share.
+     - serious
+     - Each bump is given to sign-off as its 16 um footprint of source points
+       on the M9 straps, with one bump of each rail over the spine's centre.
+     - sign-off ``ir`` of ``fic_top`` and ``fic_slice``
+     - not run yet
+   * - 8
+     - With 200 ps of insertion in the top and 300 ps inside a slice, the
+       ``dsc_*``, ``res_*`` and ``sreg_*`` registers on the two sides of the
+       boundary are clocked about 300 ps apart, against a flat skew limit of
+       100 ps.
+     - serious
+     - At most 250 ps from the port to each slice clock pin and 250 ps inside
+       a slice. The top's registers and register file clock pins are delayed
+       to the slices' mean register arrival, taken from the slice abstract.
+     - ``make check-clock``
+     - not run yet
+   * - 9
+     - ``clk`` and ``rst_n`` of the slice were placed on its outer edge while
+       the clock is fed from the spine, which adds about 100 um and 30 to
+       40 ps to each branch.
+     - minor
+     - ``clk`` and ``rst_n`` sit at the middle of the slice's spine edge.
+     - ``make check-floorplan``
+     - not run yet
+   * - 10
+     - The checker is reset while the reassembly buffer keeps running. The
+       checker's tags restart at 0 and the buffer's do not, so every later
+       verdict names the wrong cell.
+     - serious
+     - Input ``lnk_tag_clear`` from the reassembly buffer restarts the tags
+       of all links. Both blocks number cells from 0 by the same rule.
+     - ``+test=reset``
+     - not run yet
+   * - 11
+     - The architecture did not say which verdicts count toward a streak. If
+       sequence verdicts counted, a source that restarts its numbers would
+       send STALE cells over every link it is sprayed on and remove links
+       whose framing and CRC are good.
+     - serious
+     - Bad is CRC or FRAME only, and any other verdict ends the streak.
+       Sequence checks follow merge order.
+     - ``+test=mask``
+     - not run yet
+   * - 12
+     - Link 6 fails with its streak at 20 under a threshold of 30. Software
+       lowers the threshold to 10. With a clear on the streak rising above
+       the threshold, the streak is already above it and the link is never
+       removed.
+     - serious
+     - Every bad verdict that leaves the streak above the threshold in force
+       clears the mask bit. The link goes at its next bad verdict.
+     - ``+test=mask``
+     - not run yet
+   * - 13
+     - Sign-off takes each hardened slice's power from its own run and
+       feeds its current into the top grid at the slice's M6 supply pins. A
+       top mesh sized for the spine's own logic and register files would
+       carry the whole die's current and exceed the top's 2.0% share.
+     - serious
+     - The top's M8 and M9 mesh and the M7 straps to the slices are sized
+       for the whole die.
+     - sign-off ``ir`` of ``fic_top``
+     - not run yet
+   * - 14
+     - Two full cells of source 5 on link 1 leave the merges in consecutive
+       cycles. To finish one update every two cycles, the second update reads
+       the counter word before the first one writes it, and ``cells`` ends
+       one short.
+     - serious
+     - The second of two updates of one word takes the word written by the
+       first from a register instead of the macro's read data.
+     - ``+test=workload``, ``+test=random``
+     - not run yet
+   * - 15
+     - A restore of link 3 lands on the same edge as a CRC verdict of link 3
+       that increments its streak. The interface manual allows the streak to
+       read 0 or one more than before, so a testbench cannot check it.
+     - minor
+     - The restore wins for the streak, which reads 0, and that verdict is
+       not counted. The interface manual should state the same.
+     - ``+test=mask``
+     - not run yet
+   * - 16
+     - The interface manual gives the verdict four cycles after a descriptor
+       wins the top merge. An isolated cell is chosen by the merge in cycle
+       5, held in the issue register in cycle 6 and judged in cycle 10, five
+       cycles after the merge chose it.
+     - minor
+     - The count starts from the cycle in which the descriptor is held in the
+       issue register. The interface manual's sentence should say so.
+     - ``+test=latency``
+     - not run yet

@@ -1,0 +1,747 @@
+Monrovia-FIC specification
+==========================
+
+Monrovia-FIC is the cell integrity and misordering checker of a line card's
+fabric interface. It taps the sixteen fabric links on their way into the
+reassembly buffer, which holds the payload, and returns one verdict for every
+128-byte cell. It checks framing and the CRC-32 of each cell, checks sequence
+continuity and duplicates for 256 sources, keeps per-source counters, and
+removes a failing link from the spray mask that the sprayer uses. Each link
+delivers one 64-bit beat per cycle without backpressure. At full rate the
+block judges one cell per cycle (1,088 Gb/s at 1.0625 GHz).
+
+The block is built in ASAP7 at 1.0625 GHz (941 ps) as four hardened slices and
+a top level. The ports, registers and the rules seen at them are given in the
+interface manual. This specification gives the structure behind them and the
+figures that the implementation is held to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 50 20
+
+   * - Level
+     - Module
+     - Instances
+     - Sign-off name
+   * - partition
+     - ``fic_slice``
+     - ``u_slice0`` (north-west, links 0 to 3), ``u_slice1`` (north-east,
+       links 4 to 7), ``u_slice2`` (south-west, links 8 to 11), ``u_slice3``
+       (south-east, links 12 to 15)
+     - ``fic_slice``
+   * - top
+     - ``fic_top``
+     - the block, with ``u_source_check`` holding the per-source pipeline
+     - ``fic_top``
+
+Each slice contains, for each of its four links, a framer with a 64-bit
+parallel CRC-32, a descriptor queue and a counter unit with its counter
+macro, and a merge of the four queues onto one valid/ready bus to the top. The
+top merges the four slice buses into one descriptor per cycle, runs the
+per-source check, drives the verdict outputs, returns each result to its
+slice, and keeps the streak counters, the spray mask, the register port and
+the BIST controller.
+
+Cells and framing
+-----------------
+
+A cell is 16 beats of 64 bits. Beat 0 carries the source number and the
+16-bit sequence number, and the last four bytes carry the IEEE 802.3 CRC-32
+of the first 124 bytes. Byte order, field positions and the CRC rules are in
+the interface manual, section Cell format. The CRC is computed 64 bits a
+cycle. The CRC state after the last beat is registered at edge 2 and compared
+at edge 3.
+
+Each link is framed on its own by a beat counter (interface manual, section
+Framing). A cell cut short by an early ``lnk_sop`` is closed with the FRAME
+status, and its descriptor is written like any other. Beats outside a cell
+are dropped and counted. Because a faulty link can end a short cell on every
+beat, framing errors, dropped beats and queue overflows are counted in flops
+per link and never reach the counter macro.
+
+The framer numbers the cells of its link with an 8-bit tag by the rule of the
+interface manual, section Cell tags. The reassembly buffer numbers its cells
+by the same rule and restarts both counts with ``lnk_tag_clear``. The top
+registers ``lnk_tag_clear`` once and feeds it to every slice as
+``tag_clear``, so that it arrives together with the beat of the same cycle at
+the slice's link input register.
+
+Descriptor
+----------
+
+When a cell ends, its framer writes a descriptor into the link's queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Field
+     - Bits
+     - Contents
+   * - link
+     - 2
+     - Link within the slice. The queue number, added by the slice merge.
+       The top prefixes the slice number, giving ``iss_link[3:0]``.
+   * - tag
+     - 8
+     - Cell tag on its link
+   * - source
+     - 8
+     - Byte 0 of the cell
+   * - sequence
+     - 16
+     - Bytes 1 and 2 of the cell
+   * - stat
+     - 2
+     - [0] CRC bad, [1] FRAME (short cell)
+
+A queue entry therefore holds 34 bits, and the slice bus carries 36.
+
+Verdicts
+--------
+
+The verdict codes and the update of the per-source state are defined in the
+interface manual, section Verdicts. The following decisions lie behind them.
+
+Sequence checks follow merge order. Cells of one source can arrive on
+several links, and no single point sees them in arrival order except the top
+merge. The check is made there, one cell a cycle. A cell that was overtaken
+in the merges by a later cell of its source is judged LATE rather than OK,
+and the later one GAP. Arrival order between links is not
+reconstructed.
+
+The first good cell of a source after reset is taken as in order. The reset
+walk clears every source's synchronized bit, and a cell with CRC and framing
+good that finds the bit clear sets it, takes ``next`` from its own number and
+gets OK. Without the bit, a source whose numbers lie between 32,768 and
+65,471 after a reset would read as STALE, write nothing and stay STALE for up
+to 32,767 cells. Only a reset clears the bit.
+
+Sequence numbers wrap from 65,535 to 0 and are compared modulo 2\ :sup:`16`
+as a signed difference. A cell more than 32,767 numbers ahead therefore reads
+as behind and is judged STALE.
+
+The duplicate window covers the 64 numbers below ``next``. It is one 64-bit
+word per source, and a cell reads and writes it in one access, beside one
+access to the state word. A LATE cell sets its bit, and a second copy of it is
+judged DUP.
+
+For the streak, a bad verdict is CRC or FRAME and nothing else. GAP, LATE,
+DUP and STALE describe the source and the merge order rather than the link
+that carried the cell. They end a streak like OK.
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the cycle in which a cell's last beat is on ``lnk_*``. Every
+register below is loaded at the rising edge of its number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Edge
+     - Level
+     - Register
+   * - 1
+     - slice
+     - link input register
+   * - 2
+     - slice
+     - CRC state with the last beat
+   * - 3
+     - slice
+     - CRC and framing check, descriptor written into the queue
+   * - 4
+     - slice
+     - slice merge into the ``dsc_*`` output register
+   * - 5
+     - top
+     - two-entry input buffer of the slice
+   * - 6
+     - top
+     - top merge into the issue register
+   * - 7
+     - top
+     - read address captured by ``RF0`` to ``RF3``
+   * - 8
+     - top
+     - read data register
+   * - 9
+     - top
+     - result register (forwarding, update, verdict code)
+   * - 10
+     - top
+     - ``vrd_*`` and ``res_*`` registers, streak counter, write captured by
+       the register files
+   * - 11
+     - top
+     - ``spray_mask`` register
+
+An empty queue passes its descriptor to the slice merge in the cycle it is
+written. An uncontended cell therefore crosses the queue without a cycle of its
+own. The verdict is on ``vrd_*`` in cycle 10 against the bound of 11, and a
+mask bit that it clears is low in cycle 11 against the bound of 13. The verdict
+reaches the slice on ``res_*`` in cycle 10 as well. A descriptor held in the
+issue register in cycle *t* has its verdict on ``vrd_*`` in cycle *t* + 4.
+
+Every crossing between a slice and the top runs from register to register,
+and no stage is spare between them. A stage added at either boundary costs
+the verdict margin of one cycle.
+
+Per-source check
+----------------
+
+The issue register drives the read addresses of the four register files
+through their BIST multiplexers only. Source bit 7 selects the half (``RF0``
+and ``RF2`` for sources 0 to 127, ``RF1`` and ``RF3`` for 128 to 255), and
+source bits 6 to 0 select the word. The read data register takes the window
+and state words straight from ``rdata_out``. In cycle 8 the update computes
+the verdict and the new words, which the result register drives into the
+write ports for capture at edge 10.
+
+Every cell with CRC and framing good writes both words back, changed or not.
+A CRC or FRAME cell writes nothing and takes no part in forwarding.
+
+A write is captured three edges after its read address, so the three cells
+behind a cell can read a stale word. The cell one behind reads at edge 8 and
+the cells two and three behind at edges 9 and 10. A read and a write of one
+address on the same edge return the old word, which makes the read at edge 10
+stale as well. The result register and two history registers behind it hold the
+last three results with their sources. The update takes the newest of them
+whose source matches, and the register file word otherwise.
+
+The source compares are made one stage early. In the cycle in which the
+register files return a cell's words, its source is compared with the cell in
+the read data register, the result register and the first history register, and
+the three match bits are registered with the read data. The update then starts
+from registered selects. This update, with the forward from the cell just
+ahead, is the longest path of the design (about 25 gate levels), and the window
+shift is driven by the low six bits of the difference with the range tests
+computed beside it.
+
+Memories
+--------
+
+Every macro sits behind a wrapper (``fic_sram_sp256x64``,
+``fic_sram_rf128x64``) whose only added cell level is the BIST multiplexer on
+each input. On functional paths nothing but buffers lies between a macro's
+read data and its first register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 16 34
+
+   * - Use
+     - Macro
+     - Count
+     - Address
+     - Word
+   * - counters of one link
+     - ``fakeram_256x64``, single port, 16.72 x 42.0 um
+     - 4 per slice
+     - source
+     - counter word (interface manual, section Slice registers)
+   * - window, sources 0 to 127 (``RF0``) and 128 to 255 (``RF1``)
+     - ``fakeregfile_128x64``, 1R1W, 8.36 x 33.6 um
+     - 2, top
+     - source[6:0]
+     - ``win[63:0]``
+   * - state, sources 0 to 127 (``RF2``) and 128 to 255 (``RF3``)
+     - ``fakeregfile_128x64``
+     - 2, top
+     - source[6:0]
+     - state word (interface manual, section Top-level registers)
+
+Both macros have a typical view only. Every timing, power and IR figure that
+rests on them is an estimate, and sign-off derates them by 10% in place of
+the 5% on cells.
+
+Counters
+--------
+
+The counters are kept where their events are seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Counters
+     - Kept in
+     - Updated by
+   * - cells, CRC errors, gaps, duplicates per link and source
+     - counter macro of the link, in the slice
+     - ``res_*`` of a full cell
+   * - OK, LATE and STALE verdicts per source
+     - state word, in ``RF2`` and ``RF3``
+     - the per-source update
+   * - framing errors, dropped beats, overflows per link
+     - flops in the slice
+     - the framer and the queue
+
+Every counter saturates. Counter words are written only for full cells. A
+link therefore brings at most one update per 16 cycles in steady traffic.
+
+Counter unit
+------------
+
+Each link has a counter unit in front of its single-port macro. An update
+reads the word at edge *e*, registers it at edge *e* + 1 and writes the
+incremented word at edge *e* + 2. The next update's read takes the free edge
+*e* + 1, and the macro completes one update every two cycles. When two
+updates in a row address the same word, the second read comes before the
+first write and returns a stale word. The second update must then take the
+word that the first one wrote, kept in a register at the write edge.
+
+A result buffer of ``DESC_DEPTH``/2 + 2 entries holds updates that wait for
+the port. The worst burst is a drain of the link's full queue at one result a
+cycle, which leaves ``DESC_DEPTH``/2 results waiting when it ends. One more
+entry holds the cell that can end on the link during the drain, which lasts at
+most 12 cycles and is shorter than a cell, and one more holds the update
+delayed while a register access takes the port. FRAME results do not enter
+the buffer.
+
+A register access to the macro waits until no update is open on it and then
+takes the port ahead of buffered updates. This places a register write after
+every update whose read has started and before every later one, which is the
+order given in the interface manual. While reset is low the unit walks all
+256 words to zero.
+
+Descriptor queue depth
+----------------------
+
+``DESC_DEPTH`` is the depth of each link's descriptor queue and the parameter
+that moves the slice's size most. Throughput holds at any depth, because the
+top takes one descriptor every cycle and the sixteen links together bring no
+more. The depth sets how long the top can leave a link unserved before a
+descriptor is dropped: each entry covers 16 cycles, one cell time.
+
+``DESC_DEPTH`` is 8. The legal range is 4 to 12, and the first synthesis
+fixes the final value as the depth that brings each slice nearest 22,000
+cells. ``fic_slice`` is never instantiated with an override.
+
+Streaks and the spray mask
+--------------------------
+
+Each link's 8-bit streak counter is updated at edge 10 from the result register
+and compared with ``STREAK_THRESHOLD``. Every bad verdict that leaves the
+streak above the threshold clears the link's mask bit at edge 11. The clear is
+an event of a bad verdict, not a level. An idle link whose streak still stands
+above the threshold is not cleared again after a restore. Because each bad
+verdict is compared afresh, lowering the threshold below a running streak
+removes the link at its next bad verdict.
+
+A restore through ``SPRAY_MASK`` sets the bit and clears the streak. The rules for a
+restore that meets a verdict or a clear are given in the interface manual. A threshold of 255
+never removes a link, because the streak saturates at 255.
+
+Register port and snapshot
+--------------------------
+
+The register port (interface manual, section Register port) decodes top
+registers in the spine near the west pins and forwards slice addresses over
+each slice's ``sreg_*`` bus, a held request with a one-cycle acknowledge like
+the top port. The slice answers counter accesses through the counter unit's
+interlock and all other registers from flops.
+
+The top never stalls its pipeline for software. At full rate all sixteen
+links bring one cell per cycle. A stall would never be paid back, and a
+register read of a per-source word could wait forever. Per-source words are
+therefore read only through a snapshot. A write to ``SNAPSHOT_SOURCE`` is
+acknowledged at once. The snapshot engine in ``u_source_check`` then reads
+the two words through the half's read port in the first cycle in which the
+issue register does not use that half and no cell of that source stands
+between the read address and the write, and holds them until the next
+snapshot completes. The snapshot reads the macros without forwarding, which
+is why it waits for the source's writes.
+
+Reset
+-----
+
+The block has one clock domain and one reset. ``rst_n`` is asynchronous at
+the top pin, passes a two-stage synchronizer (``fic_reset_sync``, two plain
+flops), then a top distribution register, and reaches each slice through one
+more register. Every flop has a synchronous reset or none, because no ASAP7
+scan flop has an asynchronous one. Data registers have no reset where a reset
+valid bit covers them.
+
+A reset clears every valid bit, queue, handshake, streak, threshold, tag
+count and BIST result, sets the spray mask to all ones, and walks every macro
+to zero: 256 words in each counter macro and 128 in each register file. It
+leaves the link framers waiting for a start of cell. While it is applied no
+port accepts a transfer: link beats are ignored, ``dsc_valid``, ``res_valid``,
+``vrd_valid``, ``reg_ack`` and ``sreg_ack`` are low.
+
+The minimum length is 320 cycles of ``clk``. The terms below are added as if
+they ran one after another, although the synchronizer and distribution delays
+move both edges of the reset alike and the clearing overlaps the walk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - Cycles
+   * - asynchronous edge sampled one cycle late
+     - 1
+   * - synchronizer, two stages
+     - 2
+   * - distribution registers, top and slice
+     - 2
+   * - pipeline clearing, edges 1 to 11
+     - 11
+   * - handshakes in flight (``reg_*``, ``sreg_*``, ``dsc_*``)
+     - 3
+   * - counter macro walk
+     - 256
+   * - sum
+     - 275
+   * - margin
+     - 45
+   * - minimum reset length
+     - 320
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 30 46
+
+   * - Mode
+     - Period
+     - Case settings
+     - Use
+   * - ``func``
+     - 941 ps
+     - ``scan_en`` = 0, ``bist_en`` = 0
+     - traffic and register access
+   * - ``bist``
+     - 941 ps
+     - ``bist_en`` = 1, ``scan_en`` = 0
+     - memory BIST at speed on the core clock
+   * - ``shift``
+     - 5.0 ns
+     - ``scan_en`` = 1
+     - scan shift at 200 MHz
+
+Capture with ``scan_en`` low is timed by ``func``.
+
+Memory BIST
+-----------
+
+Each macro has its own ``fic_mbist`` engine behind its wrapper: four in each
+slice and four in ``u_source_check``. All 20 run at once. The engine runs
+March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0) with
+the backgrounds 0x0000000000000000 and 0x5555555555555555, the inverse of each
+being written by the w1 elements. It registers the read data before comparing
+and keeps a sticky fail bit.
+
+A March C- pass makes 10 operations a word, so a 256-word macro takes
+2 x 10 x 256 = 5,120 cycles, and with start, element turnaround and the done
+and fail registers the run takes about 5,200 cycles against the bound of
+8,000. The 128-word register files finish in half that time. The controller
+in the top registers ``bist_en`` and ``bist_start``, forwards them to the
+slices and to ``u_source_check``, and gathers the 20 fail bits into
+``BIST_FAIL``.
+
+Scan
+----
+
+Each slice has 16 scan chains and the top 8, which gives the 72 chains of
+``scan_in`` and ``scan_out``. A chain holds at most 300 flops and never
+crosses a slice boundary. A slice can hold up to 4,800 scan flops and the
+top 2,400. The flops are swapped for scan flops and stitched in the layout,
+in order of placement. In the RTL each ``scan_out`` is held low or passed
+through from a slice.
+
+ASAP7 scan flops have only a QN output. Every stage inverts, and a chain of
+odd length returns its input inverted. The design has no clock gates, and
+every flop is clocked in shift as in functional mode. Synchronous resets do
+not disturb a shift. ``scan_en`` holds every macro's chip, read and write
+enables low, folded into the enable logic ahead of the BIST multiplexer so
+that it adds no second cell level.
+
+Floorplan
+---------
+
+The slice is drawn for the north row. It holds about 2,900 um2 of cells
+(22,000 cells at 0.13 um2) and 2,809 um2 of macros (four 16.72 x 42.0 um
+counter macros). At 54% utilization this needs a core of 10,500 um2, about
+104 x 101 um. The counter macros stand in two columns of two, flush with the
+west and east core edges and with the spine edge. All macro pins are on M4 on
+one side. The west column is placed MY, and every pin edge faces the logic
+in the middle. The framers and CRC sit along the outer edge under the 264 link
+pins, the queues and merge below them, and each counter unit beside its
+macro's pin edge with room for about five hold buffers a macro input. The 174
+spine-edge pins sit in the middle third of that edge (about 35 um, four M5
+tracks a pin), with ``clk`` and ``rst_n`` at its centre. The slice routes on
+M1 to M6, with M1 rails and M5 and M6 straps, and its supply pins on M6.
+
+The top die is about 222 x 246 um. Two slice widths and a channel of at most
+12 um give 220 um, and two slice heights and a 40 um spine give 242 um, with
+1 um at the east and west edges and 2 um at the north and south edges for the
+link port buffers. The south row is the same slice abstract placed MX, with
+its outer edge facing south. Link pins of the top line up with the slices' link
+pins.
+
+The spine is 40 um high because the register files (33.6 um) stand upright
+in it with a row of cells above and below. It holds about 1,600 um2 of top
+cells and 1,124 um2 of register files in 8,880 um2, which leaves room for the
+four descriptor buses, the result returns, the register bus and the BIST and
+scan wiring that converge there. From west to east it holds the register port
+and BIST controller, the streak and mask logic with the ``spray_mask``
+register by its pins, the merge and the per-source pipeline around the four
+register files at the centre (``RF0`` and ``RF1`` placed MY west of the
+update logic, ``RF2`` and ``RF3`` east of it, pin edges toward the logic),
+and the ``vrd_*`` register by the east pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Edge
+     - Top-level ports
+   * - north
+     - ``lnk_*`` of links 0 to 7, ``lnk_tag_clear``, ``clk`` (in the channel
+       between ``u_slice0`` and ``u_slice1``)
+   * - south
+     - ``lnk_*`` of links 8 to 15
+   * - east
+     - ``vrd_*``, within the spine's height
+   * - west
+     - ``spray_mask``, ``reg_*``, ``bist_*``, ``scan_*``, ``rst_n``, within
+       the spine's height
+
+The 249 west pins are held to the spine's height because beside a slice only
+M7 is free for the top. On M4 that is about three tracks a pin. The top routes
+on M1 to M7, and M8 and M9 carry the power mesh.
+
+Clocking
+--------
+
+The clock enters at the north edge in the channel between ``u_slice0`` and
+``u_slice1``, runs down the channel to a root buffer at the spine's centre
+and branches to the four slice clock pins, the top's registers and the
+register files. The slow-corner budget is 250 ps from the port to each slice
+clock pin and 250 ps inside a slice, which clocks the slice registers near
+500 ps. Slice and top registers exchange data every cycle. The top's own
+registers and the register file clock pins are therefore delayed to the
+slices' mean register arrival. The tree builder does not see a hardened
+block's internal latency, and the top's tree takes it from the slice
+abstract. The register file clock pins join the register tree after clock
+tree synthesis.
+
+Flat insertion delay must stay within 595 ps and skew within 100 ps over both
+levels at each corner. The 500 ps arrival leaves 95 ps of insertion margin for
+the spread of the slice trees and the corners. The insertion cap leaves no
+skew to lend to the macro paths.
+
+Power grid and IR drop
+----------------------
+
+The static IR limit of 3% per rail is divided as 1.0% in the slice and
+2.0% in the top, whose drops add. At the typical corner (0.7 V) these are
+7 mV and 14 mV. The slice grid is M1 rails with M5 and M6 straps. The top has
+an M8 and M9 mesh over the whole die, joined to the slices' M6 supply pins by
+M7 straps.
+
+Sign-off takes each hardened slice's power from its own run, so the top's
+analysis carries the slices' current into the top grid at their M6 pins. The
+top mesh and the M7 straps are therefore sized for the whole die. The macros
+draw 54 mW (16 at 2.5 mW and 4 at 3.5 mW) and the logic an estimated 25 to
+35 mW, about 1.5 W/mm2 over 0.055 mm2.
+
+Power comes from the chip's bump array at a 50 um pitch for each rail. VSS
+bumps are offset from VDD by half a pitch along the spine, and one bump of
+each rail lies over the spine's centre. Each bump is given to sign-off as its
+16 um footprint of source points on the M9 straps, not as one point, because a
+single point per bump concentrates the current enough to break the top's
+share at this power density.
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Target
+   * - clock ``core_clk``
+     - 941 ps in ``func`` and ``bist``, 5.0 ns in ``shift``
+   * - uncertainty
+     - 30 ps setup, 8 ps hold
+   * - corners
+     - setup at SS (0.63 V, 100 C), hold also at FF, flat with extracted
+       parasitics
+   * - OCV derate
+     - 5% early and late
+   * - ``lnk_*`` (with ``lnk_tag_clear``) input delay
+     - 380 ps
+   * - ``vrd_*`` output delay
+     - 420 ps
+   * - ``spray_mask`` output delay
+     - 515 ps (far neighbour)
+   * - ``reg_*`` input and output delay
+     - 470 ps
+   * - ``bist_en``, ``bist_start``, ``bist_done``, ``bist_fail``
+     - 470 ps both ways, as for the register port
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 1,000 ps both ways
+   * - ``rst_n``
+     - asynchronous, bounded by one period to the first synchronizer flop,
+       no hold check
+   * - SLVT cells
+     - at most 32% of cells
+
+Minimum input and output delays are 0 ps on every port. ``scan_en`` is a
+constant in every mode and has no delay. In ``shift`` the functional ports
+keep their ``func`` delays, which a 5.0 ns period meets with a wide margin.
+
+Slice port budgets
+------------------
+
+Every spine-edge port of the slice is one end of a register-to-register
+crossing with the top. Of the 941 ps period, 30 ps of setup uncertainty leaves
+911 ps for clock to output, wire and setup on both sides. Each side is given
+the other side's share as its port delay, 470 ps, about half the period. The
+slice's own part of a crossing is then 941 - 30 - 470 = 441 ps, and in flat
+timing the top's part has the remaining 470 ps, since the uncertainty counts
+once. The shares are derated delays. At 5% OCV, 441 ps holds about 420 ps
+of logic and wire before the derate. Budgets count from the mean clock arrival
+at the registers, which the clock tree holds within the skew limit on both
+sides.
+
+The link pins of the slice lie under those of the top. The link input delay
+is the top's 380 ps plus 40 ps for the top's port buffer and the short
+wire to the slice pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 20 30
+
+   * - Slice ports
+     - Dir
+     - Port delay
+     - Slice's own part
+   * - ``lnk_valid``, ``lnk_sop``, ``lnk_data``
+     - in
+     - 420 ps
+     - 491 ps
+   * - ``tag_clear``, ``rst_n``
+     - in
+     - 470 ps
+     - 441 ps
+   * - ``dsc_valid``, ``dsc_link``, ``dsc_tag``, ``dsc_src``, ``dsc_seq``,
+       ``dsc_stat``
+     - out
+     - 470 ps
+     - 441 ps
+   * - ``dsc_ready``
+     - in
+     - 470 ps
+     - 441 ps
+   * - ``res_valid``, ``res_link``, ``res_src``, ``res_code``
+     - in
+     - 470 ps
+     - 441 ps
+   * - ``sreg_req``, ``sreg_we``, ``sreg_addr``, ``sreg_wdata``
+     - in
+     - 470 ps
+     - 441 ps
+   * - ``sreg_ack``, ``sreg_rdata``
+     - out
+     - 470 ps
+     - 441 ps
+   * - ``bist_en``, ``bist_start``
+     - in
+     - 470 ps
+     - 441 ps
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 470 ps
+     - 441 ps
+   * - ``scan_in`` (``shift`` only)
+     - in
+     - 1,000 ps
+     - 3,970 ps
+   * - ``scan_out`` (``shift`` only)
+     - out
+     - 1,000 ps
+     - 3,970 ps
+
+These apply in ``func`` and ``bist`` unless marked. ``scan_en`` is a case
+constant in every mode, as at the top.
+
+Hand-off
+--------
+
+The block is handed to chip integration as:
+
+* the GDS of ``fic_top`` with the four slices,
+* the slice abstract (LEF, Liberty at the slow, fast and typical corners,
+  netlist) with the port budgets above,
+* the netlists, SDC of each mode and SPEF of both levels,
+* a BIST and scan pin description for the chip's test controller: the BIST
+  sequence (``bist_en`` high, ``bist_start`` high, ``bist_done`` within 8,000
+  cycles, ``bist_fail`` and ``BIST_FAIL``, then a reset), and for each of the
+  72 chains its ``scan_in`` and ``scan_out`` bits, its length and whether it
+  inverts.
+
+The design is handed over when both levels pass sign-off and flat timing
+passes.
+
+Verification
+------------
+
+The self-checking testbench of ``fic_top`` tests each slice where it stands,
+against a reference model written from this specification and the interface
+manual.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - Checks
+     - Figure
+   * - ``+test=workload``
+     - all sixteen links at full rate, every verdict and counter; gives the
+       activity for power
+     - throughput, at least 1,085 Gb/s
+   * - ``+test=latency``
+     - isolated cells, and the four links of one slice ending cells in
+       consecutive cycles
+     - verdict latency, mask latency
+   * - ``+test=bist``, ``+test=bist_stuck``
+     - BIST on clean macros, and with a stuck bit in one macro reported in
+       ``BIST_FAIL``
+     - BIST cycles
+   * - ``+test=malformed``
+     - short cells, ``lnk_sop`` stuck high or on every other beat, beats
+       outside cells, queue overflow
+     -
+   * - ``+test=sequence``
+     - gaps, late cells, duplicates, stale cells, wrap, merge order between
+       links, forwarding at each distance
+     -
+   * - ``+test=reset``
+     - reset of minimum length alone and in mid-traffic, an access in the
+       first cycle after it, ``lnk_tag_clear`` alignment, sources above
+       32,768
+     -
+   * - ``+test=registers``
+     - every register, counter writes at each offset of an update, snapshots
+       under full traffic in one half
+     -
+   * - ``+test=mask``
+     - streaks, thresholds (also lowered below a running streak), restores
+       against clears and bad verdicts on the same edge
+     -
+   * - ``+test=cases``
+     - the files of ``tests/cases``
+     -
+   * - ``+test=random``
+     - random traffic, errors and register accesses against the model
+     -
