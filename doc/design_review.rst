@@ -4,8 +4,8 @@ Monrovia-FIC design review
 The architecture of Monrovia-FIC was reviewed against its requirements by
 working concrete cases through it. Only faults shown by a failing case are
 listed. Rows 1 to 9 are the findings of the first review, rows 10 to 13 the
-cases of a second review of the changed architecture, and rows 14 to 16
-faults found while writing the specification. Every fix is part of the
+cases of a second review of the changed architecture, and rows 14 to 17
+faults found while writing the specification and the RTL. Every fix is part of the
 specification or the interface manual. No test or layout run has been made
 yet.
 
@@ -40,8 +40,8 @@ yet.
      - serious
      - Framing errors are counted per link in flops and never reach the
        macro. Only full cells update counter words, at most one per 16
-       cycles plus a drained queue, which a buffer of ``DESC_DEPTH``/2 + 2
-       entries covers.
+       cycles plus a drained queue, which a buffer of ``DESC_DEPTH``/2 + 3
+       entries covers (row 17).
      - ``+test=malformed``
      - not run yet
    * - 3
@@ -162,11 +162,11 @@ yet.
      - not run yet
    * - 15
      - A restore of link 3 lands on the same edge as a CRC verdict of link 3
-       that increments its streak. The interface manual allows the streak to
-       read 0 or one more than before, so a testbench cannot check it.
+       that increments its streak. The interface manual allowed the streak to
+       read 0 or one more than before, so a testbench could not check it.
      - minor
-     - The restore wins for the streak, which reads 0, and that verdict is
-       not counted. The interface manual should state the same.
+     - The restore clears the streak first and the verdict is then counted,
+       so the streak reads 1. The interface manual states it.
      - ``+test=mask``
      - not run yet
    * - 16
@@ -176,6 +176,18 @@ yet.
        cycles after the merge chose it.
      - minor
      - The count starts from the cycle in which the descriptor is held in the
-       issue register. The interface manual's sentence should say so.
+       issue register. The interface manual says so.
      - ``+test=latency``
+     - not run yet
+   * - 17
+     - Link 2's queue is full after the top served other slices for a long
+       time. When they fall idle, the queue, the ``dsc_*`` register, the two
+       top buffer entries and one new cell reach the counter unit on
+       consecutive cycles (``DESC_DEPTH`` + 4 results), and a register read
+       of that macro takes the port just ahead. A buffer of
+       ``DESC_DEPTH``/2 + 2 entries drops one update.
+     - serious
+     - The buffer holds ``DESC_DEPTH``/2 + 3 entries, and a register access
+       waits for an empty result buffer as well as for no open update.
+     - ``+test=malformed``, ``+test=registers``
      - not run yet

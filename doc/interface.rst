@@ -430,9 +430,9 @@ CRC) increments ``cells``, a CRC verdict ``crc_errors``, a GAP ``gaps`` and a
 DUP ``duplicates``. FRAME verdicts touch no counter word.
 
 A counter update is a read-modify-write of the word. A register access to a
-counter macro waits until no read-modify-write is open on that macro. A
-register write therefore lands after every update whose read has started and
-before any later one, and a register read returns the word with every such
+counter macro waits until no read-modify-write is open on that macro and no
+update waits in its result buffer. A register write therefore lands after
+every update whose read has started and before any later one, and a register read returns the word with every such
 update applied. A write replaces the addressed half and keeps the other half.
 
 Memory BIST

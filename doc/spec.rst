@@ -293,16 +293,16 @@ updates in a row address the same word, the second read comes before the
 first write and returns a stale word. The second update must then take the
 word that the first one wrote, kept in a register at the write edge.
 
-A result buffer of ``DESC_DEPTH``/2 + 2 entries holds updates that wait for
-the port. The worst burst is a drain of the link's full queue at one result a
-cycle, which leaves ``DESC_DEPTH``/2 results waiting when it ends. One more
-entry holds the cell that can end on the link during the drain, which lasts at
-most 12 cycles and is shorter than a cell, and one more holds the update
-delayed while a register access takes the port. FRAME results do not enter
-the buffer.
+A result buffer of ``DESC_DEPTH``/2 + 3 entries holds updates that wait for
+the port. The worst burst reaches a counter unit back to back: the link's
+full queue, the slice's ``dsc_*`` register, the top's two input buffer entries
+and one cell that ends on the link during the drain, ``DESC_DEPTH`` + 4
+results in all. At one update every two cycles that leaves ``DESC_DEPTH``/2 + 2
+results waiting, and one more entry covers a register access that took the
+port just ahead of the burst. FRAME results do not enter the buffer.
 
-A register access to the macro waits until no update is open on it and then
-takes the port ahead of buffered updates. This places a register write after
+A register access to the macro waits until no update is open on it and the
+result buffer is empty, and then takes the port. This places a register write after
 every update whose read has started and before every later one, which is the
 order given in the interface manual. While reset is low the unit walks all
 256 words to zero.

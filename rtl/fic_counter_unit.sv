@@ -142,7 +142,9 @@ module fic_counter_unit #(
   // older read-modify-write is still unwritten when a read starts, and its word is forwarded
   assign reg_pending = reg_req && !reg_busy && !reg_done;
   assign slot_free = rst_n && !walk_active && !modify_valid && !read_valid;
-  assign start_reg = slot_free && !capture_valid && reg_pending;
+  // a register access also waits for an empty result buffer, so that it never takes a port slot
+  // that a burst of buffered updates needs
+  assign start_reg = slot_free && !capture_valid && !buffer_valid && reg_pending;
   assign start_update = slot_free && !start_reg && buffer_valid;
   assign start_src = start_reg ? reg_addr[8:1] : head_src;
 

@@ -33,7 +33,9 @@ module fic_slice #(
   output logic [15:0]  scan_out
 );
 
-  localparam int RESULT_DEPTH = DESC_DEPTH / 2 + 2;
+  // a drained queue, the dsc register, the top's two buffer entries and one new cell reach a
+  // counter unit back to back (DESC_DEPTH + 4 results), and one register access may hold the port
+  localparam int RESULT_DEPTH = DESC_DEPTH / 2 + 3;
 
   logic        desc_valid [4];
   logic [7:0]  desc_tag [4];
