@@ -37,6 +37,8 @@ module fic_slice #(
   // counter unit back to back (DESC_DEPTH + 4 results), and one register access may hold the port
   localparam int RESULT_DEPTH = DESC_DEPTH / 2 + 3;
 
+  logic        local_rst_n;
+
   logic        desc_valid [4];
   logic [7:0]  desc_tag [4];
   logic [7:0]  desc_src [4];
@@ -69,6 +71,11 @@ module fic_slice #(
 
   assign mbist_start = bist_en && bist_start;
 
+  // the reset pin has half a period left after the top's budget, so it is registered before it fans out
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // per link: receive, queue, counters and their macro
   for (genvar j = 0; j < 4; j++) begin : g_link
     logic        mem_ce;
@@ -83,7 +90,7 @@ module fic_slice #(
 
     fic_link_rx u_rx (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (local_rst_n),
       .bist_en         (bist_en),
       .tag_clear       (tag_clear),
       .lnk_valid       (lnk_valid[j]),
@@ -108,7 +115,7 @@ module fic_slice #(
       .WIDTH(34)
     ) u_queue (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (local_rst_n),
       .write_valid   (desc_valid[j]),
       .write_data    ({desc_tag[j], desc_src[j], desc_seq[j], desc_stat[j]}),
       .read_valid    (queue_valid[j]),
@@ -124,7 +131,7 @@ module fic_slice #(
       .BUFFER_DEPTH(RESULT_DEPTH)
     ) u_counters (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (local_rst_n),
       .result_valid(res_valid && (res_link == 2'(j))),
       .result_src  (res_src),
       .result_code (res_code),
@@ -146,7 +153,7 @@ module fic_slice #(
       .ADDR_BITS(8)
     ) u_mbist (
       .clk      (clk),
-      .rst_n    (rst_n),
+      .rst_n    (local_rst_n),
       .start    (mbist_start),
       .done     (mbist_done[j]),
       .fail     (mbist_fail[j]),
@@ -176,7 +183,7 @@ module fic_slice #(
   // slice merge
   fic_slice_merge u_merge (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (local_rst_n),
     .queue_valid(queue_valid),
     .queue_data (queue_data),
     .queue_pop  (queue_pop),
@@ -191,7 +198,7 @@ module fic_slice #(
 
   // register decode
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!local_rst_n)
       counters_ready <= 1'b0;
     else
       counters_ready <= &clear_done;
@@ -199,7 +206,7 @@ module fic_slice #(
 
   fic_slice_regs u_regs (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
     .ready           (counters_ready),
     .bist_en         (bist_en),
     .sreg_req        (sreg_req),
@@ -223,7 +230,7 @@ module fic_slice #(
 
   // bist result
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       bist_done <= 1'b0;
       bist_fail <= 4'b0000;
     end else begin
