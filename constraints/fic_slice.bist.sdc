@@ -1,0 +1,8 @@
+create_clock -name core_clk -period 941 [get_ports clk]
+
+# scan shift is off during memory test
+set_case_analysis 0 [get_ports scan_en]
+# memory test runs at speed on the core clock
+set_case_analysis 1 [get_ports bist_en]
+
+source [file join [file dirname [info script]] fic_slice.common.sdc]

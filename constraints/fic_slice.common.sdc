@@ -1,0 +1,37 @@
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -cell_delay -early 0.95
+set_timing_derate -cell_delay -late 1.05
+set_timing_derate -net_delay -early 0.95
+set_timing_derate -net_delay -late 1.05
+
+# The counter macros have a typical view only, so their delays carry 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# port electrical
+# The timing views are written without a driving cell, because write_timing_model would add its
+# delay to every arc of the view.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 2 [all_outputs]
+
+# budgets against the mean register clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# links from the fabric
+set link_inputs [get_ports {lnk_valid[*] lnk_sop[*] lnk_data[*]}]
+set_input_delay {*}$outside -max 420 $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+
+# spine, both ways
+set spine_inputs [get_ports {rst_n tag_clear dsc_ready res_* sreg_req sreg_we sreg_addr[*] sreg_wdata[*] bist_en bist_start}]
+set spine_outputs [get_ports {dsc_valid dsc_link[*] dsc_tag[*] dsc_src[*] dsc_seq[*] dsc_stat[*] sreg_ack sreg_rdata[*] bist_done bist_fail[*]}]
+set_input_delay {*}$outside -max 470 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+set_output_delay {*}$outside -max 470 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs

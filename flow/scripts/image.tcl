@@ -1,0 +1,11 @@
+source flow/scripts/load.tcl
+
+read_views
+read_db $::env(IMAGE_SOURCE)
+
+# cells, macros and pins, without the power grid
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+save_image -area $area -resolution 0.25 $::env(IMAGE)

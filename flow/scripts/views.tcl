@@ -1,0 +1,17 @@
+source flow/scripts/load.tcl
+
+read_views
+read_db $::env(VIEW_SOURCE)
+
+if {$::env(VIEW) eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+    exit
+}
+
+# one corner per session, or the view of every corner gets the slow clock-to-output
+set timing_view 1
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+set corner $::env(CORNERS)
+write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib

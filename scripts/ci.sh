@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# continuous integration: function checks, the slice flow through global placement,
+# early sign-off of both levels and the floorplan check
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-4}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL"
+    fi
+}
+
+# a signoff run passes when it ends in PASS, OPEN or PARTIAL
+signoff_step() {
+    local log=$1
+    shift
+    signoff run "$@" -j "$threads" 2>&1 | tee "$log"
+    local verdict
+    verdict=$(tail -n 1 "$log")
+    case "$verdict" in
+        "SIGNOFF PASS"*|"SIGNOFF OPEN"*|"SIGNOFF PARTIAL"*) return 0 ;;
+        *) return 1 ;;
+    esac
+}
+
+mkdir -p build/ci
+
+step lock signoff lock
+step function-top signoff_step build/ci/function_top.log signoff/fic_top.toml --only lock,design,bench,mutants --out build/ci/function_top
+step function-slice signoff_step build/ci/function_slice.log signoff/fic_slice.toml --only lock,design,bench,mutants --out build/ci/function_slice
+step flow-slice make THREADS="$threads" ci-slice
+step early-slice signoff_step build/ci/early_slice.log signoff/fic_slice.toml --early build/fic_slice/4_place.odb --out build/ci/early_slice
+step synth-top make THREADS="$threads" synth-top
+step early-top signoff_step build/ci/early_top.log signoff/fic_top.toml --early build/fic_top/1_synth.v --out build/ci/early_top
+step floorplan-slice make check-floorplan
+step floorplan-check-fails-on-bad-input make check-floorplan-fault
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

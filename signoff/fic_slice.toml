@@ -1,0 +1,58 @@
+include = "signoff/fic_slice.limits.toml"
+design = "designs/fic_slice.json"
+
+[files]
+synth = "build/fic_slice/1_synth.v"
+odb = "build/fic_slice/6_final.odb"
+gds = "build/fic_slice/6_final.gds"
+
+# port budgets of the partition, derived in the specification (Slice port budgets)
+[[timing.port]]
+name = ["lnk_*"]
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["rst_n", "tag_clear", "dsc_*", "res_*", "sreg_*", "bist_*"]
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["scan_*", "clk"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fic_slice.func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/fic_slice.bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fic_slice.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched in the layout"

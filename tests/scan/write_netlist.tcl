@@ -1,0 +1,2 @@
+read_db $::env(SCAN_SOURCE)
+write_verilog $::env(BUILD_DIR)/scan.v
