@@ -478,16 +478,22 @@ spine-edge pins sit in the middle third of that edge (about 35 um, four M5
 tracks a pin), with ``clk`` and ``rst_n`` at its centre. The slice routes on
 M1 to M6, with M1 rails and M5 and M6 straps, and its supply pins on M6.
 
-The top die is about 222 x 246 um. Two slice widths and a channel of at most
-12 um give 220 um, and two slice heights and a 40 um spine give 242 um, with
-1 um at the east and west edges and 2 um at the north and south edges for the
-link port buffers. The south row is the same slice abstract placed MX, with
+The top die is 225.72 x 261.36 um. The slice abstract is 106.272 x 108.0 um,
+because it carries the slice's own 2.16 um margin around its core. Two slice
+widths and a 10.8 um channel, with 1.296 um at the west edge and 1.08 um at
+the east edge, give the width. Two slice heights and a 41.04 um spine, with
+2.16 um at the north and south edges for one row of link port buffers, give
+the height. Slices stand on a 0.432 um grid in x and a 2.16 um grid in y, so
+the spine comes out at 41.04 um for a target of 40.5 um. The plan's estimate
+was about 222 x 246 um, for a slice of 104 x 101 um without margins.
+
+The south row is the same slice abstract placed MX, with
 its outer edge facing south. Link pins of the top line up with the slices' link
 pins.
 
-The spine is 40 um high because the register files (33.6 um) stand upright
-in it with a row of cells above and below. It holds about 1,600 um2 of top
-cells and 1,124 um2 of register files in 8,880 um2, which leaves room for the
+The spine is about 41 um high because the register files (33.6 um) stand
+upright in it with a row of cells above and below. It holds about 1,650 um2 of
+top cells and 1,124 um2 of register files in about 9,260 um2, which leaves room for the
 four descriptor buses, the result returns, the register bus and the BIST and
 scan wiring that converge there. From west to east it holds the register port
 and BIST controller, the streak and mask logic with the ``spray_mask``
@@ -587,17 +593,19 @@ Timing targets
      - 470 ps
    * - ``bist_en``, ``bist_start``, ``bist_done``, ``bist_fail``
      - 470 ps both ways, as for the register port
-   * - ``scan_in``, ``scan_out`` in ``shift``
-     - 1,000 ps both ways
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 40% of the period both ways (2,000 ps in ``shift``)
    * - ``rst_n``
-     - asynchronous, bounded by one period to the first synchronizer flop,
-       no hold check
+     - asynchronous, bounded by 400 ps to the first synchronizer flop, no
+       hold check
    * - SLVT cells
      - at most 32% of cells
 
-Minimum input and output delays are 0 ps on every port. ``scan_en`` is a
-constant in every mode and has no delay. In ``shift`` the functional ports
-keep their ``func`` delays, which a 5.0 ns period meets with a wide margin.
+Minimum input and output delays are 0 ps on every port. ``scan_en`` is held
+by case analysis in each mode. The flow leaves it free, so that shift paths get
+hold repair, and its input delay serves that run. In ``shift`` the functional
+ports keep their ``func`` delays, which a 5.0 ns period meets with a wide
+margin.
 
 Slice port budgets
 ------------------

@@ -79,15 +79,15 @@ the slice ports as they were.
 Figures are at the slow corner in the ``func`` mode, with ideal clocks and
 estimated wire parasitics. The register files have a typical view only, and
 the slice paths rest on the slice's placement-stage view, so all are
-estimates. The ``bist`` mode reads the same. Synthesis gives 8,286 standard cells, synthesis buffers aside, for
-the top's own logic against the estimate of 12,000. After placement there are
-1,746 scan flops, 1,306 port buffers, 256 tie cells and 1,260 repair
-buffers (T4). LVT makes up 3.0% of the standard cells, and no SLVT cell is used.
+estimates. The ``bist`` mode reads the same. Synthesis gives 8,286 standard
+cells, synthesis buffers aside, for the top's own logic against the estimate
+of 12,000. After placement there are 1,746 scan flops, 1,306 port buffers, 256
+tie cells and 1,260 repair buffers (T4). LVT makes up 3.0% of the standard
+cells, and no SLVT cell is used.
 
 T3 and T4 ran the same scripts on netlists synthesized from the same top RTL,
 so the 25 ps between them is the spread of placement and repair on this
-design. The
-worst path in both is the per-source update. In T4 it runs from
+design. The worst path in both is the per-source update. In T4 it runs from
 ``s2_select[1]`` to ``s3_state[46]`` (``late_count``), 15 cells and 3
 placement buffers:
 

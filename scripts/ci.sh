@@ -46,7 +46,7 @@ step early-slice signoff_step build/ci/early_slice.log signoff/fic_slice.toml --
 step synth-top make THREADS="$threads" synth-top
 step early-top signoff_step build/ci/early_top.log signoff/fic_top.toml --early build/fic_top/1_synth.v --out build/ci/early_top
 step floorplan-slice make check-floorplan
-step floorplan-check-fails-on-bad-input make check-floorplan-fault
+step floorplan-slice-fails-on-bad-input make check-floorplan-fault
 
 echo
 for name in "${failures[@]}"; do
