@@ -78,7 +78,7 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/pdn.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 
 # placement of the top's own cells, timed against the slices' slow view
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/3_pdn.odb FORCE
-	$(call hash_stamp,$@,$< $(call TOP_SLICE_LIB,slow) $(TOP_SDC) flow/scripts/load.tcl flow/scripts/scan_swap.tcl flow/scripts/place.tcl flow/$(TOP)/place_report.tcl,$(TOP_PLACE_DENSITY))
+	$(call hash_stamp,$@,$< $(call TOP_SLICE_LIB,slow) $(TOP_SDC) flow/scripts/load.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place.tcl flow/$(TOP)/place_report.tcl,$(TOP_PLACE_DENSITY))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/place.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo placement of $(TOP)

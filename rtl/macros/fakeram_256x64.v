@@ -11,11 +11,15 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
 
+  // the testbench can plant a stuck read data bit in one instance through this index
+  integer plant_index;
+  initial plant_index = fic_plant_pkg::enroll($sformatf("%m"), 256);
+
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
-      rd_out <= mem[addr_in];
+      rd_out <= fic_plant_pkg::read_word(plant_index, mem[addr_in]);
     end
   end
 

@@ -14,9 +14,13 @@ module fakeregfile_128x64 (
 
   reg [63:0] mem [0:127];
 
+  // the testbench can plant a stuck read data bit in one instance through this index
+  integer plant_index;
+  initial plant_index = fic_plant_pkg::enroll($sformatf("%m"), 128);
+
   always @(posedge rclk) begin
     if (ren_in)
-      rdata_out <= mem[raddr_in];
+      rdata_out <= fic_plant_pkg::read_word(plant_index, mem[raddr_in]);
   end
 
   always @(posedge wclk) begin
