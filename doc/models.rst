@@ -109,7 +109,7 @@ Results
    * - ``fic_source_pipeline``
      - 993,021
      - 32,769,693
-     - 195 s, of which about 150 s prove the liveness property
+     - 195 to 215 s, of which about 150 s prove the liveness property
 
 The constant ``VARIANT`` in each model selects a broken design.
 ``make model-variants`` builds each and fails unless the model rejects it.

@@ -119,7 +119,13 @@ to 32,767 cells. Only a reset clears the bit.
 
 Sequence numbers wrap from 65,535 to 0 and are compared modulo 2\ :sup:`16`
 as a signed difference. A cell more than 32,767 numbers ahead therefore reads
-as behind and is judged STALE.
+as behind and is judged STALE. Verdicts are exact only while fewer than
+32,768 cells of a source are sent after its last accepted cell, and while
+every cell arrives before 32,768 later cells of its source have been sent.
+Outside that range a cell is judged on the wrapped distance and can be called
+STALE, LATE or DUP wrongly, or be accepted a second time, until the numbers
+come round or the block is reset. The Murphi models described in Protocol
+models exclude such states.
 
 The duplicate window covers the 64 numbers below ``next``. It is one 64-bit
 word per source, and a cell reads and writes it in one access, beside one
@@ -353,7 +359,11 @@ the two words through the half's read port in the first cycle in which the
 issue register does not use that half and no cell of that source stands
 between the read address and the write, and holds them until the next
 snapshot completes. The snapshot reads the macros without forwarding, which
-is why it waits for the source's writes.
+is why it waits for the source's writes. A good cell of the source in the
+result register counts as in flight, because its write lands on the edge of
+the snapshot's read. A new request drops a read already under way. The
+snapshot then holds every cell whose read address was captured before its own
+read, which includes every cell issued before the request.
 
 Reset
 -----
