@@ -62,7 +62,7 @@ module fic_source_check (
   logic [9:0]  s2_seq_high_up;
   logic [9:0]  s2_seq_high_down;
   logic [1:0]  s2_stat;
-  logic [4:0]  s2_select;
+  logic [8:0][4:0] s2_select;
 
   logic [1:0][63:0] rf_window;
   logic [1:0][63:0] rf_state;
@@ -124,7 +124,15 @@ module fic_source_check (
     s2_seq_high_up <= s1_seq[15:6] + 10'd1;
     s2_seq_high_down <= s1_seq[15:6] - 10'd1;
     s2_stat <= s1_stat;
-    s2_select <= select;
+  end
+
+  // Nine copies of the select, one per 16 bits of each word and one for the code,
+  // bound the fan-out on the update path. Keep stops synthesis merging them.
+  for (genvar g = 0; g < 9; g++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s2_select[g] <= select;
+    end
   end
 
   // nothing but wires from the macro outputs to these registers
