@@ -4,8 +4,8 @@ Monrovia-FIC design review
 The architecture of Monrovia-FIC was reviewed against its requirements by
 working concrete cases through it. Only faults shown by a failing case are
 listed. Rows 1 to 9 are the findings of the first review, rows 10 to 13 the
-cases of a second review of the changed architecture, and rows 14 to 17
-faults found while writing the specification and the RTL. Every fix is part of the
+cases of a second review of the changed architecture, and rows 14 to 18
+faults found while writing the specification, the RTL and the testbench. Every fix is part of the
 specification or the interface manual. No test or layout run has been made
 yet.
 
@@ -190,4 +190,14 @@ yet.
      - The buffer holds ``DESC_DEPTH``/2 + 3 entries, and a register access
        waits for an empty result buffer as well as for no open update.
      - ``+test=malformed``, ``+test=registers``
+     - not run yet
+   * - 18
+     - A register read of a counter word on an idle link is acknowledged 9
+       cycles after ``reg_req`` rises: port register, slice bus, slice
+       decode, two-cycle macro access and the answer back. The interface
+       manual promised 8.
+     - minor
+     - The bound for a counter access on an idle macro is 10 cycles. No
+       requirement sets it, and the path has no spare stage to remove.
+     - ``+test=registers`` and every run that reads counters
      - not run yet

@@ -296,9 +296,10 @@ held. The block answers with ``reg_ack`` for exactly one cycle, at least two
 cycles after it first sees the request, and ``reg_req`` must be low in the
 cycle after ``reg_ack``. Requests are served one at a time. While reset is
 applied, and until the reset walk has finished, no request is acknowledged.
-Top-level registers answer within 4 cycles. Slice registers answer within 8
-cycles. A counter access answers within 8 cycles after no read-modify-write is
-open on its macro, which under full traffic is at most 40 cycles.
+Counted from the first cycle in which ``reg_req`` is high, top-level
+registers answer within 4 cycles and slice registers within 8 cycles. A
+counter access answers within 10 cycles when no update is open or waiting on
+its macro, and within 40 cycles under full traffic.
 
 Addresses are word addresses. An address that no register uses reads 0,
 ignores writes and is acknowledged.
@@ -457,7 +458,9 @@ Reset
 -----
 
 ``rst_n`` must be held low for at least 320 cycles of ``clk``, with the clock
-running. The block synchronizes it in two stages and distributes it by
+running. The synchronizer and the distribution registers take up to 5 cycles
+to act, so a verdict can still appear in the first 4 cycles after ``rst_n``
+falls. The block synchronizes it in two stages and distributes it by
 register. If it is released before a slice's 256-word walk has finished, the
 walk runs to its end and that slice withholds ``sreg_ack`` until then. While it is applied, and for at most 4 cycles after it is released,
 ``vrd_valid`` and ``reg_ack`` are low, ``spray_mask`` is all ones,

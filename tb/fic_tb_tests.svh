@@ -1,0 +1,1000 @@
+  function automatic int take_sequence(int source);
+    int number;
+    number = next_sequence[source];
+    next_sequence[source] = (number + 1) % 65536;
+    return number;
+  endfunction
+
+  function automatic logic [15:0] random_address();
+    int link;
+    int source;
+    link = $urandom_range(15);
+    source = pool.size() > 0 && $urandom_range(1) ? pool[$urandom_range(pool.size() - 1)] : $urandom_range(255);
+    case ($urandom_range(6))
+      0: return 16'($urandom_range(9));
+      1: return ADDR_STREAK + 16'($urandom_range(15));
+      2: return link_address(link, $urandom_range(3));
+      3, 4: return counter_address(link, source, $urandom_range(1));
+      5: return {2'b01, 14'($urandom)};
+      default: return 16'($urandom);
+    endcase
+  endfunction
+
+  task automatic random_read();
+    reg_check(random_address());
+  endtask
+
+  // pushes one cell and returns the cycle of its last beat
+  task automatic push_timed(int link, int source, int number, bit crc_bad, int expected, output longint last_beat);
+    last_beat = cycle + link_beats[link].size() + 16;
+    push_cell(link, source, number, crc_bad, expected, 1);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target)
+      tick();
+  endtask
+
+  task automatic test_workload();
+    int  measured;
+    real throughput;
+    measured = 4800;
+    filler_mode = FILL_HALF0;
+    crc_rate = 64;
+    stagger_strict = 1;
+    start_stagger(16'hFFFF);
+    wait_cycles(48);
+    window_start = cycle + 1;
+    window_end = window_start + measured;
+    window_verdicts = 0;
+
+    // a source of the idle half is read at once
+    snapshot_request(200);
+    snapshot_finish(24);
+
+    // half 0 carries a cell in every cycle, so this snapshot waits for the traffic to end
+    snapshot_request(17);
+    wait_cycles(300);
+    reg_check(ADDR_STATUS);
+    snapshot_request($urandom_range(127));
+    while (cycle < window_end) begin
+      wait_cycles($urandom_range(90, 30));
+      random_read();
+      reg_check(ADDR_STATUS);
+    end
+
+    drain();
+    snapshot_finish(64);
+    throughput = window_verdicts * 1024.0 / (measured * period_ns);
+    $display("verdicts in %0d measured cycles: %0d", measured, window_verdicts);
+    $display("FIGURE throughput_gbps %.1f", throughput);
+  endtask
+
+  task automatic test_latency();
+    int     source;
+    longint last_beat;
+
+    // one cell alone on each link
+    for (int l = 0; l < LINKS; l++) begin
+      source = $urandom_range(255);
+      push_cell(l, source, take_sequence(source), 0, NOT_CHECKED, 1);
+      wait_cycles(40);
+    end
+
+    // the four links of one slice end cells in consecutive cycles
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        source = $urandom_range(255);
+        push_idle(4 * k + j, j);
+        push_cell(4 * k + j, source, take_sequence(source), 0, NOT_CHECKED, 1);
+      end
+      wait_cycles(48);
+    end
+
+    // one link of each slice, consecutive
+    for (int k = 0; k < 4; k++) begin
+      source = $urandom_range(255);
+      push_idle(4 * k + k, k);
+      push_cell(4 * k + k, source, take_sequence(source), 0, NOT_CHECKED, 1);
+    end
+    wait_cycles(48);
+
+    // with threshold 0 one bad verdict takes a link out of the mask
+    reg_write(ADDR_THRESHOLD, 0);
+    for (int l = 0; l < LINKS; l++) begin
+      source = $urandom_range(255);
+      push_timed(l, source, next_sequence[source], 1, CODE_CRC, last_beat);
+      wait_cycles(40);
+      if (spray_mask[l])
+        fail($sformatf("link %0d still in spray_mask after a bad verdict over threshold 0", l));
+      reg_write(ADDR_SPRAY_MASK, 32'(1) << l);
+      wait_cycles(4);
+    end
+    reg_write(ADDR_THRESHOLD, THRESHOLD_RESET);
+    drain();
+
+    $display("FIGURE verdict_latency_cycles %0d", worst_strict_latency);
+    $display("FIGURE mask_latency_cycles %0d", worst_mask_latency);
+    if (worst_strict_latency == 0 || worst_mask_latency == 0)
+      fail("no latency was measured");
+  endtask
+
+  task automatic bist_run(logic [19:0] expected);
+    longint start;
+    bist_expected = expected;
+    hold_bist_start = 1;
+    start = cycle;
+    while (bist_phase != 2 && cycle - start < 9000)
+      tick();
+    if (bist_phase != 2)
+      abort("bist_done never rose");
+    wait_cycles(8);
+  endtask
+
+  task automatic bist_leave();
+    hold_bist_start = 0;
+    wait_cycles(6);
+    hold_bist_en = 0;
+    wait_cycles(20);
+    reg_check(ADDR_STATUS);
+    apply_reset();
+  endtask
+
+  task automatic test_bist();
+    int source;
+
+    filler_mode = FILL_ANY;
+    start_stagger(16'hFFFF);
+    wait_cycles(200);
+    drain();
+    snapshot_request(3);
+    snapshot_finish(24);
+
+    hold_bist_en = 1;
+    wait_cycles(8);
+
+    // registers while bist_en is high
+    reg_check(counter_address(2, 10, 0));
+    reg_write(counter_address(2, 10, 0), 32'hFFFF_FFFF);
+    reg_check(counter_address(2, 10, 0));
+    reg_write(link_address(5, FRAME_ERRORS), 123);
+    reg_check(link_address(5, FRAME_ERRORS));
+    reg_write(ADDR_THRESHOLD, 12);
+    reg_check(ADDR_THRESHOLD);
+    reg_write(ADDR_SNAPSHOT_SOURCE, 9);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_ID);
+
+    // beats are ignored and no run starts without bist_start
+    for (int l = 0; l < LINKS; l += 5) begin
+      source = $urandom_range(255);
+      push_cell(l, source, take_sequence(source), 0, NOT_CHECKED, 0);
+    end
+    wait_cycles(40);
+
+    bist_run('0);
+    $display("FIGURE bist_cycles %0d", bist_done_cycle - bist_start_cycle);
+    reg_check(ADDR_BIST_FAIL);
+    reg_check(ADDR_STATUS);
+    wait_cycles(40);
+    bist_leave();
+
+    // normal operation after the reset
+    reg_check(ADDR_BIST_FAIL);
+    start_stagger(16'hFFFF);
+    wait_cycles(200);
+  endtask
+
+  // a planted bit shows which link a counter macro serves through a counter read, and which register file
+  // a per-source macro is through a snapshot, so that the BIST_FAIL bit can be predicted exactly
+  task automatic identify_macro(int index, output int number);
+    logic [31:0] got;
+    logic [31:0] word [4];
+    fic_plant_pkg::stuck_macro = index;
+    fic_plant_pkg::stuck_bit = 0;
+    fic_plant_pkg::stuck_value = 1'b1;
+    number = -1;
+    if (fic_plant_pkg::macro_words[index] == 256) begin
+      for (int l = 0; l < LINKS; l++) begin
+        reg_read(counter_address(l, 0, 0), got, 0);
+        if (got[0] && number >= 0)
+          fail($sformatf("%s answers for links %0d and %0d", fic_plant_pkg::macro_names[index], number, l));
+        if (got[0])
+          number = l;
+      end
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        reg_write(ADDR_SNAPSHOT_SOURCE, 128 * half);
+        do
+          reg_read(ADDR_STATUS, got, 0);
+        while (got[3:2] != 2'b10);
+        for (int i = 0; i < 4; i++)
+          reg_read(ADDR_SNAPSHOT_WINDOW_LO + 16'(i), word[i], 0);
+        if (word[0][0])
+          number = 16 + half;
+        if (word[2][0])
+          number = 18 + half;
+      end
+    end
+    fic_plant_pkg::stuck_macro = -1;
+    if (number < 0)
+      abort($sformatf("a stuck bit in %s shows in no register", fic_plant_pkg::macro_names[index]));
+  endtask
+
+  task automatic test_bist_stuck();
+    int          order [$];
+    int          rams;
+    logic [19:0] seen;
+    logic [31:0] got;
+
+    rams = 0;
+    foreach (fic_plant_pkg::macro_names[i]) begin
+      order.push_back(i);
+      if (fic_plant_pkg::macro_words[i] == 256)
+        rams++;
+    end
+    if (rams != 16 || order.size() != 20)
+      abort($sformatf("found %0d counter macros and %0d per-source macros, expected 16 and 4", rams, order.size() - rams));
+    order.shuffle();
+
+    seen = '0;
+    foreach (order[c]) begin
+      int    index;
+      int    number;
+      int    position;
+      bit    level;
+      string name;
+      index = order[c];
+      name = fic_plant_pkg::macro_names[index];
+      identify_macro(index, number);
+      if (seen[number])
+        fail($sformatf("%s answers as macro %0d, which another macro already did", name, number));
+      seen[number] = 1'b1;
+
+      position = $urandom_range(63);
+      level = $urandom_range(1);
+      fic_plant_pkg::stuck_macro = index;
+      fic_plant_pkg::stuck_bit = position;
+      fic_plant_pkg::stuck_value = level;
+      hold_bist_en = 1;
+      wait_cycles(8);
+      bist_run(20'h1 << number);
+      reg_read(ADDR_BIST_FAIL, got, 0);
+      if (got != 32'h1 << number)
+        fail($sformatf("BIST_FAIL reads %05h with bit %0d stuck at %0d in macro %0d (%s), expected %05h",
+                       got, position, level, number, name, 32'h1 << number));
+      reg_check(ADDR_STATUS);
+      fic_plant_pkg::stuck_macro = -1;
+      bist_leave();
+    end
+  endtask
+
+  task automatic test_malformed();
+    int source;
+
+    drops_allowed = 1;
+    filler_mode = FILL_ANY;
+    crc_rate = 16;
+
+    // links 5 and 10 misbehave while the others run at full rate
+    start_stagger(~16'h0420);
+    link_mode[5] = MODE_SOP_STUCK;
+    link_mode[10] = MODE_SOP_ALTERNATE;
+    wait_cycles(100);
+    reg_check(counter_address(5, $urandom_range(255), 0));
+    reg_check(counter_address(10, $urandom_range(255), 1));
+    wait_cycles(150);
+    reg_check(counter_address(5, $urandom_range(255), 1));
+    reg_check(link_address(5, FRAME_ERRORS));
+    reg_check(link_address(10, FRAME_ERRORS));
+    reg_check(link_address(5, OVERFLOW));
+    reg_check(counter_address(10, $urandom_range(255), 0));
+    wait_cycles(150);
+    drain();
+    if (drops[5] == 0)
+      fail("link 5 dropped no descriptor with lnk_sop held high");
+    $display("descriptors dropped on link 5: %0d, on link 10: %0d", drops[5], drops[10]);
+    for (int r = 0; r < 3; r++) begin
+      reg_check(link_address(5, r));
+      reg_check(link_address(10, r));
+    end
+
+    // short cells of every length
+    for (int length = 1; length < 16; length++) begin
+      source = $urandom_range(255);
+      push_cell(2, source, next_sequence[source], 0, CODE_FRAME, 0, length);
+    end
+    source = $urandom_range(255);
+    push_cell(2, source, take_sequence(source), 0, NOT_CHECKED, 0);
+
+    // beats outside a cell, holes in a cell, bad CRC
+    noisy = 1;
+    push_stray(3, 5);
+    for (int i = 0; i < 6; i++) begin
+      source = $urandom_range(255);
+      push_cell(3, source, take_sequence(source), 0, NOT_CHECKED, 0, 16, 3);
+      push_stray(3, 2);
+      push_idle(3, 3);
+    end
+    for (int i = 0; i < 12; i++) begin
+      source = $urandom_range(255);
+      push_cell(14, source, next_sequence[source], 1, CODE_CRC, 0);
+      push_idle(14, $urandom_range(4));
+    end
+    push_stray(15, 1);
+    push_idle(15, 20);
+    push_stray(15, 40);
+    drain();
+    noisy = 0;
+
+    // overflow again with every other link quiet
+    link_mode[9] = MODE_SOP_STUCK;
+    start_stagger(16'h00FF);
+    wait_cycles(300);
+    drain();
+    reg_check(link_address(9, OVERFLOW));
+  endtask
+
+  task automatic test_sequence();
+    int next;
+    filler_mode = FILL_LOW;
+    stagger_strict = 1;
+    random_sequence_noise = 40;
+
+    // distance 1
+    add_step(100, 40000, CODE_OK);
+    for (int i = 1; i <= 4; i++)
+      add_step(100, 40000 + i, CODE_OK);
+    add_step(100, 40005, CODE_OK);
+    add_step(100, 40005, CODE_DUP);
+    add_step(100, 40007, CODE_GAP);
+    add_step(100, 40006, CODE_LATE);
+    add_step(100, 40006, CODE_DUP);
+    add_step(100, 40008, CODE_CRC, 1);
+    add_step(100, 40008, CODE_OK);
+    next = 40009;
+
+    // distances 2 to 5, the last two beyond the forwarding registers
+    for (int distance = 2; distance <= 5; distance++) begin
+      add_step(100, next, CODE_OK);
+      add_filler(distance - 1);
+      add_step(100, next + 1, CODE_OK);
+      add_filler(distance - 1);
+      add_step(100, next + 1, CODE_DUP);
+      add_filler(distance - 1);
+      add_step(100, next + 3, CODE_GAP);
+      add_filler(distance - 1);
+      add_step(100, next + 2, CODE_LATE);
+      add_filler(distance - 1);
+      add_step(100, next + 2, CODE_DUP);
+      add_filler(distance - 1);
+      add_step(100, next + 4, CODE_OK);
+      add_filler(distance - 1);
+      add_step(100, next + 5, CODE_CRC, 1);
+      add_filler(distance - 1);
+      add_step(100, next + 5, CODE_OK);
+      add_filler(distance - 1);
+      next += 6;
+    end
+
+    // sources that share a word address in the two halves, and neighbours in one half
+    add_step(107, 500, CODE_OK);
+    add_step(235, 900, CODE_OK);
+    for (int i = 1; i <= 6; i++) begin
+      add_step(107, 500 + i, CODE_OK);
+      add_step(235, 900 + i, CODE_OK);
+    end
+    add_step(108, 7, CODE_OK);
+    add_step(109, 7, CODE_OK);
+    add_step(236, 7, CODE_OK);
+    for (int i = 1; i <= 6; i++) begin
+      add_step(108, 7 + i, CODE_OK);
+      add_step(109, 7 + i, CODE_OK);
+      add_step(236, 7 + i, CODE_OK);
+    end
+
+    // wrap of the number number
+    add_step(101, 65533, CODE_OK);
+    add_step(101, 65534, CODE_OK);
+    add_step(101, 65535, CODE_OK);
+    add_step(101, 0, CODE_OK);
+    add_step(101, 1, CODE_OK);
+    add_step(101, 65535, CODE_DUP);
+    add_step(101, 3, CODE_GAP);
+    add_step(101, 2, CODE_LATE);
+
+    // exactly 64 and 65 behind
+    add_step(102, 1000, CODE_OK);
+    add_filler(2);
+    add_step(102, 1064, CODE_GAP);
+    add_filler(1);
+    add_step(102, 1001, CODE_LATE);
+    add_step(102, 1001, CODE_DUP);
+    add_step(102, 1000, CODE_STALE);
+    add_step(102, 1002, CODE_LATE);
+    add_step(102, 1065, CODE_OK);
+    add_step(102, 1001, CODE_STALE);
+
+    // gaps of 62 to 65
+    add_step(104, 3000, CODE_OK);
+    add_step(104, 3063, CODE_GAP);
+    add_step(104, 3000, CODE_DUP);
+    add_step(104, 2999, CODE_STALE);
+    add_step(103, 2000, CODE_OK);
+    add_step(103, 2064, CODE_GAP);
+    add_step(103, 2000, CODE_STALE);
+    add_step(103, 2001, CODE_LATE);
+    add_step(105, 4000, CODE_OK);
+    add_step(105, 4065, CODE_GAP);
+    add_step(105, 4001, CODE_STALE);
+    add_step(105, 4002, CODE_LATE);
+    add_step(105, 4002, CODE_DUP);
+    add_step(106, 5000, CODE_OK);
+    add_step(106, 5066, CODE_GAP);
+    add_step(106, 5002, CODE_STALE);
+    add_step(106, 5003, CODE_LATE);
+    add_step(106, 5066, CODE_DUP);
+
+    // the ends of the signed range
+    add_step(112, 10, CODE_OK);
+    add_step(112, 10 + 32768, CODE_GAP);
+    add_step(112, 11, CODE_STALE);
+    add_step(112, 32779, CODE_OK);
+
+    // mixed, at random distances
+    pool = {113, 114, 115, 116, 241, 242, 243, 244};
+    for (int i = 0; i < 600; i++) begin
+      int source;
+      if ($urandom_range(2) == 0) begin
+        add_filler(1);
+        continue;
+      end
+      source = pool[$urandom_range(pool.size() - 1)];
+      add_step(source, pick_sequence(source), NOT_CHECKED, $urandom_range(19) == 0);
+    end
+
+    start_stagger(16'hFFFF);
+    while (script.size() > 0)
+      tick();
+    drain();
+    foreach (pool[i])
+      check_source(pool[i]);
+    check_source(102);
+    check_source(101);
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] got;
+
+    for (int s = 0; s < SOURCES; s++)
+      next_sequence[s] = 32768 + $urandom_range(32000);
+    reg_write(ADDR_THRESHOLD, 2);
+    reg_write(counter_address(7, 200, 0), 32'h0123_4567);
+    filler_mode = FILL_ANY;
+    crc_rate = 6;
+    stagger_strict = 1;
+    start_stagger(16'hFFFF);
+    wait_cycles(500);
+    snapshot_request(5);
+
+    // the reset alone, traffic running on
+    apply_reset();
+    reg_issue_request(0, ADDR_SPRAY_MASK, 0);
+    tag_clear_cycles = 1;
+    reg_wait(got);
+    reg_check(ADDR_THRESHOLD);
+    reg_check(ADDR_STATUS);
+    reg_check(counter_address(7, 200, 0));
+    wait_cycles(600);
+
+    // tags realigned in mid-traffic
+    tag_clear_cycles = 2;
+    wait_cycles(100);
+    tag_clear_cycles = 1;
+    wait_cycles(300);
+
+    // a request that waits out a second reset
+    hold_reset = 1;
+    wait_cycles(20);
+    reg_issue_request(0, ADDR_THRESHOLD, 0);
+    wait_cycles(300);
+    hold_reset = 0;
+    reg_wait(got);
+    tag_clear_cycles = 1;
+    wait_cycles(400);
+
+    // a slice register request across a third reset, links idle
+    drain();
+    hold_reset = 1;
+    wait_cycles(10);
+    reg_issue_request(0, link_address(6, LINK_STATUS), 0);
+    wait_cycles(310);
+    hold_reset = 0;
+    reg_wait(got);
+    start_stagger(16'hFFFF);
+    wait_cycles(200);
+  endtask
+
+  // a counter write at each offset from the verdict of a cell that updates the same word
+  task automatic sweep_counter_write();
+    int          link;
+    int          source;
+    int          outcome [$];
+    longint      last_beat;
+    logic [31:0] low_half;
+    logic [31:0] high_half;
+    link = 9;
+    source = 77;
+    push_cell(link, source, take_sequence(source), 0, NOT_CHECKED, 0);
+    drain();
+    for (int offset = -14; offset <= 12; offset++) begin
+      reg_write(counter_address(link, source, 0), {16'd0, 16'd100});
+      reg_write(counter_address(link, source, 1), {16'd0, 16'd50});
+      wait_cycles(4);
+      next_sequence[source] = (next_sequence[source] + 3) % 65536;
+      push_timed(link, source, take_sequence(source), 0, CODE_GAP, last_beat);
+      wait_until(last_beat + VERDICT_LATENCY + offset - 1);
+      reg_issue_request(1, counter_address(link, source, 0), {16'd0, 16'd500});
+      reg_wait(low_half);
+      drain();
+      reg_read(counter_address(link, source, 0), low_half, 0);
+      reg_read(counter_address(link, source, 1), high_half, 0);
+      if (high_half != {16'd0, 16'd51})
+        fail($sformatf("offset %0d: {duplicates, gaps} reads %08h after a GAP, expected 00000033", offset, high_half));
+      if (low_half != 32'd500 && low_half != 32'd501)
+        fail($sformatf("offset %0d: {crc_errors, cells} reads %08h, expected 500 (write after the update) or 501 (before)",
+                       offset, low_half));
+      outcome.push_back(int'(low_half));
+      counter_word[link][source] = {high_half, low_half};
+    end
+    for (int i = 1; i < outcome.size(); i++)
+      if (outcome[i - 1] == 500 && outcome[i] == 501)
+        fail($sformatf("counter write at offset %0d landed before the update, at offset %0d after it", i - 14, i - 15));
+    if (outcome[0] != 501 || outcome[outcome.size() - 1] != 500)
+      fail("counter write sweep did not see both orders");
+  endtask
+
+  task automatic sweep_counter_read();
+    int          link;
+    int          source;
+    int          outcome [$];
+    longint      last_beat;
+    logic [31:0] got;
+    link = 13;
+    source = 140;
+    push_cell(link, source, take_sequence(source), 0, NOT_CHECKED, 0);
+    drain();
+    for (int offset = -12; offset <= 12; offset++) begin
+      reg_write(counter_address(link, source, 0), {16'd0, 16'd200});
+      wait_cycles(4);
+      push_timed(link, source, take_sequence(source), 0, CODE_OK, last_beat);
+      wait_until(last_beat + VERDICT_LATENCY + offset - 1);
+      reg_read(counter_address(link, source, 0), got, 0);
+      if (got != 32'd200 && got != 32'd201)
+        fail($sformatf("offset %0d: counter read %08h, expected 200 or 201", offset, got));
+      outcome.push_back(int'(got));
+      drain();
+      counter_word[link][source][31:0] = 32'd201;
+      reg_check(counter_address(link, source, 0));
+    end
+    for (int i = 1; i < outcome.size(); i++)
+      if (outcome[i - 1] == 201 && outcome[i] == 200)
+        fail($sformatf("counter read at offset %0d saw the update, at offset %0d not", i - 13, i - 12));
+    if (outcome[0] != 200 || outcome[outcome.size() - 1] != 201)
+      fail("counter read sweep did not see both values");
+  endtask
+
+  // a FRAME_ERRORS write at each offset from a short cell
+  task automatic sweep_frame_write();
+    int          link;
+    int          outcome [$];
+    longint      event_cycle;
+    logic [31:0] got;
+    link = 6;
+    for (int offset = -6; offset <= 8; offset++) begin
+      reg_write(link_address(link, FRAME_ERRORS), 1000);
+      wait_cycles(4);
+      event_cycle = cycle + link_beats[link].size() + 3;
+      push_cell(link, 1, 1, 0, CODE_FRAME, 0, 2);
+      push_cell(link, 1, 1, 0, NOT_CHECKED, 0);
+      wait_until(event_cycle + offset - 1);
+      reg_issue_request(1, link_address(link, FRAME_ERRORS), 2000);
+      reg_wait(got);
+      drain();
+      reg_read(link_address(link, FRAME_ERRORS), got, 0);
+      if (got != 32'd2000 && got != 32'd2001)
+        fail($sformatf("offset %0d: FRAME_ERRORS reads %0d, expected 2000 or 2001", offset, got));
+      outcome.push_back(int'(got));
+      frame_errors[link] = int'(got);
+    end
+    for (int i = 1; i < outcome.size(); i++)
+      if (outcome[i - 1] == 2000 && outcome[i] == 2001)
+        fail("FRAME_ERRORS write sweep changed order twice");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] got;
+    logic [31:0] earlier [4];
+    logic [15:0] unmapped [$];
+
+    reg_check(ADDR_ID);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_SPRAY_MASK);
+    reg_check(ADDR_THRESHOLD);
+    reg_check(ADDR_BIST_FAIL);
+    reg_check(ADDR_SNAPSHOT_SOURCE);
+    for (int l = 0; l < LINKS; l++)
+      reg_check(ADDR_STREAK + 16'(l));
+
+    // read-only registers keep their value
+    reg_write(ADDR_ID, 0);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_BIST_FAIL, 32'hFFFF_FFFF);
+    reg_write(ADDR_STREAK + 3, 5);
+    reg_write(ADDR_SPRAY_MASK, 0);
+    reg_check(ADDR_ID);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_BIST_FAIL);
+    reg_check(ADDR_STREAK + 3);
+    reg_check(ADDR_SPRAY_MASK);
+
+    reg_write(ADDR_THRESHOLD, 32'h1234_56A5);
+    reg_check(ADDR_THRESHOLD);
+    reg_write(ADDR_THRESHOLD, THRESHOLD_RESET);
+    reg_check(ADDR_THRESHOLD);
+
+    reg_write(ADDR_SNAPSHOT_SOURCE, 32'hFFFF_FF81);
+    reg_check(ADDR_SNAPSHOT_SOURCE);
+    snapshot_finish(24);
+    for (int i = 0; i < 4; i++)
+      reg_read(ADDR_SNAPSHOT_WINDOW_LO + 16'(i), earlier[i], 0);
+    for (int i = 0; i < 4; i++)
+      reg_write(ADDR_SNAPSHOT_WINDOW_LO + 16'(i), 32'hFFFF_FFFF);
+    for (int i = 0; i < 4; i++)
+      reg_expect(ADDR_SNAPSHOT_WINDOW_LO + 16'(i), earlier[i], "snapshot word after a write");
+
+    // per-link registers of every link
+    for (int l = 0; l < LINKS; l++) begin
+      reg_write(link_address(l, FRAME_ERRORS), $urandom);
+      reg_write(link_address(l, DROPPED_BEATS), $urandom);
+      reg_write(link_address(l, OVERFLOW), $urandom);
+      reg_write(link_address(l, LINK_STATUS), $urandom);
+      for (int r = 0; r < 4; r++)
+        reg_check(link_address(l, r));
+    end
+
+    // unmapped addresses read 0 and change nothing
+    unmapped = {16'h000A, 16'h000F, 16'h0020, 16'h0100, 16'h3FFF, 16'h8000, 16'hC123, 16'hFFFF,
+                16'h4010, 16'h57FF, 16'h6400, 16'h7010};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_check(unmapped[i]);
+    end
+    reg_check(ADDR_SPRAY_MASK);
+    reg_check(ADDR_THRESHOLD);
+    reg_check(ADDR_SNAPSHOT_SOURCE);
+    for (int l = 0; l < LINKS; l++)
+      for (int r = 0; r < 4; r++) begin
+        reg_check(link_address(l, r));
+        reg_write(link_address(l, r), 0);
+      end
+
+    // counter words: each half alone
+    for (int i = 0; i < 8; i++) begin
+      int link;
+      int source;
+      link = $urandom_range(15);
+      source = $urandom_range(255);
+      reg_write(counter_address(link, source, 0), $urandom);
+      reg_write(counter_address(link, source, 1), $urandom);
+      reg_check(counter_address(link, source, 0));
+      reg_check(counter_address(link, source, 1));
+      reg_write(counter_address(link, source, i % 2), $urandom);
+      reg_check(counter_address(link, source, 0));
+      reg_check(counter_address(link, source, 1));
+      reg_write(counter_address(link, source, 0), 0);
+      reg_write(counter_address(link, source, 1), 0);
+    end
+
+    // counters after traffic, read while it runs and after
+    filler_mode = FILL_ANY;
+    crc_rate = 6;
+    pool = {};
+    for (int i = 0; i < 12; i++)
+      pool.push_back($urandom_range(255));
+    start_stagger(16'hFFFF);
+    for (int i = 0; i < 30; i++) begin
+      wait_cycles($urandom_range(20));
+      random_read();
+    end
+    drain();
+    crc_rate = 0;
+
+    // saturation
+    reg_write(counter_address(3, 40, 0), {16'hFFFF, 16'hFFFE});
+    reg_write(counter_address(3, 40, 1), {16'hFFFF, 16'hFFFF});
+    push_cell(3, 40, take_sequence(40), 0, NOT_CHECKED, 0);
+    push_cell(3, 40, take_sequence(40), 1, CODE_CRC, 0);
+    next_sequence[40] = (next_sequence[40] + 4) % 65536;
+    push_cell(3, 40, take_sequence(40), 0, CODE_GAP, 0);
+    push_cell(3, 40, next_sequence[40] - 1, 0, CODE_DUP, 0);
+    reg_write(link_address(6, FRAME_ERRORS), 16'hFFFE);
+    reg_write(link_address(6, DROPPED_BEATS), 16'hFFFF);
+    for (int i = 0; i < 3; i++)
+      push_cell(6, 1, 1, 0, CODE_FRAME, 0, 3);
+    push_cell(6, 1, 1, 0, NOT_CHECKED, 0);
+    push_stray(6, 2);
+    drain();
+    reg_check(counter_address(3, 40, 0));
+    reg_check(counter_address(3, 40, 1));
+    reg_check(link_address(6, FRAME_ERRORS));
+    reg_check(link_address(6, DROPPED_BEATS));
+
+    sweep_counter_write();
+    sweep_counter_read();
+    sweep_frame_write();
+
+    // requests during reset
+    hold_reset = 1;
+    wait_cycles(20);
+    reg_issue_request(0, ADDR_THRESHOLD, 0);
+    wait_cycles(300);
+    hold_reset = 0;
+    reg_wait(got);
+    hold_reset = 1;
+    wait_cycles(20);
+    reg_issue_request(0, counter_address(9, 77, 0), 0);
+    wait_cycles(300);
+    hold_reset = 0;
+    reg_wait(got);
+
+    // requests during BIST
+    hold_bist_en = 1;
+    wait_cycles(8);
+    reg_check(ADDR_ID);
+    reg_check(counter_address(9, 77, 0));
+    reg_write(counter_address(9, 77, 0), 32'h5555_AAAA);
+    reg_check(counter_address(9, 77, 0));
+    reg_write(link_address(1, DROPPED_BEATS), 77);
+    reg_check(link_address(1, DROPPED_BEATS));
+    reg_write(ADDR_THRESHOLD, 3);
+    reg_check(ADDR_THRESHOLD);
+    reg_write(ADDR_SNAPSHOT_SOURCE, 44);
+    reg_check(ADDR_STATUS);
+    hold_bist_en = 0;
+    wait_cycles(20);
+    apply_reset();
+  endtask
+
+  // a SPRAY_MASK restore at each offset from a bad verdict that clears the same bit
+  task automatic sweep_restore();
+    int          link;
+    int          source;
+    int          both;
+    int          outcome [$];
+    longint      last_beat;
+    logic [31:0] got;
+    logic [31:0] level;
+    link = 12;
+    source = 66;
+    both = 0;
+    reg_write(ADDR_THRESHOLD, 0);
+    for (int offset = -6; offset <= 8; offset++) begin
+      push_timed(link, source, next_sequence[source], 1, CODE_CRC, last_beat);
+      wait_until(last_beat + VERDICT_LATENCY + offset - 1);
+      reg_issue_request(1, ADDR_SPRAY_MASK, 32'(1) << link);
+      mask_unsure_until = CYCLE_LIMIT;
+      reg_wait(got);
+      mask_unsure_until = CYCLE_LIMIT;
+      wait_cycles(30);
+      reg_read(ADDR_SPRAY_MASK, got, 0);
+      reg_read(ADDR_STREAK + 16'(link), level, 0);
+      if ({got[link], level} != {1'b0, 32'd1} && {got[link], level} != {1'b0, 32'd0} && {got[link], level} != {1'b1, 32'd0})
+        fail($sformatf("offset %0d: mask bit %0d and streak %0d after a restore near a clear", offset, got[link], level));
+      if (!got[link] && level == 0)
+        both++;
+      outcome.push_back(2 * got[link] + level);
+      mask[link] = got[link];
+      streak[link] = int'(level);
+      mask_unsure_until = cycle;
+      wait_cycles(3);
+      reg_write(ADDR_SPRAY_MASK, 32'(1) << link);
+      wait_cycles(8);
+    end
+    if (outcome[0] != 1 || outcome[outcome.size() - 1] != 2)
+      fail("restore sweep did not see the restore both before and after the clear");
+    if (both == 0)
+      fail("no restore met the clear in the same cycle, or the restore won");
+    reg_write(ADDR_THRESHOLD, THRESHOLD_RESET);
+  endtask
+
+  task automatic test_mask();
+    int source;
+    int source_late;
+
+    // restore while idle, streak above threshold
+    source = 20;
+    for (int i = 0; i < 9; i++)
+      push_cell(4, source, next_sequence[source], 1, CODE_CRC, 1);
+    drain();
+    reg_check(ADDR_STREAK + 4);
+    reg_check(ADDR_SPRAY_MASK);
+    reg_write(ADDR_SPRAY_MASK, 32'h0010);
+    wait_cycles(40);
+    reg_check(ADDR_SPRAY_MASK);
+    reg_check(ADDR_STREAK + 4);
+    for (int i = 0; i < 8; i++)
+      push_cell(4, source, next_sequence[source], 1, CODE_CRC, 1);
+    drain();
+    reg_check(ADDR_SPRAY_MASK);
+    push_cell(4, source, next_sequence[source], 1, CODE_CRC, 1);
+    drain();
+    reg_check(ADDR_SPRAY_MASK);
+    reg_write(ADDR_SPRAY_MASK, 32'h0010);
+
+    // GAP and LATE from the merge order keep healthy links in the mask
+    source_late = 150;
+    for (int i = 0; i < 8; i++)
+      push_cell(0, source_late, next_sequence[source_late], 1, CODE_CRC, 1);
+    drain();
+    push_cell(0, source_late, take_sequence(source_late), 0, NOT_CHECKED, 1);
+    drain();
+    for (int i = 0; i < 12; i++) begin
+      int first;
+      first = take_sequence(source_late);
+      push_cell(0, source_late, take_sequence(source_late), 0, CODE_GAP, 1);
+      push_idle(4, 1);
+      push_cell(4, source_late, first, 0, CODE_LATE, 1);
+      wait_cycles(17);
+    end
+    for (int i = 0; i < 12; i++) begin
+      push_cell(0, source_late, take_sequence(source_late), 0, NOT_CHECKED, 0);
+      push_cell(4, source_late, take_sequence(source_late), 0, NOT_CHECKED, 0);
+      push_cell(8, source_late, take_sequence(source_late), $urandom_range(1), NOT_CHECKED, 0);
+      wait_cycles(16);
+    end
+    drain();
+    reg_check(ADDR_STREAK + 0);
+    reg_check(ADDR_STREAK + 4);
+    reg_check(ADDR_SPRAY_MASK);
+    reg_write(ADDR_SPRAY_MASK, 32'hFFFF);
+
+    // a lower threshold acts at the next bad verdict
+    source = 33;
+    for (int i = 0; i < 5; i++)
+      push_cell(8, source, next_sequence[source], 1, CODE_CRC, 1);
+    drain();
+    reg_write(ADDR_THRESHOLD, 3);
+    wait_cycles(40);
+    reg_check(ADDR_SPRAY_MASK);
+    push_cell(8, source, next_sequence[source], 1, CODE_CRC, 1);
+    drain();
+    reg_check(ADDR_SPRAY_MASK);
+    reg_check(ADDR_STREAK + 8);
+    reg_write(ADDR_SPRAY_MASK, 32'h0100);
+    reg_write(ADDR_THRESHOLD, THRESHOLD_RESET);
+
+    sweep_restore();
+
+    // the streak saturates, and threshold 255 never removes a link
+    reg_write(ADDR_THRESHOLD, 255);
+    link_mode[13] = MODE_SOP_STUCK;
+    wait_cycles(300);
+    drain();
+    reg_check(ADDR_STREAK + 13);
+    reg_check(ADDR_SPRAY_MASK);
+    reg_write(ADDR_THRESHOLD, 254);
+    push_cell(13, 1, 1, 0, CODE_FRAME, 0, 1);
+    push_cell(13, 1, 1, 0, NOT_CHECKED, 0);
+    drain();
+    reg_check(ADDR_SPRAY_MASK);
+    reg_write(ADDR_SPRAY_MASK, 32'hFFFF);
+    reg_write(ADDR_THRESHOLD, THRESHOLD_RESET);
+    reg_check(ADDR_STREAK + 13);
+  endtask
+
+  task automatic test_cases();
+    logic [63:0] cases [1024];
+    int          index;
+    int          count;
+
+    foreach (cases[i])
+      cases[i] = '1;
+    $readmemh("tests/cases/model_cases.memh", cases);
+    index = 0;
+    count = 0;
+    while (index < 1024 && cases[index] != '1) begin
+      logic [63:0] entry;
+      int          start [LINKS][$];
+      logic [63:0] entries [LINKS][$];
+
+      do begin
+        entry = cases[index];
+        start[entry[47:44]].push_back(int'(entry[63:48]));
+        entries[entry[47:44]].push_back(entry);
+        index++;
+      end while (!entry[15] && index < 1024 && cases[index] != '1);
+
+      // a cell cut short by the next start on its link becomes a short cell
+      for (int l = 0; l < LINKS; l++) begin
+        int position;
+        position = 0;
+        foreach (entries[l][i]) begin
+          int length;
+          length = 16;
+          if (i + 1 < entries[l].size() && start[l][i + 1] - start[l][i] < 16)
+            length = start[l][i + 1] - start[l][i];
+          if (length <= 0)
+            continue;
+          push_idle(l, start[l][i] - position);
+          push_cell(l, int'(entries[l][i][43:36]), int'(entries[l][i][35:20]), entries[l][i][19],
+                    int'(entries[l][i][18:16]), 0, length);
+          position = start[l][i] + length;
+        end
+      end
+      drain();
+      count++;
+      if (index < 1024 && cases[index] != '1)
+        apply_reset();
+    end
+    $display("cases played: %0d", count);
+    if (count == 0)
+      fail("tests/cases/model_cases.memh holds no case");
+  endtask
+
+  task automatic test_random();
+    drops_allowed = 1;
+    noisy = 1;
+    pool = {};
+    for (int i = 0; i < 6; i++) begin
+      int source;
+      source = $urandom_range(255);
+      pool.push_back(source);
+      pool.push_back(source ^ 128);
+    end
+
+    for (int phase = 0; phase < 6; phase++) begin
+      random_idle = $urandom_range(24);
+      random_short = $urandom_range(40, 4);
+      random_stray = $urandom_range(40, 4);
+      random_hole = $urandom_range(1) ? 0 : $urandom_range(12, 2);
+      random_crc = $urandom_range(20, 3);
+      random_sequence_noise = $urandom_range(50, 5);
+      for (int l = 0; l < LINKS; l++)
+        link_mode[l] = $urandom_range(7) == 0 ? MODE_IDLE : MODE_RANDOM;
+
+      for (int step = 0; step < 60; step++) begin
+        wait_cycles($urandom_range(60, 10));
+        case ($urandom_range(9))
+          0: begin
+            int source;
+            int link;
+            do
+              source = $urandom_range(255);
+            while (source inside {pool});
+            link = $urandom_range(15);
+            reg_write(counter_address(link, source, $urandom_range(1)), $urandom);
+            reg_check(counter_address(link, source, 0));
+            reg_check(counter_address(link, source, 1));
+          end
+          1: tag_clear_cycles = $urandom_range(2, 1);
+          2: begin
+            snapshot_request(pool[$urandom_range(pool.size() - 1)]);
+            snapshot_finish(600);
+          end
+          default: random_read();
+        endcase
+        if (phase == 3 && step == 30)
+          apply_reset();
+      end
+
+      drain();
+      for (int i = 0; i < 12; i++)
+        random_read();
+      reg_write(ADDR_SPRAY_MASK, 32'hFFFF);
+      reg_write(ADDR_THRESHOLD, $urandom_range(12));
+      for (int l = 0; l < LINKS; l++)
+        if ($urandom_range(3) == 0)
+          reg_write(link_address(l, $urandom_range(2)), $urandom);
+    end
+  endtask
