@@ -295,7 +295,7 @@ A request is ``reg_req`` high with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 held. The block answers with ``reg_ack`` for exactly one cycle, at least two
 cycles after it first sees the request, and ``reg_req`` must be low in the
 cycle after ``reg_ack``. Requests are served one at a time. While reset is
-applied, and until the reset walk has finished, no request is acknowledged.
+applied, no request is acknowledged.
 Counted from the first cycle in which ``reg_req`` is high, top-level
 registers answer within 4 cycles and slice registers within 8 cycles. A
 counter access answers within 10 cycles when no update is open or waiting on
@@ -461,8 +461,9 @@ Reset
 running. The synchronizer and the distribution registers take up to 5 cycles
 to act, so a verdict can still appear in the first 4 cycles after ``rst_n``
 falls. The block synchronizes it in two stages and distributes it by
-register. If it is released before a slice's 256-word walk has finished, the
-walk runs to its end and that slice withholds ``sreg_ack`` until then. While it is applied, and for at most 4 cycles after it is released,
+register. The memory walks run only while reset is held, and their addresses
+wrap, so any 256 cycles of reset clear every word whatever state the block
+starts in. A reset shorter than the minimum can leave words uncleared. While it is applied, and for at most 4 cycles after it is released,
 ``vrd_valid`` and ``reg_ack`` are low, ``spray_mask`` is all ones,
 ``bist_done`` and ``bist_fail`` are low, link beats are ignored and every
 memory is cleared by an address walk. A cell whose ``lnk_sop`` beat arrives

@@ -377,8 +377,10 @@ valid bit covers them.
 
 A reset clears every valid bit, queue, handshake, streak, threshold, tag
 count and BIST result, sets the spray mask to all ones, and walks every macro
-to zero: 256 words in each counter macro and 128 in each register file. It
-leaves the link framers waiting for a start of cell. While it is applied no
+to zero: 256 words in each counter macro and 128 in each register file. The
+walk addresses wrap while reset is held, so the walk does not depend on the
+state the flops power up in. It leaves the link framers waiting for a start
+of cell. While it is applied no
 port accepts a transfer: link beats are ignored, ``dsc_valid``, ``res_valid``,
 ``vrd_valid``, ``reg_ack`` and ``sreg_ack`` are low.
 

@@ -12,7 +12,6 @@ module fic_counter_unit #(
   input  logic [31:0] reg_wdata,
   output logic        reg_done,
   output logic [31:0] reg_rdata,
-  output logic        clear_done,
   output logic        mem_ce,
   output logic        mem_we,
   output logic [7:0]  mem_addr,
@@ -34,8 +33,7 @@ module fic_counter_unit #(
     return (value == 16'hFFFF) ? value : value + 16'd1;
   endfunction
 
-  logic                    reset_held;
-  logic [8:0]              clear_count;
+  logic [7:0]              clear_count;
   logic                    walk_active;
 
   logic                    update_valid;
@@ -81,23 +79,14 @@ module fic_counter_unit #(
   logic [63:0]             new_word;
 
   // clear walk
-  // it starts in the first cycle of a reset and runs its 256 writes to the end,
-  // even past a reset that is released early
+  // the address wraps while reset is held, so every word is cleared in any 256 cycles of a reset,
+  // whatever state the unit starts in
   always_ff @(posedge clk) begin
-    reset_held <= !rst_n;
+    if (!rst_n)
+      clear_count <= clear_count + 8'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n || reset_held) begin
-      if (!clear_count[8])
-        clear_count <= clear_count + 9'd1;
-    end else begin
-      clear_count <= 9'd0;
-    end
-  end
-
-  assign walk_active = !clear_count[8];
-  assign clear_done = clear_count[8];
+  assign walk_active = !rst_n;
 
   // result buffer
   assign update_valid = result_valid && (result_code <= 3'd5);
@@ -211,7 +200,7 @@ module fic_counter_unit #(
     if (walk_active) begin
       op_read <= 1'b0;
       op_write <= 1'b1;
-      op_addr <= clear_count[7:0];
+      op_addr <= clear_count;
       op_wdata <= 64'h0;
     end else if (modify_valid) begin
       op_read <= 1'b0;

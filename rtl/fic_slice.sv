@@ -62,8 +62,6 @@ module fic_slice #(
   logic [3:0]  counter_req;
   logic [3:0]  counter_done;
   logic [31:0] counter_rdata [4];
-  logic [3:0]  clear_done;
-  logic        counters_ready;
 
   logic [3:0]  mbist_done;
   logic [3:0]  mbist_fail;
@@ -141,7 +139,6 @@ module fic_slice #(
       .reg_wdata   (sreg_wdata),
       .reg_done    (counter_done[j]),
       .reg_rdata   (counter_rdata[j]),
-      .clear_done  (clear_done[j]),
       .mem_ce      (mem_ce),
       .mem_we      (mem_we),
       .mem_addr    (mem_addr),
@@ -197,17 +194,9 @@ module fic_slice #(
   );
 
   // register decode
-  always_ff @(posedge clk) begin
-    if (!local_rst_n)
-      counters_ready <= 1'b0;
-    else
-      counters_ready <= &clear_done;
-  end
-
   fic_slice_regs u_regs (
     .clk             (clk),
     .rst_n           (local_rst_n),
-    .ready           (counters_ready),
     .bist_en         (bist_en),
     .sreg_req        (sreg_req),
     .sreg_we         (sreg_we),

@@ -1,7 +1,6 @@
 module fic_slice_regs (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        ready,
   input  logic        bist_en,
   input  logic        sreg_req,
   input  logic        sreg_we,
@@ -34,7 +33,7 @@ module fic_slice_regs (
 
   // request decode
   // sreg_* is held until the acknowledge, so it is decoded straight from the port
-  assign accept = sreg_req && ready && !busy && !sreg_ack;
+  assign accept = sreg_req && !busy && !sreg_ack;
   assign counter_access = sreg_addr[11] && !bist_en;
   assign link_register = !sreg_addr[11] && (sreg_addr[10:4] == 7'd0);
   assign link = sreg_addr[11] ? sreg_addr[10:9] : sreg_addr[3:2];
