@@ -322,9 +322,37 @@ top takes one descriptor every cycle and the sixteen links together bring no
 more. The depth sets how long the top can leave a link unserved before a
 descriptor is dropped: each entry covers 16 cycles, one cell time.
 
-``DESC_DEPTH`` is 8. The legal range is 4 to 12, and the first synthesis
-fixes the final value as the depth that brings each slice nearest 22,000
-cells. ``fic_slice`` is never instantiated with an override.
+``DESC_DEPTH`` is 9. The legal range is 4 to 12, and the value is the depth
+that brings the slice nearest the 22,000 cells of the estimate. The
+synthesized cell counts (``make slice-depths``, synthesis buffers included)
+were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DESC_DEPTH``
+     - Cells
+     - Against 22,000
+   * - 4
+     - 18,023
+     - -18.1%
+   * - 8
+     - 21,322
+     - -3.1%
+   * - 9
+     - 22,411
+     - +1.9%
+   * - 10
+     - 23,451
+     - +6.6%
+   * - 12
+     - 25,241
+     - +14.7%
+
+With an odd depth the result buffer holds (``DESC_DEPTH`` - 1)/2 + 3 = 7
+entries, which still covers the burst of ``DESC_DEPTH`` + 4 results with a
+register access ahead of it. ``fic_slice`` is never instantiated with an
+override.
 
 Streaks and the spray mask
 --------------------------

@@ -1,5 +1,5 @@
 module fic_slice #(
-  parameter int DESC_DEPTH = 8
+  parameter int DESC_DEPTH = 9
 ) (
   input  logic         clk,
   input  logic         rst_n,

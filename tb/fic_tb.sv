@@ -205,6 +205,7 @@ module fic_tb;
 
   // BIST
   int          bist_phase = 0;
+  bit          scan_pulse = 0;
   longint      bist_start_cycle = -1;
   longint      bist_done_cycle = -1;
   logic [19:0] bist_expected = '0;
@@ -247,7 +248,7 @@ module fic_tb;
 
   // arrived building
   function automatic void push_cell(int link, int source, int number, bit crc_bad, int expected, bit strict,
-                                    int length = 16, int holes = 0);
+                                    int length = 16, int holes = 0, logic [31:0] fcs_error = '0);
     logic [63:0] beats [16];
     logic [31:0] crc;
     beat_t       beat;
@@ -256,7 +257,7 @@ module fic_tb;
     for (int i = 1; i < 16; i++)
       beats[i] = random_word();
     crc = cell_crc(beats);
-    beats[15][31:0] = fcs_field(crc);
+    beats[15][31:0] = fcs_field(crc ^ fcs_error);
     if (crc_bad) begin
       int position;
       position = $urandom_range(64 * 15 - 1);
@@ -455,6 +456,7 @@ module fic_tb;
     end
     if (noisy)
       scan_in = {8'($urandom), random_word()};
+    scan_en = scan_pulse && bist_phase == 1 && cycle >= bist_start_cycle + 1000 && cycle < bist_start_cycle + 1200;
   endtask
 
   function automatic int register_bound(logic [15:0] address);
@@ -1048,10 +1050,12 @@ module fic_tb;
 
     for (int i = 0; i < 4; i++)
       reg_read(ADDR_SNAPSHOT_WINDOW_LO + 16'(i), word[i]);
+    // A cell issued up to one cycle after the acknowledge holds the read port or is in flight in every cycle
+    // from the request until its write lands, so the snapshot must hold it. Its verdict comes 4 cycles later.
     first = 0;
     last = 0;
     foreach (snap_history[i]) begin
-      if (snap_history[i].cycle <= snap_ack + 3)
+      if (snap_history[i].cycle <= snap_ack + 5)
         first = i;
       if (snap_history[i].cycle <= done_cycle + 6)
         last = i;

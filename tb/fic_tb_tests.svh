@@ -119,15 +119,25 @@
       fail("no latency was measured");
   endtask
 
+  // March C- makes 10 operations a word, one a cycle, on both backgrounds of the 256-word macros
   task automatic bist_run(logic [19:0] expected);
     longint start;
+    int     length;
     bist_expected = expected;
     hold_bist_start = 1;
     start = cycle;
-    while (bist_phase != 2 && cycle - start < 9000)
+    while (bist_phase != 2 && cycle - start < 9000) begin
       tick();
+
+      // counter reads answer 0 while the engines own the macros
+      if ((cycle - start) % 1000 == 500)
+        reg_check(counter_address($urandom_range(15), $urandom_range(255), $urandom_range(1)));
+    end
     if (bist_phase != 2)
       abort("bist_done never rose");
+    length = int'(bist_done_cycle - bist_start_cycle);
+    if (length < 2 * 10 * 256 || length > 5200)
+      fail($sformatf("BIST took %0d cycles, expected 5120 to 5200", length));
     wait_cycles(8);
   endtask
 
@@ -190,9 +200,7 @@
   task automatic identify_macro(int index, output int number);
     logic [31:0] got;
     logic [31:0] word [4];
-    fic_plant_pkg::stuck_macro = index;
-    fic_plant_pkg::stuck_bit = 0;
-    fic_plant_pkg::stuck_value = 1'b1;
+    fic_plant_pkg::plant_stuck(index, 0, 1'b1);
     number = -1;
     if (fic_plant_pkg::macro_words[index] == 256) begin
       for (int l = 0; l < LINKS; l++) begin
@@ -216,20 +224,52 @@
           number = 18 + half;
       end
     end
-    fic_plant_pkg::stuck_macro = -1;
+    fic_plant_pkg::clear_faults();
     if (number < 0)
       abort($sformatf("a stuck bit in %s shows in no register", fic_plant_pkg::macro_names[index]));
+
+    // a counter read writes its word back, stuck bit included
+    if (number < 16)
+      reg_write(counter_address(number, 0, 0), 0);
   endtask
 
+  // plants one fault of the given kind in a macro; a coupling fault takes its aggressor below the victim when
+  // order is 0 and above it when order is 1
+  function automatic void plant_fault(int index, int kind, bit rising, bit value, bit order);
+    int words;
+    int victim;
+    int aggressor;
+    int position;
+    words = fic_plant_pkg::macro_words[index];
+    position = $urandom_range(63);
+    case (kind)
+      fic_plant_pkg::FAULT_STUCK:
+        fic_plant_pkg::plant_stuck(index, position, value);
+      fic_plant_pkg::FAULT_WORD:
+        fic_plant_pkg::plant_word(index, $urandom_range(words - 2, 1), position, value);
+      default: begin
+        victim = $urandom_range(words - 3, 2);
+        aggressor = order ? $urandom_range(words - 1, victim + 1) : $urandom_range(victim - 1, 0);
+        fic_plant_pkg::plant_coupling(index, aggressor, rising, victim, position, value);
+      end
+    endcase
+  endfunction
+
+  // Every round plants one kind of fault in about four of five macros at once and expects exactly their
+  // BIST_FAIL bits. The coupling rounds take all eight idempotent coupling faults, which only a March C- that
+  // keeps its address orders finds.
   task automatic test_bist_stuck();
     int          order [$];
+    int          number [$];
     int          rams;
     logic [19:0] seen;
+    logic [19:0] expected;
     logic [31:0] got;
 
     rams = 0;
     foreach (fic_plant_pkg::macro_names[i]) begin
       order.push_back(i);
+      number.push_back(-1);
       if (fic_plant_pkg::macro_words[i] == 256)
         rams++;
     end
@@ -239,32 +279,39 @@
 
     seen = '0;
     foreach (order[c]) begin
-      int    index;
-      int    number;
-      int    position;
-      bit    level;
-      string name;
-      index = order[c];
-      name = fic_plant_pkg::macro_names[index];
-      identify_macro(index, number);
-      if (seen[number])
-        fail($sformatf("%s answers as macro %0d, which another macro already did", name, number));
-      seen[number] = 1'b1;
+      int found;
+      identify_macro(order[c], found);
+      if (seen[found])
+        fail($sformatf("%s answers as macro %0d, which another macro already did", fic_plant_pkg::macro_names[order[c]],
+                       found));
+      seen[found] = 1'b1;
+      number[order[c]] = found;
+    end
 
-      position = $urandom_range(63);
-      level = $urandom_range(1);
-      fic_plant_pkg::stuck_macro = index;
-      fic_plant_pkg::stuck_bit = position;
-      fic_plant_pkg::stuck_value = level;
+    // the last round plants nothing and raises scan_en for part of the run, which must fail every macro
+    for (int round = 0; round < 11; round++) begin
+      int kind;
+      kind = round == 0 ? fic_plant_pkg::FAULT_STUCK : round == 1 ? fic_plant_pkg::FAULT_WORD : fic_plant_pkg::FAULT_COUPLING;
+      scan_pulse = round == 10;
+      expected = round == 10 ? '1 : '0;
+      foreach (number[index]) begin
+        if (round == 10 || $urandom_range(4) == 0)
+          continue;
+        if (kind == fic_plant_pkg::FAULT_COUPLING)
+          plant_fault(index, kind, round[0], round[1], round[2]);
+        else
+          plant_fault(index, kind, 0, $urandom_range(1), 0);
+        expected[number[index]] = 1'b1;
+      end
       hold_bist_en = 1;
       wait_cycles(8);
-      bist_run(20'h1 << number);
+      bist_run(expected);
       reg_read(ADDR_BIST_FAIL, got, 0);
-      if (got != 32'h1 << number)
-        fail($sformatf("BIST_FAIL reads %05h with bit %0d stuck at %0d in macro %0d (%s), expected %05h",
-                       got, position, level, number, name, 32'h1 << number));
+      if (got != {12'h0, expected})
+        fail($sformatf("BIST_FAIL reads %05h in round %0d, expected %05h", got, round, expected));
       reg_check(ADDR_STATUS);
-      fic_plant_pkg::stuck_macro = -1;
+      fic_plant_pkg::clear_faults();
+      scan_pulse = 0;
       bist_leave();
     end
   endtask
@@ -333,6 +380,66 @@
     wait_cycles(300);
     drain();
     reg_check(link_address(9, OVERFLOW));
+
+    crc_syndromes();
+    flood_saturation();
+  endtask
+
+  // FCS error that leaves the receiver's CRC register one bit off its residue, found by running the
+  // reflected CRC-32 register back 32 steps from that bit
+  function automatic logic [31:0] syndrome_error(int position);
+    logic [31:0] value;
+    bit          feedback;
+    value = 32'h1 << position;
+    for (int i = 0; i < 32; i++) begin
+      feedback = value[31];
+      value = ((value ^ (feedback ? 32'hEDB8_8320 : 32'h0)) << 1) | 32'(feedback);
+    end
+    return value;
+  endfunction
+
+  // every single-bit CRC syndrome on every link
+  task automatic crc_syndromes();
+    int source;
+    for (int i = 0; i < 32 * LINKS; i++) begin
+      source = $urandom_range(255);
+      push_cell(i % LINKS, source, next_sequence[source], 0, CODE_CRC, 0, 16, 0, syndrome_error((i / LINKS + i) % 32));
+    end
+    drain();
+  endtask
+
+  // Counters preset and flooded with short cells on all links, first from 0xFFF0, where a wrong carry never
+  // reaches the saturation value, then from scattered values.
+  task automatic flood_saturation();
+    logic [15:0] preset [4];
+    logic [15:0] start [LINKS];
+    for (int round = 0; round < 2; round++) begin
+      preset = round == 0 ? '{16'hFFF0, 16'hFFF0, 16'hFFF0, 16'hFFF0} : '{16'h0000, 16'h7FFE, 16'h1234, 16'hFFFF};
+      for (int l = 0; l < LINKS; l++) begin
+        start[l] = preset[(l + l / 4) % 4];
+        reg_write(link_address(l, OVERFLOW), {15'h0, 1'(l / 4 == round), start[l]});
+        reg_write(link_address(l, FRAME_ERRORS), 32'(preset[(l + 1) % 4] - 16'h0070));
+        reg_write(link_address(l, DROPPED_BEATS), 32'(preset[(l + 2) % 4] - 16'h0030));
+      end
+      for (int l = 0; l < LINKS; l++)
+        link_mode[l] = MODE_SOP_STUCK;
+      wait_cycles(200);
+      drain();
+
+      // the first beats close the cell left open, now a full cell with a bad CRC, the rest fall outside a cell
+      for (int l = 0; l < LINKS; l++) begin
+        open_cell[l].expected = NOT_CHECKED;
+        push_stray(l, 80);
+      end
+      drain();
+      for (int l = 0; l < LINKS; l++) begin
+        reg_check(link_address(l, OVERFLOW));
+        reg_check(link_address(l, FRAME_ERRORS));
+        reg_check(link_address(l, DROPPED_BEATS));
+        if (overflow_count[l] != 16'hFFFF && overflow_count[l] - int'(start[l]) < 16)
+          fail($sformatf("link %0d dropped only %0d descriptors in the flood", l, overflow_count[l] - int'(start[l])));
+      end
+    end
   endtask
 
   task automatic test_sequence();
@@ -516,18 +623,14 @@
   endtask
 
   // a counter write at each offset from the verdict of a cell that updates the same word
-  task automatic sweep_counter_write();
-    int          link;
-    int          source;
+  task automatic sweep_counter_write(int link, int source, int first, int last);
     int          outcome [$];
     longint      last_beat;
     logic [31:0] low_half;
     logic [31:0] high_half;
-    link = 9;
-    source = 77;
     push_cell(link, source, take_sequence(source), 0, NOT_CHECKED, 0);
     drain();
-    for (int offset = -14; offset <= 12; offset++) begin
+    for (int offset = first; offset <= last; offset++) begin
       reg_write(counter_address(link, source, 0), {16'd0, 16'd100});
       reg_write(counter_address(link, source, 1), {16'd0, 16'd50});
       wait_cycles(4);
@@ -540,18 +643,20 @@
       reg_read(counter_address(link, source, 0), low_half, 0);
       reg_read(counter_address(link, source, 1), high_half, 0);
       if (high_half != {16'd0, 16'd51})
-        fail($sformatf("offset %0d: {duplicates, gaps} reads %08h after a GAP, expected 00000033", offset, high_half));
+        fail($sformatf("link %0d offset %0d: {duplicates, gaps} reads %08h after a GAP, expected 00000033",
+                       link, offset, high_half));
       if (low_half != 32'd500 && low_half != 32'd501)
-        fail($sformatf("offset %0d: {crc_errors, cells} reads %08h, expected 500 (write after the update) or 501 (before)",
-                       offset, low_half));
+        fail($sformatf("link %0d offset %0d: {crc_errors, cells} reads %08h, expected 500 (write after the update) or 501 (before)",
+                       link, offset, low_half));
       outcome.push_back(int'(low_half));
       counter_word[link][source] = {high_half, low_half};
     end
     for (int i = 1; i < outcome.size(); i++)
       if (outcome[i - 1] == 500 && outcome[i] == 501)
-        fail($sformatf("counter write at offset %0d landed before the update, at offset %0d after it", i - 14, i - 15));
+        fail($sformatf("link %0d: counter write at offset %0d landed before the update, at offset %0d after it",
+                       link, first + i, first + i - 1));
     if (outcome[0] != 501 || outcome[outcome.size() - 1] != 500)
-      fail("counter write sweep did not see both orders");
+      fail($sformatf("link %0d: counter write sweep did not see both orders", link));
   endtask
 
   task automatic sweep_counter_read();
@@ -610,6 +715,71 @@
     for (int i = 1; i < outcome.size(); i++)
       if (outcome[i - 1] == 2000 && outcome[i] == 2001)
         fail("FRAME_ERRORS write sweep changed order twice");
+  endtask
+
+  // Cycles from the SNAPSHOT_SOURCE acknowledge to the first STATUS read that shows the snapshot done, with one
+  // cell in the top's issue register lead cycles after that acknowledge. One read takes four cycles, so the
+  // trial is repeated with the STATUS read one cycle later each time.
+  task automatic snapshot_delay(int source, int link, int cell_source, bit crc_bad, int lead, output int delay);
+    longint      last_beat;
+    logic [31:0] got;
+    delay = -1;
+    for (int pause = 1; pause <= 12 && delay < 0; pause++) begin
+      if (crc_bad)
+        push_timed(link, cell_source, next_sequence[cell_source], 1, CODE_CRC, last_beat);
+      else
+        push_timed(link, cell_source, take_sequence(cell_source), 0, NOT_CHECKED, last_beat);
+      wait_until(last_beat + 3 - lead);
+      snapshot_request(source);
+      wait_cycles(pause);
+      reg_read(ADDR_STATUS, got, 0);
+      if (got[3:2] == 2'b10)
+        delay = pause;
+      drain();
+      snapshot_finish(64);
+    end
+    if (delay < 0)
+      fail($sformatf("snapshot of source %0d never done", source));
+  endtask
+
+  // A CRC cell of the source writes nothing, so it may hold the snapshot back only while it uses the read port,
+  // like a cell of another source. A good cell of the source holds it until its write has landed.
+  task automatic sweep_snapshot();
+    int     source;
+    int     other;
+    int     delay [3];
+    longint last_beat;
+
+    source = 37;
+    other = 45;
+    for (int i = 0; i < 3; i++) begin
+      push_cell(2, source, take_sequence(source), 0, NOT_CHECKED, 0);
+      push_cell(6, other, take_sequence(other), 0, NOT_CHECKED, 0);
+    end
+    drain();
+    for (int lead = -4; lead <= 3; lead++) begin
+      for (int kind = 0; kind < 3; kind++)
+        snapshot_delay(source, 2, kind == 0 ? other : source, kind == 1, lead, delay[kind]);
+      if (delay[1] != delay[0])
+        fail($sformatf("snapshot done after %0d cycles with a CRC cell of the source issued %0d cycles after the request, after %0d with a cell of another source",
+                       delay[1], lead, delay[0]));
+      if (delay[2] < delay[0])
+        fail($sformatf("snapshot done after %0d cycles with a good cell of the source issued %0d cycles after the request, after %0d with a cell of another source",
+                       delay[2], lead, delay[0]));
+    end
+
+    // a second request drops a read of the first that traffic held back
+    for (int lead = -2; lead <= 3; lead++) begin
+      last_beat = cycle + link_beats[1].size() + 16;
+      push_cell(1, 10, take_sequence(10), 0, NOT_CHECKED, 0);
+      push_cell(5, 11, take_sequence(11), 0, NOT_CHECKED, 0);
+      push_cell(9, 12, take_sequence(12), 0, NOT_CHECKED, 0);
+      wait_until(last_beat + 3 - lead);
+      for (int i = 0; i < 2; i++)
+        snapshot_request(i == 0 ? other : source);
+      drain();
+      snapshot_finish(64);
+    end
   endtask
 
   task automatic test_registers();
@@ -730,9 +900,11 @@
     reg_check(link_address(6, FRAME_ERRORS));
     reg_check(link_address(6, DROPPED_BEATS));
 
-    sweep_counter_write();
+    for (int l = -1; l < LINKS; l++)
+      sweep_counter_write(l < 0 ? 9 : l, l < 0 ? 77 : $urandom_range(255), l < 0 ? -14 : -6, l < 0 ? 12 : 6);
     sweep_counter_read();
     sweep_frame_write();
+    sweep_snapshot();
 
     // requests during reset
     hold_reset = 1;

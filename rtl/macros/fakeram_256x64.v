@@ -11,15 +11,18 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
 
-  // the testbench can plant a stuck read data bit in one instance through this index
+  // the testbench can plant a stuck bit or a coupling fault in one instance through this index
   integer plant_index;
   initial plant_index = fic_plant_pkg::enroll($sformatf("%m"), 256);
 
   always @(posedge clk) begin
     if (ce_in) begin
-      if (we_in)
+      if (we_in) begin
         mem[addr_in] <= wd_in;
-      rd_out <= fic_plant_pkg::read_word(plant_index, mem[addr_in]);
+        if (fic_plant_pkg::disturbs(plant_index, addr_in, mem[addr_in], wd_in))
+          mem[fic_plant_pkg::fault_word[plant_index]][fic_plant_pkg::fault_bit[plant_index]] <= fic_plant_pkg::fault_value[plant_index];
+      end
+      rd_out <= fic_plant_pkg::read_word(plant_index, addr_in, mem[addr_in]);
     end
   end
 

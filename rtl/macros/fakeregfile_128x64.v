@@ -13,19 +13,24 @@ module fakeregfile_128x64 (
 );
 
   reg [63:0] mem [0:127];
+  reg [63:0] written;
 
-  // the testbench can plant a stuck read data bit in one instance through this index
+  // the testbench can plant a stuck bit or a coupling fault in one instance through this index
   integer plant_index;
   initial plant_index = fic_plant_pkg::enroll($sformatf("%m"), 128);
 
   always @(posedge rclk) begin
     if (ren_in)
-      rdata_out <= fic_plant_pkg::read_word(plant_index, mem[raddr_in]);
+      rdata_out <= fic_plant_pkg::read_word(plant_index, raddr_in, mem[raddr_in]);
   end
 
   always @(posedge wclk) begin
-    if (wen_in)
-      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    if (wen_in) begin
+      written = (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      mem[waddr_in] <= written;
+      if (fic_plant_pkg::disturbs(plant_index, waddr_in, mem[waddr_in], written))
+        mem[fic_plant_pkg::fault_word[plant_index]][fic_plant_pkg::fault_bit[plant_index]] <= fic_plant_pkg::fault_value[plant_index];
+    end
   end
 
 endmodule
