@@ -370,8 +370,8 @@ acknowledged at once. It sets the snapshot pending and clears done. The
 snapshot reads the source's window and state words in the first cycle in
 which the read port of their half is not used by a cell and no update of that
 source is in flight. It then clears pending and sets done. The snapshot gives
-the words as they stand after every cell whose descriptor left the merge
-before the write was acknowledged, and possibly some later ones. A new write
+the words as they stand after every cell whose verdict is on ``vrd_*`` up to
+5 cycles after the ``reg_ack`` of the write, and possibly some later ones. A new write
 to ``SNAPSHOT_SOURCE`` while pending restarts it. The snapshot registers hold
 their value until the next snapshot completes.
 
@@ -446,7 +446,8 @@ and stays high until reset. ``bist_fail`` and ``BIST_FAIL`` show the result.
 Macro numbers in ``BIST_FAIL`` are 4\ *k*\ +\ *j* for the counter macro of link
 *j* of slice *k*, and 16 to 19 for the per-source macros ``RF0`` to ``RF3``.
 
-While ``bist_en`` is high, link beats are ignored, register writes to counter
+``scan_en`` must stay low during a run: it holds every macro's enables low,
+so every macro fails. While ``bist_en`` is high, link beats are ignored, register writes to counter
 words are acknowledged and ignored, counter reads return 0, and snapshot
 writes are acknowledged and leave ``SNAPSHOT_SOURCE`` unchanged. Other
 registers work as usual. ``bist_start`` is taken only while ``bist_en`` is

@@ -479,8 +479,8 @@ and keeps a sticky fail bit.
 
 A March C- pass makes 10 operations a word, so a 256-word macro takes
 2 x 10 x 256 = 5,120 cycles, and with start, element turnaround and the done
-and fail registers the run takes about 5,200 cycles against the bound of
-8,000. The 128-word register files finish in half that time. The controller
+and fail registers the run takes 5,120 to 5,200 cycles (5,128 in the
+bench's BIST run) against the bound of 8,000. The 128-word register files finish in half that time. The controller
 in the top registers ``bist_en`` and ``bist_start``, forwards them to the
 slices and to ``u_source_check``, and gathers the 20 fail bits into
 ``BIST_FAIL``.
