@@ -39,8 +39,8 @@ signoff_step() {
 mkdir -p build/ci
 
 step lock signoff lock
-step function-top signoff_step build/ci/function_top.log signoff/fic_top.toml --only lock,design,bench,mutants --out build/ci/function_top
-step function-slice signoff_step build/ci/function_slice.log signoff/fic_slice.toml --only lock,design,bench,mutants --out build/ci/function_slice
+step function-top signoff_step build/ci/function_top.log signoff/fic_top.toml --only lock,design,bench,mutants,coverage --out build/ci/function_top
+step function-slice signoff_step build/ci/function_slice.log signoff/fic_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/function_slice
 step flow-slice make THREADS="$threads" ci-slice
 step early-slice signoff_step build/ci/early_slice.log signoff/fic_slice.toml --early build/fic_slice/4_place.odb --out build/ci/early_slice
 step synth-top make THREADS="$threads" synth-top
