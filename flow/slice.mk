@@ -23,8 +23,33 @@ SLICE_MAX_LAYER := M6
 # placement
 SLICE_PLACE_DENSITY := 0.60
 
-# views come from the latest stage that the flow reaches
-SLICE_VIEW_SOURCE := $(SLICE_DIR)/4_place.odb
+# clock tree: low-Vt buffers, with the counter macros hung on the register tree afterwards
+# Clusters of 16 flops within 15 um keep the leaf slew near 47 ps at the typical corner,
+# where sign-off allows 60 ps at a clock pin. Clusters of 30 within 20 um reached 57 ps.
+SLICE_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+SLICE_CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+SLICE_CTS_CLUSTER_SIZE := 16
+SLICE_CTS_CLUSTER_DIAMETER := 15
+SLICE_CTS_LATE_MACROS := $(SLICE_MACROS)
+
+# timing repair after the tree and at global route, in ps, with super-low-Vt cells on the
+# worst paths (the specification allows up to 32% of the cells)
+SLICE_REPAIR_FLAVORS := SL
+SLICE_REPAIR_LEFS := $(foreach vt,$(SLICE_REPAIR_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+slice_repair_libs = $(foreach VT_FLAVORS,$(SLICE_REPAIR_FLAVORS),$(call stdcell_libs,$(1)))
+SLICE_SETUP_MARGIN := 30
+SLICE_HOLD_MARGIN := 10
+
+# global route: share of each layer's tracks held back
+SLICE_ROUTING_ADJUSTMENT := M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1
+
+# fill, in every flavour, because each threshold implant needs its own filler
+SLICE_FILL_CELLS := $(foreach vt,$(VT_FLAVORS) $(SLICE_REPAIR_FLAVORS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+SLICE_GDS_FILES := $(foreach vt,$(VT_FLAVORS) $(SLICE_REPAIR_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# views come from the routed slice with its extracted parasitics
+SLICE_VIEW_SOURCE := $(SLICE_DIR)/8_final.odb
+SLICE_VIEW_SPEF := $(SLICE_DIR)/8_final.spef
 
 SLICE_ENV = LEVEL=$(SLICE) BUILD_DIR=$(SLICE_DIR) \
   MACRO_LEFS="$(SLICE_MACRO_LEFS)" MACRO_LIBS="$(SLICE_MACRO_LIBS)" \
@@ -35,16 +60,28 @@ SLICE_ENV = LEVEL=$(SLICE) BUILD_DIR=$(SLICE_DIR) \
   MIN_ROUTING_LAYER=$(SLICE_MIN_LAYER) MIN_CLOCK_LAYER=$(SLICE_MIN_CLOCK_LAYER) \
   MAX_ROUTING_LAYER=$(SLICE_MAX_LAYER)
 
+# stages from the tree's repair onwards also time the repair flavours
+SLICE_ROUTE_ENV = $(SLICE_ENV) \
+  LIBS_SLOW="$(STD_LIBS_SLOW) $(call slice_repair_libs,SS) $(SLICE_MACRO_LIBS)" \
+  LIBS_FAST="$(STD_LIBS_FAST) $(call slice_repair_libs,FF) $(SLICE_MACRO_LIBS)" \
+  LIBS_TYPICAL="$(STD_LIBS_TYPICAL) $(call slice_repair_libs,TT) $(SLICE_MACRO_LIBS)"
+
 SLICE_SYNTH_ENV = $(SLICE_ENV) RTL_FILES="$(SLICE_RTL)" FLOP_LIB=$(FLOP_LIB) \
   CLOCK_PERIOD=$(SLICE_CLOCK_PERIOD)
 
-.PHONY: synth-slice floorplan-slice pdn-slice place-slice slice-views ci-slice \
-  slice-depths check-floorplan check-floorplan-fault slice-image clean-slice
+.PHONY: synth-slice floorplan-slice pdn-slice place-slice cts-slice groute-slice route-slice \
+  final-slice gds-slice slice-views ci-slice slice-depths check-floorplan check-floorplan-fault \
+  slice-image slice-route-image clean-slice
 
 synth-slice: $(SLICE_DIR)/1_synth.v
 floorplan-slice: $(SLICE_DIR)/2_floorplan.odb
 pdn-slice: $(SLICE_DIR)/3_pdn.odb
 place-slice: $(SLICE_DIR)/4_place.odb
+cts-slice: $(SLICE_DIR)/5_1_repair.odb
+groute-slice: $(SLICE_DIR)/6_groute.odb
+route-slice: $(SLICE_DIR)/7_route.odb
+final-slice: $(SLICE_DIR)/8_final.odb
+gds-slice: $(SLICE_DIR)/8_final.gds
 slice-views: $(SLICE_DIR)/$(SLICE).lef $(foreach corner,slow fast typical,$(SLICE_DIR)/$(SLICE)_$(corner).lib)
 
 $(SLICE_DIR)/logs $(SLICE_DIR)/reports:
@@ -62,7 +99,7 @@ $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/synth.stamp | $(SLICE_DIR)/logs $(SLICE_DIR
 	@grep -E "^ +[0-9]+ .*cells$$" $(SLICE_DIR)/reports/1_synth_stat.rpt | tail -n 1
 
 # the descriptor queue depth against cell count, each depth in its own folder
-SLICE_DEPTHS := 4 8 12
+SLICE_DEPTHS := 4 8 9 10 12
 slice-depths: $(foreach depth,$(SLICE_DEPTHS),$(SLICE_DIR)/depth$(depth)/1_synth.v)
 	@for depth in $(SLICE_DEPTHS); do \
 	  printf 'DESC_DEPTH %-3s ' $$depth; \
@@ -106,9 +143,76 @@ $(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/place.stamp | $(SLICE_DIR)/logs $(SLICE_D
 	@$(SLICE_ENV) CORNERS=slow REPORT_STAGE=4_place \
 	  $(OPENROAD_RUN) -log $(SLICE_DIR)/logs/4_place_report.log flow/scripts/report.tcl
 
+# clock tree at the slow corner
+$(SLICE_DIR)/cts.stamp: $(SLICE_DIR)/4_place.odb FORCE
+	$(call hash_stamp,$@,$< flow/scripts/load.tcl flow/scripts/cts.tcl,$(SLICE_REPAIR_FLAVORS) $(SLICE_CTS_BUFFERS) $(SLICE_CTS_ROOT_BUFFER) $(SLICE_CTS_CLUSTER_SIZE) $(SLICE_CTS_CLUSTER_DIAMETER) $(SLICE_CTS_LATE_MACROS))
+
+$(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/cts.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/reports
+	@echo clock tree of $(SLICE)
+	@$(SLICE_ENV) CORNERS=slow REPAIR_LEFS="$(SLICE_REPAIR_LEFS)" CTS_LATE_MACROS="$(SLICE_CTS_LATE_MACROS)" \
+	  CTS_BUFFERS="$(SLICE_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(SLICE_CTS_ROOT_BUFFER) \
+	  CTS_CLUSTER_SIZE=$(SLICE_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(SLICE_CTS_CLUSTER_DIAMETER) \
+	  $(OPENROAD_RUN) -log $(SLICE_DIR)/logs/5_cts.log flow/scripts/cts.tcl
+
+# setup and hold repair on the tree, at the slow and fast corners
+$(SLICE_DIR)/repair.stamp: $(SLICE_DIR)/5_cts.odb FORCE
+	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/cts_repair.tcl,$(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN))
+
+$(SLICE_DIR)/5_1_repair.odb: $(SLICE_DIR)/repair.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/reports
+	@echo timing repair of $(SLICE) on its clock tree
+	@$(SLICE_ROUTE_ENV) CORNERS="slow fast" SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
+	  $(OPENROAD_RUN) -log $(SLICE_DIR)/logs/5_1_repair.log flow/scripts/cts_repair.tcl
+	@grep -E '^5_1_repair (slow|fast)' $(SLICE_DIR)/logs/5_1_repair.log
+
+# global route
+$(SLICE_DIR)/groute.stamp: $(SLICE_DIR)/5_1_repair.odb FORCE
+	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/groute.tcl,$(SLICE_ROUTING_ADJUSTMENT) $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN))
+
+$(SLICE_DIR)/6_groute.odb: $(SLICE_DIR)/groute.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/reports
+	@echo global route of $(SLICE)
+	@$(SLICE_ROUTE_ENV) CORNERS="slow fast" ROUTING_ADJUSTMENT="$(SLICE_ROUTING_ADJUSTMENT)" \
+	  SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
+	  $(OPENROAD_RUN) -log $(SLICE_DIR)/logs/6_groute.log flow/scripts/groute.tcl
+	@grep -E '^6_groute(_before_repair)? (slow|fast):' $(SLICE_DIR)/logs/6_groute.log
+
+# detailed route and fill
+$(SLICE_DIR)/route.stamp: $(SLICE_DIR)/6_groute.odb FORCE
+	$(call hash_stamp,$@,$< flow/scripts/load.tcl flow/scripts/route.tcl,$(SLICE_FILL_CELLS))
+
+$(SLICE_DIR)/7_route.odb: $(SLICE_DIR)/route.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/reports
+	@echo detailed route of $(SLICE)
+	@$(SLICE_ROUTE_ENV) CORNERS=slow FILL_CELLS="$(SLICE_FILL_CELLS)" \
+	  $(OPENROAD_RUN) -log $(SLICE_DIR)/logs/7_route.log flow/scripts/route.tcl
+
+# final database, netlist and extracted parasitics
+$(SLICE_DIR)/final.stamp: $(SLICE_DIR)/7_route.odb FORCE
+	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/final.tcl)
+
+$(SLICE_DIR)/8_final.odb: $(SLICE_DIR)/final.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/reports
+	@echo final database of $(SLICE)
+	@$(SLICE_ROUTE_ENV) CORNERS="slow fast" \
+	  $(OPENROAD_RUN) -log $(SLICE_DIR)/logs/8_final.log flow/scripts/final.tcl
+	@grep -E '^8_final (slow|fast):' $(SLICE_DIR)/logs/8_final.log
+
+$(SLICE_DIR)/8_final.def $(SLICE_DIR)/8_final.spef: $(SLICE_DIR)/8_final.odb
+
+# GDS with the kit's cells kept as instances; the counter macros have no layout
+$(SLICE_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEFS) $(SLICE_REPAIR_LEFS) $(SLICE_MACRO_LEFS) --reference-dir $(SLICE_DIR)
+
+$(SLICE_DIR)/8_final.gds: $(SLICE_DIR)/8_final.def $(SLICE_DIR)/klayout.lyt | $(SLICE_DIR)/logs
+	@echo GDS of $(SLICE)
+	@GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=$(SLICE) -rd in_def=$< \
+	  -rd in_files="$(SLICE_GDS_FILES)" -rd seal_file= -rd out_file=$(@:.gds=.tmp.gds) \
+	  -rd tech_file=$(SLICE_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_DIR)/logs/8_gds.log 2>&1 || \
+	  { tail -n 20 $(SLICE_DIR)/logs/8_gds.log; exit 1; }
+	@mv $(@:.gds=.tmp.gds) $@
+
 # abstract and timing views for the top level, one openroad session per corner
 $(SLICE_DIR)/views.stamp: $(SLICE_VIEW_SOURCE) FORCE
-	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/views.tcl)
+	$(call hash_stamp,$@,$< $(SLICE_VIEW_SPEF) $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/views.tcl)
 
 $(SLICE_DIR)/$(SLICE).lef: $(SLICE_DIR)/views.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/reports
 	@echo abstract of $(SLICE)
@@ -117,7 +221,7 @@ $(SLICE_DIR)/$(SLICE).lef: $(SLICE_DIR)/views.stamp | $(SLICE_DIR)/logs $(SLICE_
 
 $(SLICE_DIR)/$(SLICE)_%.lib: $(SLICE_DIR)/views.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/reports
 	@echo $* timing view of $(SLICE)
-	@$(SLICE_ENV) CORNERS=$* VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW=lib \
+	@$(SLICE_ROUTE_ENV) CORNERS=$* VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_SPEF=$(SLICE_VIEW_SPEF) VIEW=lib \
 	  $(OPENROAD_RUN) -log $(SLICE_DIR)/logs/views_$*.log flow/scripts/views.tcl
 
 # continuous integration: every mode's constraints on the placed slice, then its layout
@@ -148,6 +252,10 @@ check-floorplan-fault: $(SLICE_DIR)/2_floorplan.odb $(SLICE_DIR)/flow_settings.t
 
 slice-image: $(SLICE_DIR)/4_place.odb
 	@$(SLICE_ENV) CORNERS=slow IMAGE_SOURCE=$< IMAGE=runs/fic_slice_place.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -exit flow/scripts/image.tcl
+
+slice-route-image: $(SLICE_DIR)/8_final.odb
+	@$(SLICE_ENV) CORNERS=slow IMAGE_SOURCE=$< IMAGE=runs/fic_slice_route.png IMAGE_WIRES=1 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -exit flow/scripts/image.tcl
 
 clean-slice:

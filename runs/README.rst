@@ -61,6 +61,46 @@ means little before the clock tree is built.
      - not routed
      - 5,957 (56%)
      - `slice_03_port_buffers.rst`_
+   * - 5
+     - ``fic_slice``
+     - detailed route, stopped
+     - -13.7
+     - -59.2
+     - 10.1
+     - 0
+     - 2
+     - 6,108 (58%)
+     - `slice_04_clock_tree.rst`_
+   * - 6
+     - ``fic_slice``
+     - global route
+     - -26.3
+     - -785.5
+     - 10.1
+     - 0
+     - not routed
+     - 6,126 (58%)
+     - `slice_05_first_route.rst`_
+   * - 7
+     - ``fic_slice``
+     - GDS, sign-off
+     - 44.3
+     - 0
+     - 5.2
+     - 0
+     - 0 (39 in the deck)
+     - 6,130 (58%)
+     - `slice_06_signoff.rst`_
+   * - 8
+     - ``fic_slice``
+     - GDS, sign-off
+     - 41.0
+     - 0
+     - 6.2
+     - 0
+     - 0
+     - 6,130 (58%)
+     - `slice_06_signoff.rst`_
    * - T1
      - ``fic_top``
      - placement
@@ -101,12 +141,70 @@ means little before the clock tree is built.
      - not routed
      - 48,644 (83%)
      - `top_02_first_place.rst`_
+   * - T5
+     - ``fic_top``
+     - clock tree, hold repair stopped
+     - 10.2
+     - 0
+     - -29.6
+     - not routed
+     - not routed
+     - not read
+     - `top_03_clock_tree.rst`_
+   * - T6
+     - ``fic_top``
+     - clock tree, legalization failed
+     - 10.2
+     - 0
+     - 10.2
+     - not routed
+     - not routed
+     - not read
+     - `top_03_clock_tree.rst`_
+   * - T7
+     - ``fic_top``
+     - clock tree and repair
+     - 10.1
+     - 0
+     - 15.2
+     - not routed
+     - not routed
+     - 48,840 (84%)
+     - `top_03_clock_tree.rst`_
+   * - T8
+     - ``fic_top``
+     - global route
+     - -1,817.0
+     - -333,603
+     - -470.4
+     - 0
+     - not routed
+     - 48,840 (84%)
+     - `top_04_global_route.rst`_
 
 Area counts cells, taps and macros, with the utilization of the core in
 parentheses. Runs 1 and 2 used the RTL before the counter unit took a result
 buffer of ``DESC_DEPTH``/2 + 3 entries. Runs 3 and 4 used the current RTL.
 
 The picture ``fic_slice_place.png`` shows run 4 (``make slice-image``).
+
+From run 5 on, a slice run goes on through the clock tree, timing repair at the
+slow and fast corners, global and detailed route (``make gds-slice``). Its WNS
+and TNS are those of the slow corner and its hold is that of the fast corner,
+read at the last stage reached, with global-route parasitics up to global route
+and extracted ones after detailed route. Overflow is that of global route, and
+DRC counts the router's markers.
+
+.. _slice_04_clock_tree.rst: slice_04_clock_tree.rst
+.. _slice_05_first_route.rst: slice_05_first_route.rst
+.. _slice_06_signoff.rst: slice_06_signoff.rst
+
+The picture ``fic_slice_route.png`` shows the routed slice of run 7
+(``make slice-route-image``).
+
+Figures of runs 7 and later are sign-off's own, with its extraction. The
+counter macros have a typical view only, so every path through them is an
+estimate.
 
 .. _slice_01_crc_depth.rst: slice_01_crc_depth.rst
 .. _slice_02_test_enables.rst: slice_02_test_enables.rst
@@ -120,3 +218,13 @@ At the top the area is dominated by the four slice abstracts. The picture
 
 .. _top_01_grid_ties.rst: top_01_grid_ties.rst
 .. _top_02_first_place.rst: top_02_first_place.rst
+.. _top_03_clock_tree.rst: top_03_clock_tree.rst
+.. _top_04_global_route.rst: top_04_global_route.rst
+
+Runs T5 to T8 were made with ``make cts-top`` and ``make groute-top`` on
+slice views written by hand from the slice's clock tree database, because the
+placed-slice views carry no clock latency. From T5 on, hold is read at the
+slow corner after the clock tree with placement parasitics, and at global
+route with its parasitics. T5 to T7 placed a netlist synthesized from newer
+top RTL than T4 (10,870 cells before buffering). The placement of T7 read
+-10.0 ps of setup with ideal clocks.

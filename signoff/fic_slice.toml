@@ -3,8 +3,8 @@ design = "designs/fic_slice.json"
 
 [files]
 synth = "build/fic_slice/1_synth.v"
-odb = "build/fic_slice/6_final.odb"
-gds = "build/fic_slice/6_final.gds"
+odb = "build/fic_slice/8_final.odb"
+gds = "build/fic_slice/8_final.gds"
 
 # port budgets of the partition, derived in the specification (Slice port budgets)
 [[timing.port]]
@@ -24,6 +24,16 @@ load_ff = 2
 
 [[timing.port]]
 name = ["scan_*", "clk"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+# Once stitched, the chain ends are timed in func and bist too, where scan_en holds shifting off.
+# They take the spine budget there, as the constraints of those modes state.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 

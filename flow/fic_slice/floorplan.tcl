@@ -82,13 +82,16 @@ source $platform_dir/openRoad/make_tracks.tcl
 # counter macros
 # Two columns of two, flush with the west, east and spine (south) edges. The kit's macro has its
 # pins on its west edge, so the west column is mirrored to face its pins to the logic in the middle.
+# The upper macro of a column stands one grid step (2.16 um) above the lower one. Abutted, the
+# wire to the upper macro's lowest pin (rd_out[0]) breaks M4 spacing to the lower macro's obstruction.
 set west_x $core_x0
 set east_x [expr {$core_x1 - $macro_width}]
+set upper_y [expr {$core_y0 + $macro_height + 2.16}]
 set slots [list \
     [list $west_x $core_y0 MY] \
-    [list $west_x [expr {$core_y0 + $macro_height}] MY] \
+    [list $west_x $upper_y MY] \
     [list $east_x $core_y0 R0] \
-    [list $east_x [expr {$core_y0 + $macro_height}] R0]]
+    [list $east_x $upper_y R0]]
 
 # Keep-outs leave a routing channel round each macro. A soft blockage along the pin edge keeps
 # global placement out of it, so that the hold buffers of the macro inputs can be legalized there later.

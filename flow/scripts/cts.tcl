@@ -3,6 +3,16 @@ source flow/scripts/load.tcl
 load_checkpoint 4_place.odb
 set block [ord::get_db_block]
 
+# Faster flavours for timing repair join the database here, so that flops and the tree keep the
+# flavours of placement. Repair in a later session links them to their Liberty.
+if {[info exists ::env(REPAIR_LEFS)]} {
+    foreach lef $::env(REPAIR_LEFS) {
+        if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+            read_lef -library $lef
+        }
+    }
+}
+
 # The platform estimates clock wires at M1 to M3 resistance. The tree is routed on M4 and up,
 # so it is built for M5 to avoid oversized buffers and a deep tree.
 set_wire_rc -clock -layer M5
@@ -16,7 +26,7 @@ foreach master $::env(CTS_LATE_MACROS) {
         if {![get_property $pin is_clock]} {
             continue
         }
-        set iterm [$block findITerm [get_full_name $pin]]
+        set iterm [sta::sta_to_db_pin $pin]
         lappend detached $iterm [$iterm getNet]
         $iterm disconnect
     }
@@ -34,7 +44,7 @@ set_propagated_clock [all_clocks]
 # clocked with the registers that it exchanges data with.
 set leaves {}
 foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-    set net [[$block findITerm [get_full_name $pin]] getNet]
+    set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
         continue
     }
@@ -67,5 +77,5 @@ foreach {iterm old_net} $detached {
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_clock_skew -digits 1
+report_clock_latency -digits 1
 write_db $build_dir/5_cts.odb

@@ -10,8 +10,18 @@ if {$::env(VIEW) eq "lef"} {
 
 # one corner per session, or the view of every corner gets the slow clock-to-output
 set timing_view 1
+
+# A routed source has its tree and extracted parasitics, so the view carries the tree's latency.
+set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
+if {$routed} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 set corner $::env(CORNERS)
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
