@@ -446,8 +446,8 @@ and stays high until reset. ``bist_fail`` and ``BIST_FAIL`` show the result.
 Macro numbers in ``BIST_FAIL`` are 4\ *k*\ +\ *j* for the counter macro of link
 *j* of slice *k*, and 16 to 19 for the per-source macros ``RF0`` to ``RF3``.
 
-``scan_en`` must stay low during a run: it holds every macro's enables low,
-so every macro fails. While ``bist_en`` is high, link beats are ignored, register writes to counter
+``scan_en`` must stay low during a run, because it puts every flop into shift
+and holds every macro's enables low. While ``bist_en`` is high, link beats are ignored, register writes to counter
 words are acknowledged and ignored, counter reads return 0, and snapshot
 writes are acknowledged and leave ``SNAPSHOT_SOURCE`` unchanged. Other
 registers work as usual. ``bist_start`` is taken only while ``bist_en`` is

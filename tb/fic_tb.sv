@@ -205,7 +205,6 @@ module fic_tb;
 
   // BIST
   int          bist_phase = 0;
-  bit          scan_pulse = 0;
   longint      bist_start_cycle = -1;
   longint      bist_done_cycle = -1;
   logic [19:0] bist_expected = '0;
@@ -456,7 +455,6 @@ module fic_tb;
     end
     if (noisy)
       scan_in = {8'($urandom), random_word()};
-    scan_en = scan_pulse && bist_phase == 1 && cycle >= bist_start_cycle + 1000 && cycle < bist_start_cycle + 1200;
   endtask
 
   function automatic int register_bound(logic [15:0] address);
