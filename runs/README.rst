@@ -1,8 +1,8 @@
 Runs
 ====
 
-Every run of ``fic_slice`` below was made with ``make place-slice`` at
-``DESC_DEPTH`` 8, four threads, at the slow corner (SS, 0.63 V, 100 C) with
+Runs 1 to 8 of ``fic_slice`` were made at ``DESC_DEPTH`` 8 and run 9 at 9,
+all with four threads, at the slow corner (SS, 0.63 V, 100 C) with
 the functional constraints. Placement timing uses ideal clocks and estimated
 wire parasitics, and the counter macros have a typical view only, so every
 figure here is an estimate. Hold at placement is given for completeness and
@@ -101,6 +101,16 @@ means little before the clock tree is built.
      - 0
      - 6,130 (58%)
      - `slice_06_signoff.rst`_
+   * - 9
+     - ``fic_slice``
+     - GDS, sign-off PASS
+     - 37.5
+     - 0
+     - 5.6
+     - 0
+     - 0
+     - 6,238 (58.5%)
+     - `slice_07_depth9_signoff.rst`_
    * - T1
      - ``fic_top``
      - placement
@@ -181,6 +191,36 @@ means little before the clock tree is built.
      - not routed
      - 48,840 (84%)
      - `top_04_global_route.rst`_
+   * - T9
+     - ``fic_top``
+     - global route, repair stopped
+     - -1,595.0
+     - -254,889
+     - -367.4
+     - 0
+     - not routed
+     - 48,870 (84%)
+     - `top_05_abstract_and_spine.rst`_
+   * - T10
+     - ``fic_top``
+     - detailed route, pin access failed
+     - 10.3
+     - 0
+     - 10.6
+     - 0
+     - not routed
+     - 48,965 (81%)
+     - `top_05_abstract_and_spine.rst`_
+   * - T11
+     - ``fic_top``
+     - detailed route, pin access failed
+     - 10.3
+     - 0
+     - 10.2
+     - 0
+     - not routed
+     - 48,969 (81%)
+     - `top_05_abstract_and_spine.rst`_
 
 Area counts cells, taps and macros, with the utilization of the core in
 parentheses. Runs 1 and 2 used the RTL before the counter unit took a result
@@ -198,6 +238,7 @@ DRC counts the router's markers.
 .. _slice_04_clock_tree.rst: slice_04_clock_tree.rst
 .. _slice_05_first_route.rst: slice_05_first_route.rst
 .. _slice_06_signoff.rst: slice_06_signoff.rst
+.. _slice_07_depth9_signoff.rst: slice_07_depth9_signoff.rst
 
 The picture ``fic_slice_route.png`` shows the routed slice of run 7
 (``make slice-route-image``).
@@ -220,6 +261,7 @@ At the top the area is dominated by the four slice abstracts. The picture
 .. _top_02_first_place.rst: top_02_first_place.rst
 .. _top_03_clock_tree.rst: top_03_clock_tree.rst
 .. _top_04_global_route.rst: top_04_global_route.rst
+.. _top_05_abstract_and_spine.rst: top_05_abstract_and_spine.rst
 
 Runs T5 to T8 were made with ``make cts-top`` and ``make groute-top`` on
 slice views written by hand from the slice's clock tree database, because the
@@ -228,3 +270,11 @@ slow corner after the clock tree with placement parasitics, and at global
 route with its parasitics. T5 to T7 placed a netlist synthesized from newer
 top RTL than T4 (10,870 cells before buffering). The placement of T7 read
 -10.0 ps of setup with ideal clocks.
+
+From T9 on, top runs use slice views written from the routed slice (``make
+top-slice-views``) and go on from the floorplan as far as they can (``make
+route-top`` and later stages). WNS and TNS are those of the slow corner and
+hold that of the fast corner, at the last stage reached, after the global
+route's repair where it ran. T9 stopped before that repair and gives its
+figures before it. The die of T10 and later runs is 225.72 x 270.0 um, so
+their utilization is taken over a larger core.
