@@ -80,10 +80,13 @@ module fic_counter_unit #(
 
   // clear walk
   // the address wraps while reset is held, so every word is cleared in any 256 cycles of a reset,
-  // whatever state the unit starts in
+  // whatever state the unit starts in; it is cleared outside reset so that four-state simulation
+  // starts the walk from a known address
   always_ff @(posedge clk) begin
     if (!rst_n)
       clear_count <= clear_count + 8'd1;
+    else
+      clear_count <= 8'd0;
   end
 
   assign walk_active = !rst_n;
