@@ -1,7 +1,7 @@
 Runs
 ====
 
-Runs 1 to 8 of ``fic_slice`` were made at ``DESC_DEPTH`` 8 and run 9 at 9,
+Runs 1 to 8 of ``fic_slice`` were made at ``DESC_DEPTH`` 8 and runs 9 and 10 at 9,
 all with four threads, at the slow corner (SS, 0.63 V, 100 C) with
 the functional constraints. Placement timing uses ideal clocks and estimated
 wire parasitics, and the counter macros have a typical view only, so every
@@ -110,6 +110,16 @@ means little before the clock tree is built.
      - 0
      - 0
      - 6,238 (58.5%)
+     - `slice_07_depth9_signoff.rst`_
+   * - 10
+     - ``fic_slice``
+     - GDS, sign-off PASS
+     - 42.6
+     - 0
+     - 4.0
+     - 0
+     - 0
+     - 6,229 (58.7%)
      - `slice_07_depth9_signoff.rst`_
    * - T1
      - ``fic_top``
@@ -221,6 +231,26 @@ means little before the clock tree is built.
      - not routed
      - 48,969 (81%)
      - `top_05_abstract_and_spine.rst`_
+   * - T12
+     - ``fic_top``
+     - detailed route, stopped
+     - 10.3
+     - 0
+     - 10.2
+     - 0
+     - 5,013
+     - 48,969 (81%)
+     - `top_06_detailed_route.rst`_
+   * - T13
+     - ``fic_top``
+     - detailed route, fill failed
+     - 10.2
+     - 0
+     - 10.2
+     - 0
+     - 0
+     - 48,969 (81%)
+     - `top_06_detailed_route.rst`_
 
 Area counts cells, taps and macros, with the utilization of the core in
 parentheses. Runs 1 and 2 used the RTL before the counter unit took a result
@@ -262,6 +292,7 @@ At the top the area is dominated by the four slice abstracts. The picture
 .. _top_03_clock_tree.rst: top_03_clock_tree.rst
 .. _top_04_global_route.rst: top_04_global_route.rst
 .. _top_05_abstract_and_spine.rst: top_05_abstract_and_spine.rst
+.. _top_06_detailed_route.rst: top_06_detailed_route.rst
 
 Runs T5 to T8 were made with ``make cts-top`` and ``make groute-top`` on
 slice views written by hand from the slice's clock tree database, because the

@@ -3,15 +3,15 @@ fic_slice,bench_bist_cycles,5128
 fic_slice,bench_mask_latency_cycles,11
 fic_slice,bench_throughput_gbps,1088.2
 fic_slice,bench_verdict_latency_cycles,10
-fic_slice,cell_area_um2,3394.09
-fic_slice,core_area_um2,10660
-fic_slice,die_area_um2,11570.7
+fic_slice,cell_area_um2,3384.91
+fic_slice,core_area_um2,10615.2
+fic_slice,die_area_um2,11524
 fic_slice,excepted_endpoints,0
 fic_slice,exceptions,6
-fic_slice,hold_slack_ns,0.005588
+fic_slice,hold_slack_ns,0.003992
 fic_slice,period_ns,0.941
-fic_slice,power_mw,31.3204
-fic_slice,setup_slack_ns,0.037533
-fic_slice,synth_cells,22407
+fic_slice,power_mw,31.3921
+fic_slice,setup_slack_ns,0.042571
+fic_slice,synth_cells,22251
 fic_slice,timed_endpoints,22945
-fic_slice,wire_length_um,111625
+fic_slice,wire_length_um,110641

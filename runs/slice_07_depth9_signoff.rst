@@ -71,3 +71,52 @@ sign-off sets scan-mode mutants aside by its own rule.
 Every timing figure through the counter macros rests on their typical-only
 view and is an estimate. The deck ran on 36 of the die's 121 windows, as the
 command draws them. Flat timing with the top level was not run here.
+
+Run 10: the walk address
+------------------------
+
+The four-state reset simulation (``make check-reset-x``) then read unknown
+counter words after reset: the wrapping walk address of run 9 starts unknown
+in simulation and never resolves. The RTL now clears that address whenever
+reset is released, as the register-file walk does, and run 10 rebuilt the
+slice from synthesis with it. Synthesis gave 22,251 cells, and the core came
+out one site column narrower (102.384 x 103.680 um, die 106.704 x 108.0 um).
+The sign-off command passed every check again::
+
+    SIGNOFF PASS fic_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 9
+     - Run 10
+   * - synthesized cells
+     - 22,407
+     - 22,251
+   * - setup slack, slow (ps)
+     - 37.5
+     - 42.6
+   * - hold slack, fast (ps)
+     - 5.6
+     - 4.0
+   * - mean clock arrival, slow (ps)
+     - 162.3
+     - 170.8
+   * - skew over registers, slow (ps)
+     - 26.8
+     - 23.9
+   * - clock-pin slew, typical (ps)
+     - 52.2
+     - 48.3
+   * - workload power (mW)
+     - 31.3
+     - 31.4
+   * - static IR drop (% of 0.7 V)
+     - 0.33
+     - 0.42
+   * - utilization at sign-off (%)
+     - 58.5
+     - 58.7
+
+The figures of run 10 were recorded in ``runs/signoff.csv``.
