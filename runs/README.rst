@@ -251,6 +251,16 @@ means little before the clock tree is built.
      - 0
      - 48,969 (81%)
      - `top_06_detailed_route.rst`_
+   * - T14
+     - ``fic_top``
+     - final database and GDS
+     - 14.9
+     - 0
+     - -7.2
+     - 0
+     - 0
+     - 48,969 (81%)
+     - `top_06_detailed_route.rst`_
 
 Area counts cells, taps and macros, with the utilization of the core in
 parentheses. Runs 1 and 2 used the RTL before the counter unit took a result
@@ -309,3 +319,7 @@ hold that of the fast corner, at the last stage reached, after the global
 route's repair where it ran. T9 stopped before that repair and gives its
 figures before it. The die of T10 and later runs is 225.72 x 270.0 um, so
 their utilization is taken over a larger core.
+
+T14 gives its figures from the final database with extracted parasitics, read
+in one session for both corners, and its DRC count is that of the router.
+The picture ``fic_top_route.png`` shows run T14 (``make top-route-image``).

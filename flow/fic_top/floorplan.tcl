@@ -33,7 +33,11 @@ set core_margin 0.54
 set side_edge 1.08
 set link_edge 2.16
 set channel 10.8
-set spine 40.5
+
+# The register files block M2 and M4 across 33.6 um of the spine, and every east-west bus
+# passes beside them. A 48.6 um spine leaves 7 um above and below each one, where 40.5 um
+# overflowed at global route.
+set spine 48.6
 
 # Slices go on a grid shared by the sites and the M3 and M5 tracks (0.432 um) and by the
 # rows and the M4 tracks (2.16 um), so that their pins land on the top's tracks.
@@ -86,7 +90,8 @@ set rf_height [um [$rf_master getHeight]]
 set update_width 60.0
 set access_channel 10.8
 set centre [expr {$die_width / 2}]
-set rf_y [on_grid [expr {($spine_bottom + $spine_top - $rf_height) / 2}] $core_margin 0.27]
+# on the rows and on the M4 tracks, which the macro pins are drawn on (2.16 um is common to both)
+set rf_y [on_grid [expr {($spine_bottom + $spine_top - $rf_height) / 2}] 0 2.16]
 set rf1_x [on_grid [expr {$centre - $update_width / 2 - $rf_width}] $core_margin 0.054]
 set rf0_x [on_grid [expr {$rf1_x - $access_channel - $rf_width}] $core_margin 0.054]
 set rf2_x [on_grid [expr {$centre + $update_width / 2}] $core_margin 0.054]
@@ -94,6 +99,26 @@ set rf3_x [on_grid [expr {$rf2_x + $rf_width + $access_channel}] $core_margin 0.
 foreach name $expected x [list $rf0_x $rf1_x $rf2_x $rf3_x] orientation {MY MY R0 R0} {
     place_macro -macro_name $name -location [list $x $rf_y] -orientation $orientation -exact
     puts [format "%s at %.3f %.3f %s" $name $x $rf_y $orientation]
+}
+
+# One tie cell drives the 64 mask pins of each register file. It is the low-Vt tie, which the
+# floorplan's own tie repair leaves alone, so the mask pins don't get 256 ties inside the halos.
+set tie_master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_L]
+foreach name $expected number {0 1 2 3} {
+    set tie [odb::dbInst_create $block $tie_master rf${number}_wmask_tie]
+    set net [odb::dbNet_create $block rf${number}_wmask_high]
+    [$tie findITerm H] connect $net
+    set masks 0
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[string match {wmask_in*} [[$iterm getMTerm] getName]]} {
+            $iterm disconnect
+            $iterm connect $net
+            incr masks
+        }
+    }
+    if {$masks != 64} {
+        error "$name has $masks mask pins"
+    }
 }
 
 # Soft blockages over the access channels keep global placement out of them, so that the
@@ -157,8 +182,10 @@ set_io_pin_constraint -pin_names $west_pins -region left:$spine_range
 set_io_pin_constraint -pin_names $east_pins -region right:$spine_range
 place_pins -hor_layers {M4 M6} -ver_layers {M5}
 
-# rows stop at the macros, taps along what remains
+# Rows stop at the macros, taps along what remains. Above and below a macro the rows keep
+# to one row of it, so that the link margins keep five rows for the port buffers and the
+# hold delay cells of the link inputs.
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_$::env(CELL_SUFFIX) \
     -endcap_master TAPCELL_ASAP7_75t_$::env(CELL_SUFFIX) \
-    -halo_width_x $halo -halo_width_y $halo
+    -halo_width_x $halo -halo_width_y 0.27
