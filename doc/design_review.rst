@@ -6,8 +6,8 @@ working concrete cases through it. Only faults shown by a failing case are
 listed. Rows 1 to 9 are the findings of the first review, rows 10 to 13 the
 cases of a second review of the changed architecture, and rows 14 to 18
 faults found while writing the specification, the RTL and the testbench. Every fix is part of the
-specification or the interface manual. No test or layout run has been made
-yet.
+specification or the interface manual. The status gives the outcome of the named bench runs and of the layout runs
+recorded in the table of runs.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ yet.
        snapshot, acknowledged at once, which reads at the first free port
        cycle with no write of the source in flight and then sets done.
      - ``+test=registers``
-     - not run yet
+     - passes
    * - 2
      - ``lnk_sop`` stuck high on link 0 ends a short cell on every beat, and
        each result needs a read-modify-write of the counter macro, which
@@ -43,7 +43,7 @@ yet.
        cycles plus a drained queue, which a buffer of ``DESC_DEPTH``/2 + 3
        entries covers (row 17).
      - ``+test=malformed``
-     - not run yet
+     - passes
    * - 3
      - An update of source 3 on link 2 reads the word (value N), and a
        register write of 0 takes the free port edge before the update writes
@@ -54,7 +54,7 @@ yet.
        macro and then goes ahead of buffered updates. The write lands after
        every update already read and before any later one.
      - ``+test=registers``
-     - not run yet
+     - passes
    * - 4
      - After a reset in mid-traffic every ``next`` is 0. A source at
        sequence 40,000 gives a difference of -25,536, is judged STALE and
@@ -63,7 +63,7 @@ yet.
      - A synchronized bit per source, cleared by the reset walk. The first
        good cell of a source after reset is taken as in order.
      - ``+test=reset``
-     - not run yet
+     - passes
    * - 5
      - Links 0 to 3 of one slice end cells in cycles 0 to 3. With one top
        input register behind a registered ``dsc_ready``, descriptors cross
@@ -72,7 +72,7 @@ yet.
      - minor
      - A two-entry input buffer per slice at the top.
      - ``+test=latency``
-     - not run yet
+     - passes
    * - 6
      - Link 4 is removed with its streak one above the threshold and then
        goes idle. With a level clear, a restore always meets a clear in the
@@ -81,7 +81,7 @@ yet.
      - The mask bit is cleared on the event of a bad verdict, not on the
        level of the streak.
      - ``+test=mask``
-     - not run yet
+     - passes
    * - 7
      - With one source point per bump at a 50 um pitch, a recorded ASAP7
        case read 2.7% at 1.6 W/mm2. This die draws about 1.5 W/mm2 (54 mW of
@@ -91,7 +91,7 @@ yet.
      - Each bump is given to sign-off as its 16 um footprint of source points
        on the M9 straps, with one bump of each rail over the spine's centre.
      - sign-off ``ir`` of ``fic_top`` and ``fic_slice``
-     - not run yet
+     - fails: top 2.73% and 3.43% against 2.0% (top run T15)
    * - 8
      - With 200 ps of insertion in the top and 300 ps inside a slice, the
        ``dsc_*``, ``res_*`` and ``sreg_*`` registers on the two sides of the
@@ -102,7 +102,7 @@ yet.
        a slice. The top's registers and register file clock pins are delayed
        to the slices' mean register arrival, taken from the slice abstract.
      - ``make check-clock``
-     - not run yet
+     - passes: flat skew 84.7 ps at SS (top run T15)
    * - 9
      - ``clk`` and ``rst_n`` of the slice were placed on its outer edge while
        the clock is fed from the spine, which adds about 100 um and 30 to
@@ -110,7 +110,7 @@ yet.
      - minor
      - ``clk`` and ``rst_n`` sit at the middle of the slice's spine edge.
      - ``make check-floorplan``
-     - not run yet
+     - passes (top run T15)
    * - 10
      - The checker is reset while the reassembly buffer keeps running. The
        checker's tags restart at 0 and the buffer's do not, so every later
@@ -119,7 +119,7 @@ yet.
      - Input ``lnk_tag_clear`` from the reassembly buffer restarts the tags
        of all links. Both blocks number cells from 0 by the same rule.
      - ``+test=reset``
-     - not run yet
+     - passes
    * - 11
      - The architecture did not say which verdicts count toward a streak. If
        sequence verdicts counted, a source that restarts its numbers would
@@ -129,7 +129,7 @@ yet.
      - Bad is CRC or FRAME only, and any other verdict ends the streak.
        Sequence checks follow merge order.
      - ``+test=mask``
-     - not run yet
+     - passes
    * - 12
      - Link 6 fails with its streak at 20 under a threshold of 30. Software
        lowers the threshold to 10. With a clear on the streak rising above
@@ -139,7 +139,7 @@ yet.
      - Every bad verdict that leaves the streak above the threshold in force
        clears the mask bit. The link goes at its next bad verdict.
      - ``+test=mask``
-     - not run yet
+     - passes
    * - 13
      - Sign-off takes each hardened slice's power from its own run and
        feeds its current into the top grid at the slice's M6 supply pins. A
@@ -149,7 +149,7 @@ yet.
      - The top's M8 and M9 mesh and the M7 straps to the slices are sized
        for the whole die.
      - sign-off ``ir`` of ``fic_top``
-     - not run yet
+     - runs: the top counts each slice at 31.4 mW and fails its 2.0% (top run T15)
    * - 14
      - Two full cells of source 5 on link 1 leave the merges in consecutive
        cycles. To finish one update every two cycles, the second update reads
@@ -159,7 +159,7 @@ yet.
      - The second of two updates of one word takes the word written by the
        first from a register instead of the macro's read data.
      - ``+test=workload``, ``+test=random``
-     - not run yet
+     - passes
    * - 15
      - A restore of link 3 lands on the same edge as a CRC verdict of link 3
        that increments its streak. The interface manual allowed the streak to
@@ -168,7 +168,7 @@ yet.
      - The restore clears the streak first and the verdict is then counted,
        so the streak reads 1. The interface manual states it.
      - ``+test=mask``
-     - not run yet
+     - passes
    * - 16
      - The interface manual gives the verdict four cycles after a descriptor
        wins the top merge. An isolated cell is chosen by the merge in cycle
@@ -178,7 +178,7 @@ yet.
      - The count starts from the cycle in which the descriptor is held in the
        issue register. The interface manual says so.
      - ``+test=latency``
-     - not run yet
+     - passes
    * - 17
      - Link 2's queue is full after the top served other slices for a long
        time. When they fall idle, the queue, the ``dsc_*`` register, the two
@@ -190,7 +190,7 @@ yet.
      - The buffer holds ``DESC_DEPTH``/2 + 3 entries, and a register access
        waits for an empty result buffer as well as for no open update.
      - ``+test=malformed``, ``+test=registers``
-     - not run yet
+     - passes
    * - 18
      - A register read of a counter word on an idle link is acknowledged 9
        cycles after ``reg_req`` rises: port register, slice bus, slice
@@ -200,4 +200,4 @@ yet.
      - The bound for a counter access on an idle macro is 10 cycles. No
        requirement sets it, and the path has no spare stage to remove.
      - ``+test=registers`` and every run that reads counters
-     - not run yet
+     - passes

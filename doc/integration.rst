@@ -193,8 +193,8 @@ are what the slice Liberty views are built against.
      - ``fic_slice``
      - ``fic_top``
    * - outline
-     - 106.272 x 108.0 um (core 101.952 x 103.680 um)
-     - 225.72 x 261.36 um die
+     - 106.704 x 108.0 um (core 102.384 x 103.680 um)
+     - 226.584 x 270.0 um die
    * - routing layers
      - M1 to M6
      - M1 to M7
@@ -356,9 +356,9 @@ level while ``scan_en`` is high.
 Floorplan and power
 -------------------
 
-The die is 225.72 x 261.36 um. The four slices stand in two rows, with a
+The die is 226.584 x 270.0 um. The four slices stand in two rows, with a
 channel of 10.8 um (at most 12 um) between the two slices of a row and a
-spine 41.04 um high between the rows that holds the top logic and its four register
+spine 49.68 um high between the rows that holds the top logic and its four register
 files. The derivation is given in the specification, section Floorplan. The
 final outline will be taken from the top-level LEF abstract.
 

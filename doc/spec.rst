@@ -518,22 +518,25 @@ spine-edge pins sit in the middle third of that edge (about 35 um, four M5
 tracks a pin), with ``clk`` and ``rst_n`` at its centre. The slice routes on
 M1 to M6, with M1 rails and M5 and M6 straps, and its supply pins on M6.
 
-The top die is 225.72 x 261.36 um. The slice abstract is 106.272 x 108.0 um,
+The top die is 226.584 x 270.0 um. The slice abstract is 106.704 x 108.0 um,
 because it carries the slice's own 2.16 um margin around its core. Two slice
-widths and a 10.8 um channel, with 1.296 um at the west edge and 1.08 um at
-the east edge, give the width. Two slice heights and a 41.04 um spine, with
-2.16 um at the north and south edges for one row of link port buffers, give
-the height. Slices stand on a 0.432 um grid in x and a 2.16 um grid in y, so
-the spine comes out at 41.04 um for a target of 40.5 um. The plan's estimate
-was about 222 x 246 um, for a slice of 104 x 101 um without margins.
+widths and a 10.8 um channel, with about 1.1 um at the west and east edges,
+give the width. Two slice heights and a spine of 49.68 um, with 2.16 um at the
+north and south edges for one row of link port buffers, give the height.
+Slices stand on a 0.432 um grid in x and a 2.16 um grid in y, so the spine
+comes out at 49.68 um for a target of 48.6 um. The register files block M2 to
+M4 across 33.6 um of the spine and every east-west bus passes beside them: a
+spine of 41 um overflowed at global route, and 48.6 um leaves about 7 um above
+and below each register file. The plan's estimate was about 222 x 246 um, for
+a slice of 104 x 101 um without margins and a 40 um spine.
 
 The south row is the same slice abstract placed MX, with
 its outer edge facing south. Link pins of the top line up with the slices' link
 pins.
 
-The spine is about 41 um high because the register files (33.6 um) stand
-upright in it with a row of cells above and below. It holds about 1,650 um2 of
-top cells and 1,124 um2 of register files in about 9,260 um2, which leaves room for the
+The register files (33.6 um) stand upright in the spine with routing room
+above and below. It holds about 1,650 um2 of top cells and 1,124 um2 of
+register files in about 11,200 um2, which leaves room for the
 four descriptor buses, the result returns, the register bus and the BIST and
 scan wiring that converge there. From west to east it holds the register port
 and BIST controller, the streak and mask logic with the ``spray_mask``

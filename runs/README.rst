@@ -261,6 +261,16 @@ means little before the clock tree is built.
      - 0
      - 48,969 (81%)
      - `top_06_detailed_route.rst`_
+   * - T15
+     - ``fic_top``
+     - GDS, sign-off FAIL
+     - 28.7
+     - 0
+     - -0.1
+     - 0
+     - 40
+     - see record
+     - `top_07_signoff.rst`_
 
 Area counts cells, taps and macros, with the utilization of the core in
 parentheses. Runs 1 and 2 used the RTL before the counter unit took a result
@@ -303,6 +313,7 @@ At the top the area is dominated by the four slice abstracts. The picture
 .. _top_04_global_route.rst: top_04_global_route.rst
 .. _top_05_abstract_and_spine.rst: top_05_abstract_and_spine.rst
 .. _top_06_detailed_route.rst: top_06_detailed_route.rst
+.. _top_07_signoff.rst: top_07_signoff.rst
 
 Runs T5 to T8 were made with ``make cts-top`` and ``make groute-top`` on
 slice views written by hand from the slice's clock tree database, because the
@@ -322,4 +333,5 @@ their utilization is taken over a larger core.
 
 T14 gives its figures from the final database with extracted parasitics, read
 in one session for both corners, and its DRC count is that of the router.
-The picture ``fic_top_route.png`` shows run T14 (``make top-route-image``).
+The picture ``fic_top_route.png`` shows run T15 and ``fic_slice_route.png``
+run 10 (``make top-route-image``, ``make slice-route-image``).

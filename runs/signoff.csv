@@ -15,3 +15,20 @@ fic_slice,setup_slack_ns,0.042571
 fic_slice,synth_cells,22251
 fic_slice,timed_endpoints,22945
 fic_slice,wire_length_um,110641
+fic_top,bench_bist_cycles,5128
+fic_top,bench_mask_latency_cycles,11
+fic_top,bench_throughput_gbps,1088.2
+fic_top,bench_verdict_latency_cycles,10
+fic_top,cell_area_um2,1719.13
+fic_top,core_area_um2,60642.5
+fic_top,die_area_um2,61177.7
+fic_top,excepted_endpoints,6
+fic_top,exceptions,7
+fic_top,hold_slack_ns,-0.000112
+fic_top,max_delays_ns,0.4
+fic_top,period_ns,0.941
+fic_top,power_mw,167.617
+fic_top,setup_slack_ns,0.028721
+fic_top,synth_cells,10896
+fic_top,timed_endpoints,16217
+fic_top,wire_length_um,136830
