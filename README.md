@@ -23,7 +23,7 @@ share, and 40 DRC markers of one via rule in the spine's power grid. Flat timing
 corner. Every miss stands in `signoff/pending` with its figure, and the run
 records in `runs/` give causes and the next fixes. CI (`make ci`) passes.
 
-Figures below come from commit FIGURES_COMMIT and the runs named beside
+Figures below come from commit `97ae134` and the runs named beside
 them. The RTL is frozen at `cd1f54c` (see `runs/rtl_freeze.rst`).
 
 ## Targets and results
