@@ -4,6 +4,7 @@ include flow/common.mk
 include flow/slice.mk
 -include flow/top.mk
 -include flow/dft.mk
+-include flow/handoff.mk
 -include model/model.mk
 
 all: gds-slice slice-views gds-top
@@ -12,7 +13,7 @@ all: gds-slice slice-views gds-top
 ci:
 	bash scripts/ci.sh
 
-handoff: handoff-top
+handoff: handoff-views
 
 # both levels to GDS, the sign-off command at each level and the project's own checks;
 # every step runs, and the target fails if any of them failed

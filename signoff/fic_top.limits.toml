@@ -60,3 +60,7 @@ max = 13
 [[goal]]
 figure = "bench_bist_cycles"
 max = 8000
+
+[[goal]]
+figure = "die_area_um2"
+max = 61200
