@@ -17,7 +17,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 if {![info exists ::timing_view] || !$::timing_view} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 2 [all_outputs]
+# output loads of the top's nets at the slice pins, from the flat run, rounded up
+set_load 8 [get_ports {sreg_ack sreg_rdata[*]}]
+set_load 25 [get_ports {dsc_valid dsc_link[*] dsc_tag[*] dsc_src[*] dsc_seq[*] dsc_stat[*]}]
+set_load 26 [get_ports {scan_out[*]}]
+set_load 28 [get_ports {bist_done bist_fail[*]}]
 
 # budgets against the mean register clock arrival
 source /opt/signoff/sdc.tcl

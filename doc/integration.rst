@@ -134,41 +134,190 @@ timeout.
 Hand-off views
 --------------
 
-``make handoff`` is the target that builds the views below into
-``build/handoff/``. These views are not built yet, because neither level has
-been routed.
+``make handoff`` writes the views below into ``build/handoff/``. It takes the
+routed databases as they stand: the top from ``build/fic_top/`` and the slice
+that the top was built with from ``build/fic_top/slice_views/``. It never
+rebuilds a level, so both levels and the flat SPEF of ``make
+check-flat-timing`` must exist first, as ``make signoff`` leaves them. Before
+any view is written, the target checks that the top's database is complete,
+that the top's copy of the slice views still matches its checksums, and that
+``build/fic_slice/`` still holds that slice. A failed step or a missing file
+fails the target. Each file is a make target of its own, for example
+``make build/handoff/fic_top_slow.lib``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 40
+   :widths: 16 38 46
 
    * - View
      - Files
-     - Use
+     - Source
    * - GDS
-     - ``fic_top.gds``
-     - the block with the four slices merged in
+     - ``fic_top.gds``, ``fic_slice.gds``
+     - the top's ``8_final.gds``, which contains the slice layout, and the
+       slice layout merged into it
    * - LEF abstract
      - ``fic_top.lef``, ``fic_slice.lef``
-     - chip floorplan and routing, and partition-level work on the slice
+     - the top's abstract written from its ``8_final.odb``, and the trimmed
+       slice abstract with which the top was placed and routed
    * - Liberty
-     - ``fic_top_slow.lib``, ``fic_top_fast.lib``,
-       ``fic_top_typical.lib``, and the same for ``fic_slice``
-     - timing at SS (0.63 V, 100 C), FF and TT
-   * - Netlist
+     - ``fic_top_slow.lib``, ``fic_top_fast.lib``, ``fic_top_typical.lib``,
+       and the same for ``fic_slice``
+     - written from ``8_final.odb`` and ``8_final.spef`` with the ``func``
+       constraints, one OpenROAD session per corner
+   * - Netlist with scan
      - ``fic_top.v``, ``fic_slice.v``
-     - Verilog with scan flops and stitched chains
+     - ``8_final.v``, routed, with the stitched chains
+   * - Netlist without scan
+     - ``fic_top_noscan.v``, ``fic_slice_noscan.v``
+     - ``1_synth.v``, the synthesized netlist
    * - SPEF
      - ``fic_top.spef``, ``fic_slice.spef``
-     - extracted parasitics of each level, for flat timing
+     - ``8_final.spef``, for both corners
    * - SDC
      - ``fic_top.func.sdc``, ``fic_top.bist.sdc``, ``fic_top.shift.sdc``
-     - constraints of each mode
+     - each mode's constraints, written as plain SDC from ``8_final.odb``
+   * - Slice budget
+     - ``fic_slice.budget.slow.sdc``, ``fic_slice.budget.fast.sdc``,
+       ``fic_slice.budget.sdc``, ``fic_slice.budget.txt``
+     - flat timing of both routed netlists and the merged SPEF, in ``func``
+   * - Scan chains
+     - ``fic_top.chains``
+     - ``make handoff-chains``, from both routed netlists
 
-The hand-off SDC must be plain SDC written from the routed database. The
-constraints kept in the repository call a procedure of the sign-off tool to
-refer port delays to the mean register arrival, and a chip flow does not have
-that procedure.
+The netlist without scan is the synthesized netlist, before the flow replaces
+its flops with scan flops at placement. It has no chains (``scan_out`` is tied
+low), no clock tree and none of the later buffering and repair, so it serves
+equivalence checking and simulation but not timing.
+
+The kit has one set of extraction rules. The flow therefore extracts each
+level once, and the slow and fast analyses read the same parasitics from one
+SPEF per level.
+
+The Liberty views are written without driving cells, because
+``write_timing_model`` adds a driving cell's delay to every arc. Their arcs
+start from an ideal edge at ``clk``. Setup and hold are single values, and
+clock to output depends on the load alone, so the views do not see the
+transition of the clock or of an input at the pins.
+
+The mode SDC counts port delays from the clock pin of the register nearest
+the block's mean clock arrival (``-reference_pin``), as the flow's constraints
+do. It therefore applies to the block's netlist and not to its Liberty view,
+which has no such pin.
+
+Slice budget
+~~~~~~~~~~~~
+
+The slice budget gives the boundary of ``fic_slice`` as the top delivers it in
+``func``, at every slice pin and worst over the four slices: input and output
+delays, the source latency and transition of the clock at ``clk``, the
+transition at each input and the load on each output. The delays exclude
+clock uncertainty, which the slice's own constraints add. Maximum input
+delays count from the late clock arrival at the slice's clock pin and minimum
+input delays from the early one, and output delays the other way round. The
+early and late source latency carry the top's own spread, which reconvergence
+removes again on paths inside the slice. The latest input arrival is taken at
+the slice's first cells and the earliest at the top's driver. Output
+requirements are taken at the top's first pin after the slice, because the
+slice times its port with the whole top load lumped on it. That load is the
+top's extracted wire plus the pin capacitance that it drives.
+
+``fic_slice.budget.slow.sdc`` and ``fic_slice.budget.fast.sdc`` hold each
+corner's budget. ``fic_slice.budget.sdc`` takes the worse of the two for a
+flow that times both corners with one file, which makes it pessimistic for
+hold. ``fic_slice.budget.txt`` gives the clock at each slice's clock pin and
+every port group at each corner, with the delays also counted from the
+slice's mean register arrival, the reference of the slice's own
+constraints. ``bist`` and ``shift`` are not budgeted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - At the slice pins
+     - Slow
+     - Fast
+   * - clock arrival at ``clk``, early to late
+     - 133.2 to 154.8 ps
+     - 81.7 to 96.0 ps
+   * - clock transition at ``clk``
+     - 59.6 to 64.1 ps
+     - 51.9 to 56.0 ps
+   * - clock latency inside the slice, to the mean register
+     - 142.7 ps
+     - 88.5 to 88.6 ps
+   * - input transition, link pins
+     - 10.6 to 21.8 ps
+     - 5.0 to 10.3 ps
+   * - input transition, spine pins
+     - 14.4 to 498.2 ps
+     - 7.2 to 342.6 ps
+   * - output load
+     - 0.8 to 27.5 fF
+     - 0.9 to 27.6 fF
+
+Views as read
+~~~~~~~~~~~~~
+
+Every view was read once on top run T15 and slice run 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Found
+   * - GDS
+     - ``fic_top`` is the only top cell of 177. ``fic_slice`` is placed four
+       times and holds 217,134 shapes of its own and 131 cells, over
+       106.704 x 108.0 um. ``fakeram_256x64`` and ``fakeregfile_128x64`` are
+       empty, because the kit has no layout of either macro.
+   * - LEF abstract
+     - ``fic_top`` is 226.584 x 270.0 um. Its 1,056 link pins are on M5, 528
+       on each of the north and south edges in line with the slice pins, and
+       ``clk`` and ``lnk_tag_clear`` are on M5 in the north channel at x =
+       113.4 and 114.6 um. The 16 verdict pins on the east edge and the 249
+       west pins are on M4 between y = 111.3 and 158.7 um, inside the spine
+       (110.16 to 159.84 um). No signal pin is on M6. The supply pins are on
+       M9. ``fic_slice`` has its 264 link pins on the outer edge and its 174
+       spine pins on M5 between x = 36.4 and 69.7 um, the middle third of the
+       106.7 um edge, with ``clk`` at 53.3 um.
+   * - Liberty, top
+     - With ``BUFx4_ASAP7_75t_R`` driving ``clk`` and the loads of the
+       constraints, ``fic_top_slow.lib`` puts ``vrd_valid``,
+       ``spray_mask[0]`` and ``reg_ack`` at 549.6, 528.8 and 508.2 ps, 34 to
+       38 ps earlier than flat timing (586.1, 566.5 and 542.5 ps), because it
+       does not see the 71 ps transition at ``clk``. Its setup value at
+       ``lnk_data[0]`` (-82.3 ps) is 14 ps above the flat figure.
+   * - Liberty, slice
+     - Against its corner's budget, ``fic_slice_slow.lib`` gives setup slacks
+       within 9 ps of flat timing on the link inputs. On spine inputs with slow
+       edges it reads up to 80 ps optimistic (``scan_in[2]`` 192.4 ps against
+       112.5 ps flat), and on outputs between 37 ps pessimistic (``sreg_ack``)
+       and 35 ps optimistic (``dsc_valid``). At the fast corner the figures
+       compared lie within 39 ps. Timing of the top on the slice views is
+       therefore no substitute for flat timing.
+   * - Slice budget
+     - The routed slice, timed alone with its SPEF, 30 and 8 ps of
+       uncertainty and 5% derate, has 3.7 ps of setup slack (``scan_out[0]``,
+       12.7 ps in flat timing) and 38.8 ps of hold slack against the slow
+       budget, and 267.7 and 1.9 ps against the fast one. Against the
+       combined file it misses hold by 33.2 ps at the slow corner and
+       44.4 ps at the fast corner. At the slow corner 55 of the 1,380 input
+       pins of the four slices have a transition above the 320 ps limit of
+       sign-off, up to 498 ps on
+       ``scan_in``, ``sreg_wdata``, ``sreg_addr`` and ``bist_start``, from the
+       top's long nets to the west pins.
+   * - SDC
+     - On the routed top netlist with the slice's slow view, the three files
+       give 28.7 ps (``func``, ``bist``) and 310.9 ps (``shift``) of setup
+       slack and 8.4 ps of hold slack at the slow corner. In each,
+       ``u_reset_sync.meta_n_reg/D`` is reported as unconstrained, since only
+       the 400 ps maximum delay from ``rst_n`` bounds it.
+   * - Netlist
+     - The routed netlists hold 1,789 (top) and 3,632 (slice) ``SDFH`` scan
+       flops, and the netlists without scan the same number of ``DFF``
+       flops and no ``SDFH``.
 
 Both macros (``fakeram_256x64`` and ``fakeregfile_128x64``) have a typical
 model only. Every timing figure in the slow and fast Liberty views that passes

@@ -38,3 +38,6 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 FORCE:
 
 hash_stamp = @$(STAMP) $(1) $(2) -- '$(3)'
+
+# delay cells for hold repair after routing; synthesis may not use them
+ECO_HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

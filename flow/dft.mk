@@ -1,8 +1,8 @@
 DFT_DIR := build/dft
 
-# placed databases whose copies are stitched for the shift simulation
-SCAN_SLICE_SOURCE ?= $(SLICE_DIR)/4_place.odb
-SCAN_TOP_SOURCE ?= $(TOP_DIR)/4_place.odb
+# routed databases, whose netlists are simulated shifting through every chain
+SCAN_SLICE_SOURCE ?= $(SLICE_DIR)/8_final.odb
+SCAN_TOP_SOURCE ?= $(TOP_DIR)/8_final.odb
 SCAN_SLICE_DIR := $(DFT_DIR)/$(SLICE)
 SCAN_TOP_DIR := $(DFT_DIR)/$(TOP)
 
@@ -74,3 +74,37 @@ check-reset-x-fault: $(RESET_X_DIR)/reset_x_fault.vvp
 	else \
 	  cat $(RESET_X_DIR)/reset_x_fault.log; echo "check-reset-x failed the partition without reset, as it must"; \
 	fi
+
+# chain file for the pattern tool, traced through the routed netlists of the top and of the slice
+# that it was built with
+HANDOFF_CHAINS ?= $(HANDOFF_DIR)/$(TOP).chains
+HANDOFF_CHAINS_FAULT_DIR ?= $(DFT_DIR)/chains_fault
+CHAIN_LEFS = $(SC_LEFS) $(SLICE_REPAIR_LEFS) $(SLICE_MACRO_LEFS) $(TOP_MACRO_LEF)
+
+define write_chains
+python3 flow/$(TOP)/write_chains.py --top-netlist $(1) --slice-netlist $(2) \
+	  --top-report $(TOP_DIR)/reports/scan_chains.rpt --slice-report $(TOP_SLICE_SOURCE)/scan_chains.rpt \
+	  --lef $(CHAIN_LEFS) --output $(3)
+endef
+
+.PHONY: handoff-chains handoff-chains-fault
+handoff-chains:
+	@for file in $(TOP_DIR)/8_final.v $(TOP_SLICE_SOURCE)/8_final.v $(TOP_SLICE_SOURCE)/scan_chains.rpt; do \
+	  test -f $$file || { echo "missing $$file"; exit 1; }; \
+	done
+	@mkdir -p $(dir $(HANDOFF_CHAINS))
+	@rm -f $(HANDOFF_CHAINS)
+	$(call write_chains,$(TOP_DIR)/8_final.v,$(TOP_SLICE_SOURCE)/8_final.v,$(HANDOFF_CHAINS))
+
+# one open SI in the slice must stop the chain file
+handoff-chains-fault:
+	@mkdir -p $(HANDOFF_CHAINS_FAULT_DIR)
+	tclsh tests/scan/cut_chain.tcl $(TOP_SLICE_SOURCE)/8_final.v $(HANDOFF_CHAINS_FAULT_DIR)/slice_cut.v
+	@if $(call write_chains,$(TOP_DIR)/8_final.v,$(HANDOFF_CHAINS_FAULT_DIR)/slice_cut.v,$(HANDOFF_CHAINS_FAULT_DIR)/cut.chains) \
+	  2> $(HANDOFF_CHAINS_FAULT_DIR)/cut.log; then \
+	  echo "write_chains.py passed a cut chain"; exit 1; \
+	fi
+	@cat $(HANDOFF_CHAINS_FAULT_DIR)/cut.log
+	@grep -q 'cannot be followed' $(HANDOFF_CHAINS_FAULT_DIR)/cut.log || \
+	  { echo "write_chains.py failed for another reason than the cut"; exit 1; }
+	@echo "write_chains.py failed the cut chain, as it must"

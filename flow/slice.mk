@@ -38,7 +38,11 @@ SLICE_REPAIR_FLAVORS := SL
 SLICE_REPAIR_LEFS := $(foreach vt,$(SLICE_REPAIR_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 slice_repair_libs = $(foreach VT_FLAVORS,$(SLICE_REPAIR_FLAVORS),$(call stdcell_libs,$(1)))
 SLICE_SETUP_MARGIN := 30
-SLICE_HOLD_MARGIN := 10
+SLICE_HOLD_MARGIN := 15
+
+# ECO after routing, in ps
+SLICE_ECO_HOLD_MARGIN := 10
+SLICE_ECO_SLEW_MARGIN := 10
 
 # global route: share of each layer's tracks held back
 SLICE_ROUTING_ADJUSTMENT := M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1
@@ -69,7 +73,7 @@ SLICE_ROUTE_ENV = $(SLICE_ENV) \
 SLICE_SYNTH_ENV = $(SLICE_ENV) RTL_FILES="$(SLICE_RTL)" FLOP_LIB=$(FLOP_LIB) \
   CLOCK_PERIOD=$(SLICE_CLOCK_PERIOD)
 
-.PHONY: synth-slice floorplan-slice pdn-slice place-slice cts-slice groute-slice route-slice \
+.PHONY: synth-slice floorplan-slice pdn-slice place-slice cts-slice groute-slice route-slice eco-slice \
   final-slice gds-slice slice-views ci-slice slice-depths check-floorplan check-floorplan-fault \
   slice-image slice-route-image clean-slice
 
@@ -80,6 +84,7 @@ place-slice: $(SLICE_DIR)/4_place.odb
 cts-slice: $(SLICE_DIR)/5_1_repair.odb
 groute-slice: $(SLICE_DIR)/6_groute.odb
 route-slice: $(SLICE_DIR)/7_route.odb
+eco-slice: $(SLICE_DIR)/7_1_eco.odb
 final-slice: $(SLICE_DIR)/8_final.odb
 gds-slice: $(SLICE_DIR)/8_final.gds
 slice-views: $(SLICE_DIR)/$(SLICE).lef $(foreach corner,slow fast typical,$(SLICE_DIR)/$(SLICE)_$(corner).lib)
@@ -184,8 +189,20 @@ $(SLICE_DIR)/7_route.odb: $(SLICE_DIR)/route.stamp | $(SLICE_DIR)/logs $(SLICE_D
 	@$(SLICE_ROUTE_ENV) CORNERS=slow FILL_CELLS="$(SLICE_FILL_CELLS)" \
 	  $(OPENROAD_RUN) -log $(SLICE_DIR)/logs/7_route.log flow/scripts/route.tcl
 
+# ECO on the routed database: port and long nets repaired for slew with extracted parasitics,
+# the last hold misses mended with delay cells, and the changed nets routed again
+$(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/7_route.odb FORCE
+	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/eco.tcl,$(SLICE_ECO_HOLD_MARGIN) $(SLICE_ECO_SLEW_MARGIN) $(ECO_HOLD_DELAY_CELLS) $(SLICE_FILL_CELLS))
+
+$(SLICE_DIR)/7_1_eco.odb: $(SLICE_DIR)/eco.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/reports
+	@echo ECO of $(SLICE)
+	@$(SLICE_ROUTE_ENV) CORNERS="slow fast" ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
+	  HOLD_DELAY_CELLS="$(ECO_HOLD_DELAY_CELLS)" FILL_CELLS="$(SLICE_FILL_CELLS)" \
+	  $(OPENROAD_RUN) -log $(SLICE_DIR)/logs/7_1_eco.log flow/scripts/eco.tcl
+	@grep -E '^(7_1_eco_before (slow|fast):|eco:)' $(SLICE_DIR)/logs/7_1_eco.log
+
 # final database, netlist and extracted parasitics
-$(SLICE_DIR)/final.stamp: $(SLICE_DIR)/7_route.odb FORCE
+$(SLICE_DIR)/final.stamp: $(SLICE_DIR)/7_1_eco.odb FORCE
 	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/final.tcl)
 
 $(SLICE_DIR)/8_final.odb: $(SLICE_DIR)/final.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/reports

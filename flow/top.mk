@@ -34,14 +34,20 @@ TOP_PLACE_DENSITY := 0.50
 TOP_CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 TOP_CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_R
 TOP_CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_R
-TOP_CTS_CLUSTER_SIZE := 24
-TOP_CTS_CLUSTER_DIAMETER := 40
+# Clusters of 16 flops within 15 um, as in the slice. With 24 within 40 um the leaves of the
+# delayed register branch reached 114 ps of clock-pin slew at the typical corner.
+TOP_CTS_CLUSTER_SIZE := 16
+TOP_CTS_CLUSTER_DIAMETER := 15
 
 # timing repair after the tree and at global route, in ps
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 10
 TOP_HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 TOP_HOLD_BUFFER_PERCENT := 60
+
+# ECO after routing, in ps
+TOP_ECO_HOLD_MARGIN := 15
+TOP_ECO_SLEW_MARGIN := 10
 
 # global route: share of each layer's tracks held back
 TOP_ROUTING_ADJUSTMENT := M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1
@@ -62,7 +68,7 @@ TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) \
   MIN_ROUTING_LAYER=$(TOP_MIN_LAYER) MIN_CLOCK_LAYER=$(TOP_MIN_CLOCK_LAYER) \
   MAX_ROUTING_LAYER=$(TOP_MAX_LAYER)
 
-.PHONY: top-slice-views synth-top floorplan-top pdn-top place-top cts-top groute-top route-top final-top gds-top \
+.PHONY: top-slice-views synth-top floorplan-top pdn-top place-top cts-top groute-top route-top eco-top final-top gds-top \
   top-image top-route-image clean-top \
   check-floorplan-top check-floorplan-top-fault
 
@@ -73,6 +79,7 @@ place-top: $(TOP_DIR)/4_place.odb
 cts-top: $(TOP_DIR)/5_1_repair.odb
 groute-top: $(TOP_DIR)/6_groute.odb
 route-top: $(TOP_DIR)/7_route.odb
+eco-top: $(TOP_DIR)/7_1_eco.odb
 final-top: $(TOP_DIR)/8_final.odb
 gds-top: $(TOP_DIR)/8_final.gds
 
@@ -90,6 +97,7 @@ define take_slice_views
 	@test $(SLICE_DIR)/8_final.spef -nt $(SLICE_DIR)/8_final.odb -a $(SLICE_DIR)/8_final.gds -nt $(SLICE_DIR)/8_final.odb || \
 	  { echo "$(SLICE_DIR) holds no complete routed slice"; exit 1; }
 	cp $(SLICE_DIR)/8_final.odb $(SLICE_DIR)/8_final.spef $(SLICE_DIR)/8_final.v $(TOP_SLICE_SOURCE)/
+	cp $(SLICE_DIR)/reports/scan_chains.rpt $(TOP_SLICE_SOURCE)/
 	cp $(SLICE_DIR)/8_final.gds $(TOP_SLICE_GDS)
 	@$(SLICE_ENV) BUILD_DIR=$(TOP_SLICE_VIEWS) CORNERS=typical VIEW_SOURCE=$(TOP_SLICE_SOURCE)/8_final.odb VIEW=lef \
 	  $(OPENROAD_RUN) -log $(TOP_SLICE_VIEWS)/views_lef.log flow/scripts/views.tcl
@@ -195,8 +203,20 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/route.stamp | $(TOP_DIR)/logs $(TOP_DIR)/repo
 	@$(TOP_ENV) CORNERS=slow FILL_CELLS="$(TOP_FILL_CELLS)" \
 	  $(OPENROAD_RUN) -log $(TOP_DIR)/logs/7_route.log flow/scripts/route.tcl
 
+# ECO on the routed database: port and long nets repaired for slew with extracted parasitics,
+# the last hold misses mended with delay cells, and the changed nets routed again
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/7_route.odb FORCE
+	$(call hash_stamp,$@,$< $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/eco.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(ECO_HOLD_DELAY_CELLS) $(TOP_FILL_CELLS))
+
+$(TOP_DIR)/7_1_eco.odb: $(TOP_DIR)/eco.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@echo ECO of $(TOP)
+	@$(TOP_ENV) CORNERS="slow fast" ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	  HOLD_DELAY_CELLS="$(ECO_HOLD_DELAY_CELLS)" FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  $(OPENROAD_RUN) -log $(TOP_DIR)/logs/7_1_eco.log flow/scripts/eco.tcl
+	@grep -E '^(7_1_eco_before (slow|fast):|eco:)' $(TOP_DIR)/logs/7_1_eco.log
+
 # final database, netlist and extracted parasitics
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/7_route.odb FORCE
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/7_1_eco.odb FORCE
 	$(call hash_stamp,$@,$< $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/final.tcl)
 
 $(TOP_DIR)/8_final.odb: $(TOP_DIR)/final.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports

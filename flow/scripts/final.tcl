@@ -2,7 +2,7 @@ source flow/scripts/load.tcl
 source flow/scripts/stage_report.tcl
 
 set ::clock_tree_built 1
-load_checkpoint 7_route.odb
+load_checkpoint 7_1_eco.odb
 
 # database and DEF first, because extraction drops the router's patches
 write_db $build_dir/8_final.odb
