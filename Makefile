@@ -23,14 +23,24 @@ OWN_CHECKS := check-floorplan check-floorplan-fault check-floorplan-top check-fl
   check-ir-sum check-ir-sum-fault
 SIGNOFF_FLAGS ?= --record
 
-signoff: gds-slice slice-views gds-top
+# The slice's sign-off runs beside the top's flow, which only reads the slice's views. The two
+# runs never overlap, because each writes its figures into runs/signoff.csv.
+signoff: gds-slice slice-views
 	@mkdir -p build/signoff
-	@failed=""; \
-	for level in fic_slice fic_top; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/$$level.log 2>&1; \
-	  tail -n 1 build/signoff/$$level.log; \
-	  tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
-	done; \
+	@signoff run signoff/fic_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/fic_slice.log 2>&1 & \
+	slice_run=$$!; \
+	$(MAKE) gds-top > build/signoff/gds-top.log 2>&1; top_flow=$$?; \
+	wait $$slice_run; \
+	failed=""; \
+	tail -n 1 build/signoff/fic_slice.log; \
+	tail -n 1 build/signoff/fic_slice.log | grep -q '^SIGNOFF PASS' || failed="$$failed fic_slice"; \
+	if [ $$top_flow -eq 0 ]; then \
+	  signoff run signoff/fic_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/fic_top.log 2>&1; \
+	  tail -n 1 build/signoff/fic_top.log; \
+	  tail -n 1 build/signoff/fic_top.log | grep -q '^SIGNOFF PASS' || failed="$$failed fic_top"; \
+	else \
+	  echo "the flow of fic_top failed (build/signoff/gds-top.log)"; failed="$$failed gds-top"; \
+	fi; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) -s $$check > build/signoff/$$check.log 2>&1; then echo "pass  $$check"; \
 	  else echo "FAIL  $$check (build/signoff/$$check.log)"; failed="$$failed $$check"; fi; \

@@ -591,9 +591,19 @@ Power grid and IR drop
 
 The static IR limit of 3% per rail is divided as 1.0% in the slice and
 2.0% in the top, whose drops add. At the typical corner (0.7 V) these are
-7 mV and 14 mV. The slice grid is M1 rails with M5 and M6 straps. The top has
-an M8 and M9 mesh over the whole die, joined to the slices' M6 supply pins by
-M7 straps.
+7 mV and 14 mV. The slice grid is M1 rails doubled on M2, with M5 and M6
+straps. The top's spine and channels have the same rails and straps. Over the
+whole die the top has M7 straps of 0.544 um at a 5.4 um pitch, which join the
+slices' M6 supply pins, and an M8 and M9 mesh of 2.0 um straps (the widest
+that the kit allows) at a 6.0 um pitch.
+
+The mesh was sized on the routed layout of top run T15. Its drop was
+2.73% on VDD and 3.43% on VSS, worst at a clock buffer in the spine's centre,
+with 15 to 18 mV at the slices' supply pins. Doubling the rails on M2 gave
+2.47% and 2.62%, after which the worst node was a slice's supply pins.
+Widening M8 and M9 from 1.6 um at 10.8 um gave 1.81% and 1.54%, and halving
+the M7 pitch gave 1.20% and 1.36%. The drop thus lay in the spine's M1 rails
+and in the M7 to M9 mesh that spreads each bump's current to the slices.
 
 Sign-off takes each hardened slice's power from its own run, so the top's
 analysis carries the slices' current into the top grid at their M6 pins. The
@@ -724,6 +734,71 @@ wire to the slice pin.
 
 These apply in ``func`` and ``bist`` unless marked. ``scan_en`` is a case
 constant in every mode, as at the top.
+
+Slice boundary and hold margin
+------------------------------
+
+The top delivers the following at the slice pins, measured over the four
+slices in the flat timing of top run T15 (``func``, the flow's extraction).
+Input delays are counted from the slice's mean register clock arrival, as
+the slice's constraints count them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - At the slice pins
+     - Slow corner
+     - Fast corner
+   * - clock transition at ``clk``
+     - 60 to 64 ps
+     - 52 to 56 ps
+   * - clock arrival at ``clk``, early and late
+     - 133 and 155 ps
+     - 82 and 96 ps
+   * - latency inside the slice to its mean register arrival
+     - 143 ps
+     - 89 ps
+   * - earliest input arrival, spine pins
+     - 269 ps
+     -
+   * - earliest input arrival, link pins
+     - 436 ps
+     -
+   * - input transition, link pins
+     - 11 to 22 ps
+     - 5 to 10 ps
+   * - input transition, spine pins
+     - 14 to 498 ps
+     - 7 to 343 ps
+   * - output load
+     - 0.8 to 27.6 fF
+     - 0.9 to 27.6 fF
+
+The slice's constraints take this boundary as follows. The clock transition
+at ``clk`` reaches every slice register through the slice's common tree, so
+it moves the registers and the mean arrival that the budgets count from
+together, and the slice keeps the ``BUFx2`` driver at ``clk``. Input minimum
+delays stay at 0 ps, below the earliest arrivals of 269 and 436 ps, so the
+slice's hold checks at its inputs are no easier than the top's. Output loads
+follow the top's nets, rounded up: 8 fF on the register port, 25 fF on the
+descriptor bus, 26 fF on ``scan_out`` and 28 fF on ``bist_done`` and
+``bist_fail``. The spine inputs slower than the 320 ps slew limit are the
+top's long nets from the west pins, which the top's ECO stage repairs, so the
+slice keeps its ``BUFx2`` input driver.
+
+Flat timing of run T15 read every slice register path 3 to 4 ps better at the
+fast corner than the slice alone (7.1 against 4.0 ps), and its only hold miss
+was a top input path, ``lnk_tag_clear`` to ``tag_clear_reg``. A partition's
+hold can still read 4 to 6 ps worse flat than alone where the top's tree
+reaches its clock pin with less common path. Hold is therefore repaired in the
+slice to 15 ps at the clock tree and global route (8 ps of uncertainty is in
+the constraints as well), which leaves about 10 ps after extraction, and the
+ECO stage repairs the routed slice to 10 ps with extracted parasitics. The top
+repairs its routed database to 15 ps. That covers the flat miss of 5.6 ps on
+``lnk_tag_clear`` at the slow corner, where the port budget counts from the
+flat mean register arrival, which includes the slices' registers, rather than
+from the top's own.
 
 Hand-off
 --------

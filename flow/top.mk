@@ -47,7 +47,7 @@ TOP_HOLD_BUFFER_PERCENT := 60
 
 # ECO after routing, in ps
 TOP_ECO_HOLD_MARGIN := 15
-TOP_ECO_SLEW_MARGIN := 10
+TOP_ECO_SLEW_MARGIN := 25
 
 # global route: share of each layer's tracks held back
 TOP_ROUTING_ADJUSTMENT := M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1

@@ -9,61 +9,61 @@ gds = "build/fic_top/8_final.gds"
 # Supply bumps at 50 um a rail, VSS half a pitch east of VDD, each given as the source points
 # on the M9 straps under its 16 um pad, as make build/fic_top/bump_sources.toml writes them
 [power]
-# VDD: 25 bumps, the one by the centre of the spine at 100.36, 135.00 um
+# VDD: 25 bumps, the one by the centre of the spine at 100.79, 135.00 um
 sources.VDD = [
-    ["M9", 5.140, 27.000], ["M9", 5.140, 29.000], ["M9", 5.140, 31.000], ["M9", 5.140, 33.000], ["M9", 5.140, 35.000], ["M9", 5.140, 37.000], ["M9", 5.140, 39.000], ["M9", 5.140, 41.000], ["M9", 5.140, 43.000],
-    ["M9", 5.140, 77.000], ["M9", 5.140, 79.000], ["M9", 5.140, 81.000], ["M9", 5.140, 83.000], ["M9", 5.140, 85.000], ["M9", 5.140, 87.000], ["M9", 5.140, 89.000], ["M9", 5.140, 91.000], ["M9", 5.140, 93.000],
-    ["M9", 5.140, 127.000], ["M9", 5.140, 129.000], ["M9", 5.140, 131.000], ["M9", 5.140, 133.000], ["M9", 5.140, 135.000], ["M9", 5.140, 137.000], ["M9", 5.140, 139.000], ["M9", 5.140, 141.000], ["M9", 5.140, 143.000],
-    ["M9", 5.140, 177.000], ["M9", 5.140, 179.000], ["M9", 5.140, 181.000], ["M9", 5.140, 183.000], ["M9", 5.140, 185.000], ["M9", 5.140, 187.000], ["M9", 5.140, 189.000], ["M9", 5.140, 191.000], ["M9", 5.140, 193.000],
-    ["M9", 5.140, 227.000], ["M9", 5.140, 229.000], ["M9", 5.140, 231.000], ["M9", 5.140, 233.000], ["M9", 5.140, 235.000], ["M9", 5.140, 237.000], ["M9", 5.140, 239.000], ["M9", 5.140, 241.000], ["M9", 5.140, 243.000],
-    ["M9", 48.340, 27.000], ["M9", 48.340, 29.000], ["M9", 48.340, 31.000], ["M9", 48.340, 33.000], ["M9", 48.340, 35.000], ["M9", 48.340, 37.000], ["M9", 48.340, 39.000], ["M9", 48.340, 41.000], ["M9", 48.340, 43.000],
-    ["M9", 48.340, 77.000], ["M9", 48.340, 79.000], ["M9", 48.340, 81.000], ["M9", 48.340, 83.000], ["M9", 48.340, 85.000], ["M9", 48.340, 87.000], ["M9", 48.340, 89.000], ["M9", 48.340, 91.000], ["M9", 48.340, 93.000],
-    ["M9", 48.340, 127.000], ["M9", 48.340, 129.000], ["M9", 48.340, 131.000], ["M9", 48.340, 133.000], ["M9", 48.340, 135.000], ["M9", 48.340, 137.000], ["M9", 48.340, 139.000], ["M9", 48.340, 141.000], ["M9", 48.340, 143.000],
-    ["M9", 48.340, 177.000], ["M9", 48.340, 179.000], ["M9", 48.340, 181.000], ["M9", 48.340, 183.000], ["M9", 48.340, 185.000], ["M9", 48.340, 187.000], ["M9", 48.340, 189.000], ["M9", 48.340, 191.000], ["M9", 48.340, 193.000],
-    ["M9", 48.340, 227.000], ["M9", 48.340, 229.000], ["M9", 48.340, 231.000], ["M9", 48.340, 233.000], ["M9", 48.340, 235.000], ["M9", 48.340, 237.000], ["M9", 48.340, 239.000], ["M9", 48.340, 241.000], ["M9", 48.340, 243.000],
-    ["M9", 102.340, 27.000], ["M9", 102.340, 29.000], ["M9", 102.340, 31.000], ["M9", 102.340, 33.000], ["M9", 102.340, 35.000], ["M9", 102.340, 37.000], ["M9", 102.340, 39.000], ["M9", 102.340, 41.000], ["M9", 102.340, 43.000],
-    ["M9", 102.340, 77.000], ["M9", 102.340, 79.000], ["M9", 102.340, 81.000], ["M9", 102.340, 83.000], ["M9", 102.340, 85.000], ["M9", 102.340, 87.000], ["M9", 102.340, 89.000], ["M9", 102.340, 91.000], ["M9", 102.340, 93.000],
-    ["M9", 102.340, 127.000], ["M9", 102.340, 129.000], ["M9", 102.340, 131.000], ["M9", 102.340, 133.000], ["M9", 102.340, 135.000], ["M9", 102.340, 137.000], ["M9", 102.340, 139.000], ["M9", 102.340, 141.000], ["M9", 102.340, 143.000],
-    ["M9", 102.340, 177.000], ["M9", 102.340, 179.000], ["M9", 102.340, 181.000], ["M9", 102.340, 183.000], ["M9", 102.340, 185.000], ["M9", 102.340, 187.000], ["M9", 102.340, 189.000], ["M9", 102.340, 191.000], ["M9", 102.340, 193.000],
-    ["M9", 102.340, 227.000], ["M9", 102.340, 229.000], ["M9", 102.340, 231.000], ["M9", 102.340, 233.000], ["M9", 102.340, 235.000], ["M9", 102.340, 237.000], ["M9", 102.340, 239.000], ["M9", 102.340, 241.000], ["M9", 102.340, 243.000],
-    ["M9", 156.340, 27.000], ["M9", 156.340, 29.000], ["M9", 156.340, 31.000], ["M9", 156.340, 33.000], ["M9", 156.340, 35.000], ["M9", 156.340, 37.000], ["M9", 156.340, 39.000], ["M9", 156.340, 41.000], ["M9", 156.340, 43.000], ["M9", 145.540, 27.000], ["M9", 145.540, 29.000], ["M9", 145.540, 31.000], ["M9", 145.540, 33.000], ["M9", 145.540, 35.000], ["M9", 145.540, 37.000], ["M9", 145.540, 39.000], ["M9", 145.540, 41.000], ["M9", 145.540, 43.000],
-    ["M9", 156.340, 77.000], ["M9", 156.340, 79.000], ["M9", 156.340, 81.000], ["M9", 156.340, 83.000], ["M9", 156.340, 85.000], ["M9", 156.340, 87.000], ["M9", 156.340, 89.000], ["M9", 156.340, 91.000], ["M9", 156.340, 93.000], ["M9", 145.540, 77.000], ["M9", 145.540, 79.000], ["M9", 145.540, 81.000], ["M9", 145.540, 83.000], ["M9", 145.540, 85.000], ["M9", 145.540, 87.000], ["M9", 145.540, 89.000], ["M9", 145.540, 91.000], ["M9", 145.540, 93.000],
-    ["M9", 156.340, 127.000], ["M9", 156.340, 129.000], ["M9", 156.340, 131.000], ["M9", 156.340, 133.000], ["M9", 156.340, 135.000], ["M9", 156.340, 137.000], ["M9", 156.340, 139.000], ["M9", 156.340, 141.000], ["M9", 156.340, 143.000], ["M9", 145.540, 127.000], ["M9", 145.540, 129.000], ["M9", 145.540, 131.000], ["M9", 145.540, 133.000], ["M9", 145.540, 135.000], ["M9", 145.540, 137.000], ["M9", 145.540, 139.000], ["M9", 145.540, 141.000], ["M9", 145.540, 143.000],
-    ["M9", 156.340, 177.000], ["M9", 156.340, 179.000], ["M9", 156.340, 181.000], ["M9", 156.340, 183.000], ["M9", 156.340, 185.000], ["M9", 156.340, 187.000], ["M9", 156.340, 189.000], ["M9", 156.340, 191.000], ["M9", 156.340, 193.000], ["M9", 145.540, 177.000], ["M9", 145.540, 179.000], ["M9", 145.540, 181.000], ["M9", 145.540, 183.000], ["M9", 145.540, 185.000], ["M9", 145.540, 187.000], ["M9", 145.540, 189.000], ["M9", 145.540, 191.000], ["M9", 145.540, 193.000],
-    ["M9", 156.340, 227.000], ["M9", 156.340, 229.000], ["M9", 156.340, 231.000], ["M9", 156.340, 233.000], ["M9", 156.340, 235.000], ["M9", 156.340, 237.000], ["M9", 156.340, 239.000], ["M9", 156.340, 241.000], ["M9", 156.340, 243.000], ["M9", 145.540, 227.000], ["M9", 145.540, 229.000], ["M9", 145.540, 231.000], ["M9", 145.540, 233.000], ["M9", 145.540, 235.000], ["M9", 145.540, 237.000], ["M9", 145.540, 239.000], ["M9", 145.540, 241.000], ["M9", 145.540, 243.000],
-    ["M9", 199.540, 27.000], ["M9", 199.540, 29.000], ["M9", 199.540, 31.000], ["M9", 199.540, 33.000], ["M9", 199.540, 35.000], ["M9", 199.540, 37.000], ["M9", 199.540, 39.000], ["M9", 199.540, 41.000], ["M9", 199.540, 43.000],
-    ["M9", 199.540, 77.000], ["M9", 199.540, 79.000], ["M9", 199.540, 81.000], ["M9", 199.540, 83.000], ["M9", 199.540, 85.000], ["M9", 199.540, 87.000], ["M9", 199.540, 89.000], ["M9", 199.540, 91.000], ["M9", 199.540, 93.000],
-    ["M9", 199.540, 127.000], ["M9", 199.540, 129.000], ["M9", 199.540, 131.000], ["M9", 199.540, 133.000], ["M9", 199.540, 135.000], ["M9", 199.540, 137.000], ["M9", 199.540, 139.000], ["M9", 199.540, 141.000], ["M9", 199.540, 143.000],
-    ["M9", 199.540, 177.000], ["M9", 199.540, 179.000], ["M9", 199.540, 181.000], ["M9", 199.540, 183.000], ["M9", 199.540, 185.000], ["M9", 199.540, 187.000], ["M9", 199.540, 189.000], ["M9", 199.540, 191.000], ["M9", 199.540, 193.000],
-    ["M9", 199.540, 227.000], ["M9", 199.540, 229.000], ["M9", 199.540, 231.000], ["M9", 199.540, 233.000], ["M9", 199.540, 235.000], ["M9", 199.540, 237.000], ["M9", 199.540, 239.000], ["M9", 199.540, 241.000], ["M9", 199.540, 243.000],
+    ["M9", 5.540, 27.000], ["M9", 5.540, 29.000], ["M9", 5.540, 31.000], ["M9", 5.540, 33.000], ["M9", 5.540, 35.000], ["M9", 5.540, 37.000], ["M9", 5.540, 39.000], ["M9", 5.540, 41.000], ["M9", 5.540, 43.000],
+    ["M9", 5.540, 77.000], ["M9", 5.540, 79.000], ["M9", 5.540, 81.000], ["M9", 5.540, 83.000], ["M9", 5.540, 85.000], ["M9", 5.540, 87.000], ["M9", 5.540, 89.000], ["M9", 5.540, 91.000], ["M9", 5.540, 93.000],
+    ["M9", 5.540, 127.000], ["M9", 5.540, 129.000], ["M9", 5.540, 131.000], ["M9", 5.540, 133.000], ["M9", 5.540, 135.000], ["M9", 5.540, 137.000], ["M9", 5.540, 139.000], ["M9", 5.540, 141.000], ["M9", 5.540, 143.000],
+    ["M9", 5.540, 177.000], ["M9", 5.540, 179.000], ["M9", 5.540, 181.000], ["M9", 5.540, 183.000], ["M9", 5.540, 185.000], ["M9", 5.540, 187.000], ["M9", 5.540, 189.000], ["M9", 5.540, 191.000], ["M9", 5.540, 193.000],
+    ["M9", 5.540, 227.000], ["M9", 5.540, 229.000], ["M9", 5.540, 231.000], ["M9", 5.540, 233.000], ["M9", 5.540, 235.000], ["M9", 5.540, 237.000], ["M9", 5.540, 239.000], ["M9", 5.540, 241.000], ["M9", 5.540, 243.000],
+    ["M9", 53.540, 27.000], ["M9", 53.540, 29.000], ["M9", 53.540, 31.000], ["M9", 53.540, 33.000], ["M9", 53.540, 35.000], ["M9", 53.540, 37.000], ["M9", 53.540, 39.000], ["M9", 53.540, 41.000], ["M9", 53.540, 43.000], ["M9", 47.540, 27.000], ["M9", 47.540, 29.000], ["M9", 47.540, 31.000], ["M9", 47.540, 33.000], ["M9", 47.540, 35.000], ["M9", 47.540, 37.000], ["M9", 47.540, 39.000], ["M9", 47.540, 41.000], ["M9", 47.540, 43.000],
+    ["M9", 53.540, 77.000], ["M9", 53.540, 79.000], ["M9", 53.540, 81.000], ["M9", 53.540, 83.000], ["M9", 53.540, 85.000], ["M9", 53.540, 87.000], ["M9", 53.540, 89.000], ["M9", 53.540, 91.000], ["M9", 53.540, 93.000], ["M9", 47.540, 77.000], ["M9", 47.540, 79.000], ["M9", 47.540, 81.000], ["M9", 47.540, 83.000], ["M9", 47.540, 85.000], ["M9", 47.540, 87.000], ["M9", 47.540, 89.000], ["M9", 47.540, 91.000], ["M9", 47.540, 93.000],
+    ["M9", 53.540, 127.000], ["M9", 53.540, 129.000], ["M9", 53.540, 131.000], ["M9", 53.540, 133.000], ["M9", 53.540, 135.000], ["M9", 53.540, 137.000], ["M9", 53.540, 139.000], ["M9", 53.540, 141.000], ["M9", 53.540, 143.000], ["M9", 47.540, 127.000], ["M9", 47.540, 129.000], ["M9", 47.540, 131.000], ["M9", 47.540, 133.000], ["M9", 47.540, 135.000], ["M9", 47.540, 137.000], ["M9", 47.540, 139.000], ["M9", 47.540, 141.000], ["M9", 47.540, 143.000],
+    ["M9", 53.540, 177.000], ["M9", 53.540, 179.000], ["M9", 53.540, 181.000], ["M9", 53.540, 183.000], ["M9", 53.540, 185.000], ["M9", 53.540, 187.000], ["M9", 53.540, 189.000], ["M9", 53.540, 191.000], ["M9", 53.540, 193.000], ["M9", 47.540, 177.000], ["M9", 47.540, 179.000], ["M9", 47.540, 181.000], ["M9", 47.540, 183.000], ["M9", 47.540, 185.000], ["M9", 47.540, 187.000], ["M9", 47.540, 189.000], ["M9", 47.540, 191.000], ["M9", 47.540, 193.000],
+    ["M9", 53.540, 227.000], ["M9", 53.540, 229.000], ["M9", 53.540, 231.000], ["M9", 53.540, 233.000], ["M9", 53.540, 235.000], ["M9", 53.540, 237.000], ["M9", 53.540, 239.000], ["M9", 53.540, 241.000], ["M9", 53.540, 243.000], ["M9", 47.540, 227.000], ["M9", 47.540, 229.000], ["M9", 47.540, 231.000], ["M9", 47.540, 233.000], ["M9", 47.540, 235.000], ["M9", 47.540, 237.000], ["M9", 47.540, 239.000], ["M9", 47.540, 241.000], ["M9", 47.540, 243.000],
+    ["M9", 107.540, 27.000], ["M9", 107.540, 29.000], ["M9", 107.540, 31.000], ["M9", 107.540, 33.000], ["M9", 107.540, 35.000], ["M9", 107.540, 37.000], ["M9", 107.540, 39.000], ["M9", 107.540, 41.000], ["M9", 107.540, 43.000], ["M9", 101.540, 27.000], ["M9", 101.540, 29.000], ["M9", 101.540, 31.000], ["M9", 101.540, 33.000], ["M9", 101.540, 35.000], ["M9", 101.540, 37.000], ["M9", 101.540, 39.000], ["M9", 101.540, 41.000], ["M9", 101.540, 43.000], ["M9", 95.540, 27.000], ["M9", 95.540, 29.000], ["M9", 95.540, 31.000], ["M9", 95.540, 33.000], ["M9", 95.540, 35.000], ["M9", 95.540, 37.000], ["M9", 95.540, 39.000], ["M9", 95.540, 41.000], ["M9", 95.540, 43.000],
+    ["M9", 107.540, 77.000], ["M9", 107.540, 79.000], ["M9", 107.540, 81.000], ["M9", 107.540, 83.000], ["M9", 107.540, 85.000], ["M9", 107.540, 87.000], ["M9", 107.540, 89.000], ["M9", 107.540, 91.000], ["M9", 107.540, 93.000], ["M9", 101.540, 77.000], ["M9", 101.540, 79.000], ["M9", 101.540, 81.000], ["M9", 101.540, 83.000], ["M9", 101.540, 85.000], ["M9", 101.540, 87.000], ["M9", 101.540, 89.000], ["M9", 101.540, 91.000], ["M9", 101.540, 93.000], ["M9", 95.540, 77.000], ["M9", 95.540, 79.000], ["M9", 95.540, 81.000], ["M9", 95.540, 83.000], ["M9", 95.540, 85.000], ["M9", 95.540, 87.000], ["M9", 95.540, 89.000], ["M9", 95.540, 91.000], ["M9", 95.540, 93.000],
+    ["M9", 107.540, 127.000], ["M9", 107.540, 129.000], ["M9", 107.540, 131.000], ["M9", 107.540, 133.000], ["M9", 107.540, 135.000], ["M9", 107.540, 137.000], ["M9", 107.540, 139.000], ["M9", 107.540, 141.000], ["M9", 107.540, 143.000], ["M9", 101.540, 127.000], ["M9", 101.540, 129.000], ["M9", 101.540, 131.000], ["M9", 101.540, 133.000], ["M9", 101.540, 135.000], ["M9", 101.540, 137.000], ["M9", 101.540, 139.000], ["M9", 101.540, 141.000], ["M9", 101.540, 143.000], ["M9", 95.540, 127.000], ["M9", 95.540, 129.000], ["M9", 95.540, 131.000], ["M9", 95.540, 133.000], ["M9", 95.540, 135.000], ["M9", 95.540, 137.000], ["M9", 95.540, 139.000], ["M9", 95.540, 141.000], ["M9", 95.540, 143.000],
+    ["M9", 107.540, 177.000], ["M9", 107.540, 179.000], ["M9", 107.540, 181.000], ["M9", 107.540, 183.000], ["M9", 107.540, 185.000], ["M9", 107.540, 187.000], ["M9", 107.540, 189.000], ["M9", 107.540, 191.000], ["M9", 107.540, 193.000], ["M9", 101.540, 177.000], ["M9", 101.540, 179.000], ["M9", 101.540, 181.000], ["M9", 101.540, 183.000], ["M9", 101.540, 185.000], ["M9", 101.540, 187.000], ["M9", 101.540, 189.000], ["M9", 101.540, 191.000], ["M9", 101.540, 193.000], ["M9", 95.540, 177.000], ["M9", 95.540, 179.000], ["M9", 95.540, 181.000], ["M9", 95.540, 183.000], ["M9", 95.540, 185.000], ["M9", 95.540, 187.000], ["M9", 95.540, 189.000], ["M9", 95.540, 191.000], ["M9", 95.540, 193.000],
+    ["M9", 107.540, 227.000], ["M9", 107.540, 229.000], ["M9", 107.540, 231.000], ["M9", 107.540, 233.000], ["M9", 107.540, 235.000], ["M9", 107.540, 237.000], ["M9", 107.540, 239.000], ["M9", 107.540, 241.000], ["M9", 107.540, 243.000], ["M9", 101.540, 227.000], ["M9", 101.540, 229.000], ["M9", 101.540, 231.000], ["M9", 101.540, 233.000], ["M9", 101.540, 235.000], ["M9", 101.540, 237.000], ["M9", 101.540, 239.000], ["M9", 101.540, 241.000], ["M9", 101.540, 243.000], ["M9", 95.540, 227.000], ["M9", 95.540, 229.000], ["M9", 95.540, 231.000], ["M9", 95.540, 233.000], ["M9", 95.540, 235.000], ["M9", 95.540, 237.000], ["M9", 95.540, 239.000], ["M9", 95.540, 241.000], ["M9", 95.540, 243.000],
+    ["M9", 155.540, 27.000], ["M9", 155.540, 29.000], ["M9", 155.540, 31.000], ["M9", 155.540, 33.000], ["M9", 155.540, 35.000], ["M9", 155.540, 37.000], ["M9", 155.540, 39.000], ["M9", 155.540, 41.000], ["M9", 155.540, 43.000], ["M9", 149.540, 27.000], ["M9", 149.540, 29.000], ["M9", 149.540, 31.000], ["M9", 149.540, 33.000], ["M9", 149.540, 35.000], ["M9", 149.540, 37.000], ["M9", 149.540, 39.000], ["M9", 149.540, 41.000], ["M9", 149.540, 43.000], ["M9", 143.540, 27.000], ["M9", 143.540, 29.000], ["M9", 143.540, 31.000], ["M9", 143.540, 33.000], ["M9", 143.540, 35.000], ["M9", 143.540, 37.000], ["M9", 143.540, 39.000], ["M9", 143.540, 41.000], ["M9", 143.540, 43.000],
+    ["M9", 155.540, 77.000], ["M9", 155.540, 79.000], ["M9", 155.540, 81.000], ["M9", 155.540, 83.000], ["M9", 155.540, 85.000], ["M9", 155.540, 87.000], ["M9", 155.540, 89.000], ["M9", 155.540, 91.000], ["M9", 155.540, 93.000], ["M9", 149.540, 77.000], ["M9", 149.540, 79.000], ["M9", 149.540, 81.000], ["M9", 149.540, 83.000], ["M9", 149.540, 85.000], ["M9", 149.540, 87.000], ["M9", 149.540, 89.000], ["M9", 149.540, 91.000], ["M9", 149.540, 93.000], ["M9", 143.540, 77.000], ["M9", 143.540, 79.000], ["M9", 143.540, 81.000], ["M9", 143.540, 83.000], ["M9", 143.540, 85.000], ["M9", 143.540, 87.000], ["M9", 143.540, 89.000], ["M9", 143.540, 91.000], ["M9", 143.540, 93.000],
+    ["M9", 155.540, 127.000], ["M9", 155.540, 129.000], ["M9", 155.540, 131.000], ["M9", 155.540, 133.000], ["M9", 155.540, 135.000], ["M9", 155.540, 137.000], ["M9", 155.540, 139.000], ["M9", 155.540, 141.000], ["M9", 155.540, 143.000], ["M9", 149.540, 127.000], ["M9", 149.540, 129.000], ["M9", 149.540, 131.000], ["M9", 149.540, 133.000], ["M9", 149.540, 135.000], ["M9", 149.540, 137.000], ["M9", 149.540, 139.000], ["M9", 149.540, 141.000], ["M9", 149.540, 143.000], ["M9", 143.540, 127.000], ["M9", 143.540, 129.000], ["M9", 143.540, 131.000], ["M9", 143.540, 133.000], ["M9", 143.540, 135.000], ["M9", 143.540, 137.000], ["M9", 143.540, 139.000], ["M9", 143.540, 141.000], ["M9", 143.540, 143.000],
+    ["M9", 155.540, 177.000], ["M9", 155.540, 179.000], ["M9", 155.540, 181.000], ["M9", 155.540, 183.000], ["M9", 155.540, 185.000], ["M9", 155.540, 187.000], ["M9", 155.540, 189.000], ["M9", 155.540, 191.000], ["M9", 155.540, 193.000], ["M9", 149.540, 177.000], ["M9", 149.540, 179.000], ["M9", 149.540, 181.000], ["M9", 149.540, 183.000], ["M9", 149.540, 185.000], ["M9", 149.540, 187.000], ["M9", 149.540, 189.000], ["M9", 149.540, 191.000], ["M9", 149.540, 193.000], ["M9", 143.540, 177.000], ["M9", 143.540, 179.000], ["M9", 143.540, 181.000], ["M9", 143.540, 183.000], ["M9", 143.540, 185.000], ["M9", 143.540, 187.000], ["M9", 143.540, 189.000], ["M9", 143.540, 191.000], ["M9", 143.540, 193.000],
+    ["M9", 155.540, 227.000], ["M9", 155.540, 229.000], ["M9", 155.540, 231.000], ["M9", 155.540, 233.000], ["M9", 155.540, 235.000], ["M9", 155.540, 237.000], ["M9", 155.540, 239.000], ["M9", 155.540, 241.000], ["M9", 155.540, 243.000], ["M9", 149.540, 227.000], ["M9", 149.540, 229.000], ["M9", 149.540, 231.000], ["M9", 149.540, 233.000], ["M9", 149.540, 235.000], ["M9", 149.540, 237.000], ["M9", 149.540, 239.000], ["M9", 149.540, 241.000], ["M9", 149.540, 243.000], ["M9", 143.540, 227.000], ["M9", 143.540, 229.000], ["M9", 143.540, 231.000], ["M9", 143.540, 233.000], ["M9", 143.540, 235.000], ["M9", 143.540, 237.000], ["M9", 143.540, 239.000], ["M9", 143.540, 241.000], ["M9", 143.540, 243.000],
+    ["M9", 203.540, 27.000], ["M9", 203.540, 29.000], ["M9", 203.540, 31.000], ["M9", 203.540, 33.000], ["M9", 203.540, 35.000], ["M9", 203.540, 37.000], ["M9", 203.540, 39.000], ["M9", 203.540, 41.000], ["M9", 203.540, 43.000], ["M9", 197.540, 27.000], ["M9", 197.540, 29.000], ["M9", 197.540, 31.000], ["M9", 197.540, 33.000], ["M9", 197.540, 35.000], ["M9", 197.540, 37.000], ["M9", 197.540, 39.000], ["M9", 197.540, 41.000], ["M9", 197.540, 43.000],
+    ["M9", 203.540, 77.000], ["M9", 203.540, 79.000], ["M9", 203.540, 81.000], ["M9", 203.540, 83.000], ["M9", 203.540, 85.000], ["M9", 203.540, 87.000], ["M9", 203.540, 89.000], ["M9", 203.540, 91.000], ["M9", 203.540, 93.000], ["M9", 197.540, 77.000], ["M9", 197.540, 79.000], ["M9", 197.540, 81.000], ["M9", 197.540, 83.000], ["M9", 197.540, 85.000], ["M9", 197.540, 87.000], ["M9", 197.540, 89.000], ["M9", 197.540, 91.000], ["M9", 197.540, 93.000],
+    ["M9", 203.540, 127.000], ["M9", 203.540, 129.000], ["M9", 203.540, 131.000], ["M9", 203.540, 133.000], ["M9", 203.540, 135.000], ["M9", 203.540, 137.000], ["M9", 203.540, 139.000], ["M9", 203.540, 141.000], ["M9", 203.540, 143.000], ["M9", 197.540, 127.000], ["M9", 197.540, 129.000], ["M9", 197.540, 131.000], ["M9", 197.540, 133.000], ["M9", 197.540, 135.000], ["M9", 197.540, 137.000], ["M9", 197.540, 139.000], ["M9", 197.540, 141.000], ["M9", 197.540, 143.000],
+    ["M9", 203.540, 177.000], ["M9", 203.540, 179.000], ["M9", 203.540, 181.000], ["M9", 203.540, 183.000], ["M9", 203.540, 185.000], ["M9", 203.540, 187.000], ["M9", 203.540, 189.000], ["M9", 203.540, 191.000], ["M9", 203.540, 193.000], ["M9", 197.540, 177.000], ["M9", 197.540, 179.000], ["M9", 197.540, 181.000], ["M9", 197.540, 183.000], ["M9", 197.540, 185.000], ["M9", 197.540, 187.000], ["M9", 197.540, 189.000], ["M9", 197.540, 191.000], ["M9", 197.540, 193.000],
+    ["M9", 203.540, 227.000], ["M9", 203.540, 229.000], ["M9", 203.540, 231.000], ["M9", 203.540, 233.000], ["M9", 203.540, 235.000], ["M9", 203.540, 237.000], ["M9", 203.540, 239.000], ["M9", 203.540, 241.000], ["M9", 203.540, 243.000], ["M9", 197.540, 227.000], ["M9", 197.540, 229.000], ["M9", 197.540, 231.000], ["M9", 197.540, 233.000], ["M9", 197.540, 235.000], ["M9", 197.540, 237.000], ["M9", 197.540, 239.000], ["M9", 197.540, 241.000], ["M9", 197.540, 243.000],
 ]
-# VSS: 25 bumps, the one by the centre of the spine at 125.36, 135.00 um
+# VSS: 25 bumps, the one by the centre of the spine at 125.79, 135.00 um
 sources.VSS = [
-    ["M9", 24.140, 27.000], ["M9", 24.140, 29.000], ["M9", 24.140, 31.000], ["M9", 24.140, 33.000], ["M9", 24.140, 35.000], ["M9", 24.140, 37.000], ["M9", 24.140, 39.000], ["M9", 24.140, 41.000], ["M9", 24.140, 43.000],
-    ["M9", 24.140, 77.000], ["M9", 24.140, 79.000], ["M9", 24.140, 81.000], ["M9", 24.140, 83.000], ["M9", 24.140, 85.000], ["M9", 24.140, 87.000], ["M9", 24.140, 89.000], ["M9", 24.140, 91.000], ["M9", 24.140, 93.000],
-    ["M9", 24.140, 127.000], ["M9", 24.140, 129.000], ["M9", 24.140, 131.000], ["M9", 24.140, 133.000], ["M9", 24.140, 135.000], ["M9", 24.140, 137.000], ["M9", 24.140, 139.000], ["M9", 24.140, 141.000], ["M9", 24.140, 143.000],
-    ["M9", 24.140, 177.000], ["M9", 24.140, 179.000], ["M9", 24.140, 181.000], ["M9", 24.140, 183.000], ["M9", 24.140, 185.000], ["M9", 24.140, 187.000], ["M9", 24.140, 189.000], ["M9", 24.140, 191.000], ["M9", 24.140, 193.000],
-    ["M9", 24.140, 227.000], ["M9", 24.140, 229.000], ["M9", 24.140, 231.000], ["M9", 24.140, 233.000], ["M9", 24.140, 235.000], ["M9", 24.140, 237.000], ["M9", 24.140, 239.000], ["M9", 24.140, 241.000], ["M9", 24.140, 243.000],
-    ["M9", 78.140, 27.000], ["M9", 78.140, 29.000], ["M9", 78.140, 31.000], ["M9", 78.140, 33.000], ["M9", 78.140, 35.000], ["M9", 78.140, 37.000], ["M9", 78.140, 39.000], ["M9", 78.140, 41.000], ["M9", 78.140, 43.000],
-    ["M9", 78.140, 77.000], ["M9", 78.140, 79.000], ["M9", 78.140, 81.000], ["M9", 78.140, 83.000], ["M9", 78.140, 85.000], ["M9", 78.140, 87.000], ["M9", 78.140, 89.000], ["M9", 78.140, 91.000], ["M9", 78.140, 93.000],
-    ["M9", 78.140, 127.000], ["M9", 78.140, 129.000], ["M9", 78.140, 131.000], ["M9", 78.140, 133.000], ["M9", 78.140, 135.000], ["M9", 78.140, 137.000], ["M9", 78.140, 139.000], ["M9", 78.140, 141.000], ["M9", 78.140, 143.000],
-    ["M9", 78.140, 177.000], ["M9", 78.140, 179.000], ["M9", 78.140, 181.000], ["M9", 78.140, 183.000], ["M9", 78.140, 185.000], ["M9", 78.140, 187.000], ["M9", 78.140, 189.000], ["M9", 78.140, 191.000], ["M9", 78.140, 193.000],
-    ["M9", 78.140, 227.000], ["M9", 78.140, 229.000], ["M9", 78.140, 231.000], ["M9", 78.140, 233.000], ["M9", 78.140, 235.000], ["M9", 78.140, 237.000], ["M9", 78.140, 239.000], ["M9", 78.140, 241.000], ["M9", 78.140, 243.000],
-    ["M9", 132.140, 27.000], ["M9", 132.140, 29.000], ["M9", 132.140, 31.000], ["M9", 132.140, 33.000], ["M9", 132.140, 35.000], ["M9", 132.140, 37.000], ["M9", 132.140, 39.000], ["M9", 132.140, 41.000], ["M9", 132.140, 43.000], ["M9", 121.340, 27.000], ["M9", 121.340, 29.000], ["M9", 121.340, 31.000], ["M9", 121.340, 33.000], ["M9", 121.340, 35.000], ["M9", 121.340, 37.000], ["M9", 121.340, 39.000], ["M9", 121.340, 41.000], ["M9", 121.340, 43.000],
-    ["M9", 132.140, 77.000], ["M9", 132.140, 79.000], ["M9", 132.140, 81.000], ["M9", 132.140, 83.000], ["M9", 132.140, 85.000], ["M9", 132.140, 87.000], ["M9", 132.140, 89.000], ["M9", 132.140, 91.000], ["M9", 132.140, 93.000], ["M9", 121.340, 77.000], ["M9", 121.340, 79.000], ["M9", 121.340, 81.000], ["M9", 121.340, 83.000], ["M9", 121.340, 85.000], ["M9", 121.340, 87.000], ["M9", 121.340, 89.000], ["M9", 121.340, 91.000], ["M9", 121.340, 93.000],
-    ["M9", 132.140, 127.000], ["M9", 132.140, 129.000], ["M9", 132.140, 131.000], ["M9", 132.140, 133.000], ["M9", 132.140, 135.000], ["M9", 132.140, 137.000], ["M9", 132.140, 139.000], ["M9", 132.140, 141.000], ["M9", 132.140, 143.000], ["M9", 121.340, 127.000], ["M9", 121.340, 129.000], ["M9", 121.340, 131.000], ["M9", 121.340, 133.000], ["M9", 121.340, 135.000], ["M9", 121.340, 137.000], ["M9", 121.340, 139.000], ["M9", 121.340, 141.000], ["M9", 121.340, 143.000],
-    ["M9", 132.140, 177.000], ["M9", 132.140, 179.000], ["M9", 132.140, 181.000], ["M9", 132.140, 183.000], ["M9", 132.140, 185.000], ["M9", 132.140, 187.000], ["M9", 132.140, 189.000], ["M9", 132.140, 191.000], ["M9", 132.140, 193.000], ["M9", 121.340, 177.000], ["M9", 121.340, 179.000], ["M9", 121.340, 181.000], ["M9", 121.340, 183.000], ["M9", 121.340, 185.000], ["M9", 121.340, 187.000], ["M9", 121.340, 189.000], ["M9", 121.340, 191.000], ["M9", 121.340, 193.000],
-    ["M9", 132.140, 227.000], ["M9", 132.140, 229.000], ["M9", 132.140, 231.000], ["M9", 132.140, 233.000], ["M9", 132.140, 235.000], ["M9", 132.140, 237.000], ["M9", 132.140, 239.000], ["M9", 132.140, 241.000], ["M9", 132.140, 243.000], ["M9", 121.340, 227.000], ["M9", 121.340, 229.000], ["M9", 121.340, 231.000], ["M9", 121.340, 233.000], ["M9", 121.340, 235.000], ["M9", 121.340, 237.000], ["M9", 121.340, 239.000], ["M9", 121.340, 241.000], ["M9", 121.340, 243.000],
-    ["M9", 175.340, 27.000], ["M9", 175.340, 29.000], ["M9", 175.340, 31.000], ["M9", 175.340, 33.000], ["M9", 175.340, 35.000], ["M9", 175.340, 37.000], ["M9", 175.340, 39.000], ["M9", 175.340, 41.000], ["M9", 175.340, 43.000],
-    ["M9", 175.340, 77.000], ["M9", 175.340, 79.000], ["M9", 175.340, 81.000], ["M9", 175.340, 83.000], ["M9", 175.340, 85.000], ["M9", 175.340, 87.000], ["M9", 175.340, 89.000], ["M9", 175.340, 91.000], ["M9", 175.340, 93.000],
-    ["M9", 175.340, 127.000], ["M9", 175.340, 129.000], ["M9", 175.340, 131.000], ["M9", 175.340, 133.000], ["M9", 175.340, 135.000], ["M9", 175.340, 137.000], ["M9", 175.340, 139.000], ["M9", 175.340, 141.000], ["M9", 175.340, 143.000],
-    ["M9", 175.340, 177.000], ["M9", 175.340, 179.000], ["M9", 175.340, 181.000], ["M9", 175.340, 183.000], ["M9", 175.340, 185.000], ["M9", 175.340, 187.000], ["M9", 175.340, 189.000], ["M9", 175.340, 191.000], ["M9", 175.340, 193.000],
-    ["M9", 175.340, 227.000], ["M9", 175.340, 229.000], ["M9", 175.340, 231.000], ["M9", 175.340, 233.000], ["M9", 175.340, 235.000], ["M9", 175.340, 237.000], ["M9", 175.340, 239.000], ["M9", 175.340, 241.000], ["M9", 175.340, 243.000],
-    ["M9", 218.540, 27.000], ["M9", 218.540, 29.000], ["M9", 218.540, 31.000], ["M9", 218.540, 33.000], ["M9", 218.540, 35.000], ["M9", 218.540, 37.000], ["M9", 218.540, 39.000], ["M9", 218.540, 41.000], ["M9", 218.540, 43.000],
-    ["M9", 218.540, 77.000], ["M9", 218.540, 79.000], ["M9", 218.540, 81.000], ["M9", 218.540, 83.000], ["M9", 218.540, 85.000], ["M9", 218.540, 87.000], ["M9", 218.540, 89.000], ["M9", 218.540, 91.000], ["M9", 218.540, 93.000],
-    ["M9", 218.540, 127.000], ["M9", 218.540, 129.000], ["M9", 218.540, 131.000], ["M9", 218.540, 133.000], ["M9", 218.540, 135.000], ["M9", 218.540, 137.000], ["M9", 218.540, 139.000], ["M9", 218.540, 141.000], ["M9", 218.540, 143.000],
-    ["M9", 218.540, 177.000], ["M9", 218.540, 179.000], ["M9", 218.540, 181.000], ["M9", 218.540, 183.000], ["M9", 218.540, 185.000], ["M9", 218.540, 187.000], ["M9", 218.540, 189.000], ["M9", 218.540, 191.000], ["M9", 218.540, 193.000],
-    ["M9", 218.540, 227.000], ["M9", 218.540, 229.000], ["M9", 218.540, 231.000], ["M9", 218.540, 233.000], ["M9", 218.540, 235.000], ["M9", 218.540, 237.000], ["M9", 218.540, 239.000], ["M9", 218.540, 241.000], ["M9", 218.540, 243.000],
+    ["M9", 32.540, 27.000], ["M9", 32.540, 29.000], ["M9", 32.540, 31.000], ["M9", 32.540, 33.000], ["M9", 32.540, 35.000], ["M9", 32.540, 37.000], ["M9", 32.540, 39.000], ["M9", 32.540, 41.000], ["M9", 32.540, 43.000], ["M9", 26.540, 27.000], ["M9", 26.540, 29.000], ["M9", 26.540, 31.000], ["M9", 26.540, 33.000], ["M9", 26.540, 35.000], ["M9", 26.540, 37.000], ["M9", 26.540, 39.000], ["M9", 26.540, 41.000], ["M9", 26.540, 43.000], ["M9", 20.540, 27.000], ["M9", 20.540, 29.000], ["M9", 20.540, 31.000], ["M9", 20.540, 33.000], ["M9", 20.540, 35.000], ["M9", 20.540, 37.000], ["M9", 20.540, 39.000], ["M9", 20.540, 41.000], ["M9", 20.540, 43.000],
+    ["M9", 32.540, 77.000], ["M9", 32.540, 79.000], ["M9", 32.540, 81.000], ["M9", 32.540, 83.000], ["M9", 32.540, 85.000], ["M9", 32.540, 87.000], ["M9", 32.540, 89.000], ["M9", 32.540, 91.000], ["M9", 32.540, 93.000], ["M9", 26.540, 77.000], ["M9", 26.540, 79.000], ["M9", 26.540, 81.000], ["M9", 26.540, 83.000], ["M9", 26.540, 85.000], ["M9", 26.540, 87.000], ["M9", 26.540, 89.000], ["M9", 26.540, 91.000], ["M9", 26.540, 93.000], ["M9", 20.540, 77.000], ["M9", 20.540, 79.000], ["M9", 20.540, 81.000], ["M9", 20.540, 83.000], ["M9", 20.540, 85.000], ["M9", 20.540, 87.000], ["M9", 20.540, 89.000], ["M9", 20.540, 91.000], ["M9", 20.540, 93.000],
+    ["M9", 32.540, 127.000], ["M9", 32.540, 129.000], ["M9", 32.540, 131.000], ["M9", 32.540, 133.000], ["M9", 32.540, 135.000], ["M9", 32.540, 137.000], ["M9", 32.540, 139.000], ["M9", 32.540, 141.000], ["M9", 32.540, 143.000], ["M9", 26.540, 127.000], ["M9", 26.540, 129.000], ["M9", 26.540, 131.000], ["M9", 26.540, 133.000], ["M9", 26.540, 135.000], ["M9", 26.540, 137.000], ["M9", 26.540, 139.000], ["M9", 26.540, 141.000], ["M9", 26.540, 143.000], ["M9", 20.540, 127.000], ["M9", 20.540, 129.000], ["M9", 20.540, 131.000], ["M9", 20.540, 133.000], ["M9", 20.540, 135.000], ["M9", 20.540, 137.000], ["M9", 20.540, 139.000], ["M9", 20.540, 141.000], ["M9", 20.540, 143.000],
+    ["M9", 32.540, 177.000], ["M9", 32.540, 179.000], ["M9", 32.540, 181.000], ["M9", 32.540, 183.000], ["M9", 32.540, 185.000], ["M9", 32.540, 187.000], ["M9", 32.540, 189.000], ["M9", 32.540, 191.000], ["M9", 32.540, 193.000], ["M9", 26.540, 177.000], ["M9", 26.540, 179.000], ["M9", 26.540, 181.000], ["M9", 26.540, 183.000], ["M9", 26.540, 185.000], ["M9", 26.540, 187.000], ["M9", 26.540, 189.000], ["M9", 26.540, 191.000], ["M9", 26.540, 193.000], ["M9", 20.540, 177.000], ["M9", 20.540, 179.000], ["M9", 20.540, 181.000], ["M9", 20.540, 183.000], ["M9", 20.540, 185.000], ["M9", 20.540, 187.000], ["M9", 20.540, 189.000], ["M9", 20.540, 191.000], ["M9", 20.540, 193.000],
+    ["M9", 32.540, 227.000], ["M9", 32.540, 229.000], ["M9", 32.540, 231.000], ["M9", 32.540, 233.000], ["M9", 32.540, 235.000], ["M9", 32.540, 237.000], ["M9", 32.540, 239.000], ["M9", 32.540, 241.000], ["M9", 32.540, 243.000], ["M9", 26.540, 227.000], ["M9", 26.540, 229.000], ["M9", 26.540, 231.000], ["M9", 26.540, 233.000], ["M9", 26.540, 235.000], ["M9", 26.540, 237.000], ["M9", 26.540, 239.000], ["M9", 26.540, 241.000], ["M9", 26.540, 243.000], ["M9", 20.540, 227.000], ["M9", 20.540, 229.000], ["M9", 20.540, 231.000], ["M9", 20.540, 233.000], ["M9", 20.540, 235.000], ["M9", 20.540, 237.000], ["M9", 20.540, 239.000], ["M9", 20.540, 241.000], ["M9", 20.540, 243.000],
+    ["M9", 80.540, 27.000], ["M9", 80.540, 29.000], ["M9", 80.540, 31.000], ["M9", 80.540, 33.000], ["M9", 80.540, 35.000], ["M9", 80.540, 37.000], ["M9", 80.540, 39.000], ["M9", 80.540, 41.000], ["M9", 80.540, 43.000], ["M9", 74.540, 27.000], ["M9", 74.540, 29.000], ["M9", 74.540, 31.000], ["M9", 74.540, 33.000], ["M9", 74.540, 35.000], ["M9", 74.540, 37.000], ["M9", 74.540, 39.000], ["M9", 74.540, 41.000], ["M9", 74.540, 43.000], ["M9", 68.540, 27.000], ["M9", 68.540, 29.000], ["M9", 68.540, 31.000], ["M9", 68.540, 33.000], ["M9", 68.540, 35.000], ["M9", 68.540, 37.000], ["M9", 68.540, 39.000], ["M9", 68.540, 41.000], ["M9", 68.540, 43.000],
+    ["M9", 80.540, 77.000], ["M9", 80.540, 79.000], ["M9", 80.540, 81.000], ["M9", 80.540, 83.000], ["M9", 80.540, 85.000], ["M9", 80.540, 87.000], ["M9", 80.540, 89.000], ["M9", 80.540, 91.000], ["M9", 80.540, 93.000], ["M9", 74.540, 77.000], ["M9", 74.540, 79.000], ["M9", 74.540, 81.000], ["M9", 74.540, 83.000], ["M9", 74.540, 85.000], ["M9", 74.540, 87.000], ["M9", 74.540, 89.000], ["M9", 74.540, 91.000], ["M9", 74.540, 93.000], ["M9", 68.540, 77.000], ["M9", 68.540, 79.000], ["M9", 68.540, 81.000], ["M9", 68.540, 83.000], ["M9", 68.540, 85.000], ["M9", 68.540, 87.000], ["M9", 68.540, 89.000], ["M9", 68.540, 91.000], ["M9", 68.540, 93.000],
+    ["M9", 80.540, 127.000], ["M9", 80.540, 129.000], ["M9", 80.540, 131.000], ["M9", 80.540, 133.000], ["M9", 80.540, 135.000], ["M9", 80.540, 137.000], ["M9", 80.540, 139.000], ["M9", 80.540, 141.000], ["M9", 80.540, 143.000], ["M9", 74.540, 127.000], ["M9", 74.540, 129.000], ["M9", 74.540, 131.000], ["M9", 74.540, 133.000], ["M9", 74.540, 135.000], ["M9", 74.540, 137.000], ["M9", 74.540, 139.000], ["M9", 74.540, 141.000], ["M9", 74.540, 143.000], ["M9", 68.540, 127.000], ["M9", 68.540, 129.000], ["M9", 68.540, 131.000], ["M9", 68.540, 133.000], ["M9", 68.540, 135.000], ["M9", 68.540, 137.000], ["M9", 68.540, 139.000], ["M9", 68.540, 141.000], ["M9", 68.540, 143.000],
+    ["M9", 80.540, 177.000], ["M9", 80.540, 179.000], ["M9", 80.540, 181.000], ["M9", 80.540, 183.000], ["M9", 80.540, 185.000], ["M9", 80.540, 187.000], ["M9", 80.540, 189.000], ["M9", 80.540, 191.000], ["M9", 80.540, 193.000], ["M9", 74.540, 177.000], ["M9", 74.540, 179.000], ["M9", 74.540, 181.000], ["M9", 74.540, 183.000], ["M9", 74.540, 185.000], ["M9", 74.540, 187.000], ["M9", 74.540, 189.000], ["M9", 74.540, 191.000], ["M9", 74.540, 193.000], ["M9", 68.540, 177.000], ["M9", 68.540, 179.000], ["M9", 68.540, 181.000], ["M9", 68.540, 183.000], ["M9", 68.540, 185.000], ["M9", 68.540, 187.000], ["M9", 68.540, 189.000], ["M9", 68.540, 191.000], ["M9", 68.540, 193.000],
+    ["M9", 80.540, 227.000], ["M9", 80.540, 229.000], ["M9", 80.540, 231.000], ["M9", 80.540, 233.000], ["M9", 80.540, 235.000], ["M9", 80.540, 237.000], ["M9", 80.540, 239.000], ["M9", 80.540, 241.000], ["M9", 80.540, 243.000], ["M9", 74.540, 227.000], ["M9", 74.540, 229.000], ["M9", 74.540, 231.000], ["M9", 74.540, 233.000], ["M9", 74.540, 235.000], ["M9", 74.540, 237.000], ["M9", 74.540, 239.000], ["M9", 74.540, 241.000], ["M9", 74.540, 243.000], ["M9", 68.540, 227.000], ["M9", 68.540, 229.000], ["M9", 68.540, 231.000], ["M9", 68.540, 233.000], ["M9", 68.540, 235.000], ["M9", 68.540, 237.000], ["M9", 68.540, 239.000], ["M9", 68.540, 241.000], ["M9", 68.540, 243.000],
+    ["M9", 128.540, 27.000], ["M9", 128.540, 29.000], ["M9", 128.540, 31.000], ["M9", 128.540, 33.000], ["M9", 128.540, 35.000], ["M9", 128.540, 37.000], ["M9", 128.540, 39.000], ["M9", 128.540, 41.000], ["M9", 128.540, 43.000], ["M9", 122.540, 27.000], ["M9", 122.540, 29.000], ["M9", 122.540, 31.000], ["M9", 122.540, 33.000], ["M9", 122.540, 35.000], ["M9", 122.540, 37.000], ["M9", 122.540, 39.000], ["M9", 122.540, 41.000], ["M9", 122.540, 43.000],
+    ["M9", 128.540, 77.000], ["M9", 128.540, 79.000], ["M9", 128.540, 81.000], ["M9", 128.540, 83.000], ["M9", 128.540, 85.000], ["M9", 128.540, 87.000], ["M9", 128.540, 89.000], ["M9", 128.540, 91.000], ["M9", 128.540, 93.000], ["M9", 122.540, 77.000], ["M9", 122.540, 79.000], ["M9", 122.540, 81.000], ["M9", 122.540, 83.000], ["M9", 122.540, 85.000], ["M9", 122.540, 87.000], ["M9", 122.540, 89.000], ["M9", 122.540, 91.000], ["M9", 122.540, 93.000],
+    ["M9", 128.540, 127.000], ["M9", 128.540, 129.000], ["M9", 128.540, 131.000], ["M9", 128.540, 133.000], ["M9", 128.540, 135.000], ["M9", 128.540, 137.000], ["M9", 128.540, 139.000], ["M9", 128.540, 141.000], ["M9", 128.540, 143.000], ["M9", 122.540, 127.000], ["M9", 122.540, 129.000], ["M9", 122.540, 131.000], ["M9", 122.540, 133.000], ["M9", 122.540, 135.000], ["M9", 122.540, 137.000], ["M9", 122.540, 139.000], ["M9", 122.540, 141.000], ["M9", 122.540, 143.000],
+    ["M9", 128.540, 177.000], ["M9", 128.540, 179.000], ["M9", 128.540, 181.000], ["M9", 128.540, 183.000], ["M9", 128.540, 185.000], ["M9", 128.540, 187.000], ["M9", 128.540, 189.000], ["M9", 128.540, 191.000], ["M9", 128.540, 193.000], ["M9", 122.540, 177.000], ["M9", 122.540, 179.000], ["M9", 122.540, 181.000], ["M9", 122.540, 183.000], ["M9", 122.540, 185.000], ["M9", 122.540, 187.000], ["M9", 122.540, 189.000], ["M9", 122.540, 191.000], ["M9", 122.540, 193.000],
+    ["M9", 128.540, 227.000], ["M9", 128.540, 229.000], ["M9", 128.540, 231.000], ["M9", 128.540, 233.000], ["M9", 128.540, 235.000], ["M9", 128.540, 237.000], ["M9", 128.540, 239.000], ["M9", 128.540, 241.000], ["M9", 128.540, 243.000], ["M9", 122.540, 227.000], ["M9", 122.540, 229.000], ["M9", 122.540, 231.000], ["M9", 122.540, 233.000], ["M9", 122.540, 235.000], ["M9", 122.540, 237.000], ["M9", 122.540, 239.000], ["M9", 122.540, 241.000], ["M9", 122.540, 243.000],
+    ["M9", 182.540, 27.000], ["M9", 182.540, 29.000], ["M9", 182.540, 31.000], ["M9", 182.540, 33.000], ["M9", 182.540, 35.000], ["M9", 182.540, 37.000], ["M9", 182.540, 39.000], ["M9", 182.540, 41.000], ["M9", 182.540, 43.000], ["M9", 176.540, 27.000], ["M9", 176.540, 29.000], ["M9", 176.540, 31.000], ["M9", 176.540, 33.000], ["M9", 176.540, 35.000], ["M9", 176.540, 37.000], ["M9", 176.540, 39.000], ["M9", 176.540, 41.000], ["M9", 176.540, 43.000], ["M9", 170.540, 27.000], ["M9", 170.540, 29.000], ["M9", 170.540, 31.000], ["M9", 170.540, 33.000], ["M9", 170.540, 35.000], ["M9", 170.540, 37.000], ["M9", 170.540, 39.000], ["M9", 170.540, 41.000], ["M9", 170.540, 43.000],
+    ["M9", 182.540, 77.000], ["M9", 182.540, 79.000], ["M9", 182.540, 81.000], ["M9", 182.540, 83.000], ["M9", 182.540, 85.000], ["M9", 182.540, 87.000], ["M9", 182.540, 89.000], ["M9", 182.540, 91.000], ["M9", 182.540, 93.000], ["M9", 176.540, 77.000], ["M9", 176.540, 79.000], ["M9", 176.540, 81.000], ["M9", 176.540, 83.000], ["M9", 176.540, 85.000], ["M9", 176.540, 87.000], ["M9", 176.540, 89.000], ["M9", 176.540, 91.000], ["M9", 176.540, 93.000], ["M9", 170.540, 77.000], ["M9", 170.540, 79.000], ["M9", 170.540, 81.000], ["M9", 170.540, 83.000], ["M9", 170.540, 85.000], ["M9", 170.540, 87.000], ["M9", 170.540, 89.000], ["M9", 170.540, 91.000], ["M9", 170.540, 93.000],
+    ["M9", 182.540, 127.000], ["M9", 182.540, 129.000], ["M9", 182.540, 131.000], ["M9", 182.540, 133.000], ["M9", 182.540, 135.000], ["M9", 182.540, 137.000], ["M9", 182.540, 139.000], ["M9", 182.540, 141.000], ["M9", 182.540, 143.000], ["M9", 176.540, 127.000], ["M9", 176.540, 129.000], ["M9", 176.540, 131.000], ["M9", 176.540, 133.000], ["M9", 176.540, 135.000], ["M9", 176.540, 137.000], ["M9", 176.540, 139.000], ["M9", 176.540, 141.000], ["M9", 176.540, 143.000], ["M9", 170.540, 127.000], ["M9", 170.540, 129.000], ["M9", 170.540, 131.000], ["M9", 170.540, 133.000], ["M9", 170.540, 135.000], ["M9", 170.540, 137.000], ["M9", 170.540, 139.000], ["M9", 170.540, 141.000], ["M9", 170.540, 143.000],
+    ["M9", 182.540, 177.000], ["M9", 182.540, 179.000], ["M9", 182.540, 181.000], ["M9", 182.540, 183.000], ["M9", 182.540, 185.000], ["M9", 182.540, 187.000], ["M9", 182.540, 189.000], ["M9", 182.540, 191.000], ["M9", 182.540, 193.000], ["M9", 176.540, 177.000], ["M9", 176.540, 179.000], ["M9", 176.540, 181.000], ["M9", 176.540, 183.000], ["M9", 176.540, 185.000], ["M9", 176.540, 187.000], ["M9", 176.540, 189.000], ["M9", 176.540, 191.000], ["M9", 176.540, 193.000], ["M9", 170.540, 177.000], ["M9", 170.540, 179.000], ["M9", 170.540, 181.000], ["M9", 170.540, 183.000], ["M9", 170.540, 185.000], ["M9", 170.540, 187.000], ["M9", 170.540, 189.000], ["M9", 170.540, 191.000], ["M9", 170.540, 193.000],
+    ["M9", 182.540, 227.000], ["M9", 182.540, 229.000], ["M9", 182.540, 231.000], ["M9", 182.540, 233.000], ["M9", 182.540, 235.000], ["M9", 182.540, 237.000], ["M9", 182.540, 239.000], ["M9", 182.540, 241.000], ["M9", 182.540, 243.000], ["M9", 176.540, 227.000], ["M9", 176.540, 229.000], ["M9", 176.540, 231.000], ["M9", 176.540, 233.000], ["M9", 176.540, 235.000], ["M9", 176.540, 237.000], ["M9", 176.540, 239.000], ["M9", 176.540, 241.000], ["M9", 176.540, 243.000], ["M9", 170.540, 227.000], ["M9", 170.540, 229.000], ["M9", 170.540, 231.000], ["M9", 170.540, 233.000], ["M9", 170.540, 235.000], ["M9", 170.540, 237.000], ["M9", 170.540, 239.000], ["M9", 170.540, 241.000], ["M9", 170.540, 243.000],
+    ["M9", 224.540, 27.000], ["M9", 224.540, 29.000], ["M9", 224.540, 31.000], ["M9", 224.540, 33.000], ["M9", 224.540, 35.000], ["M9", 224.540, 37.000], ["M9", 224.540, 39.000], ["M9", 224.540, 41.000], ["M9", 224.540, 43.000], ["M9", 218.540, 27.000], ["M9", 218.540, 29.000], ["M9", 218.540, 31.000], ["M9", 218.540, 33.000], ["M9", 218.540, 35.000], ["M9", 218.540, 37.000], ["M9", 218.540, 39.000], ["M9", 218.540, 41.000], ["M9", 218.540, 43.000],
+    ["M9", 224.540, 77.000], ["M9", 224.540, 79.000], ["M9", 224.540, 81.000], ["M9", 224.540, 83.000], ["M9", 224.540, 85.000], ["M9", 224.540, 87.000], ["M9", 224.540, 89.000], ["M9", 224.540, 91.000], ["M9", 224.540, 93.000], ["M9", 218.540, 77.000], ["M9", 218.540, 79.000], ["M9", 218.540, 81.000], ["M9", 218.540, 83.000], ["M9", 218.540, 85.000], ["M9", 218.540, 87.000], ["M9", 218.540, 89.000], ["M9", 218.540, 91.000], ["M9", 218.540, 93.000],
+    ["M9", 224.540, 127.000], ["M9", 224.540, 129.000], ["M9", 224.540, 131.000], ["M9", 224.540, 133.000], ["M9", 224.540, 135.000], ["M9", 224.540, 137.000], ["M9", 224.540, 139.000], ["M9", 224.540, 141.000], ["M9", 224.540, 143.000], ["M9", 218.540, 127.000], ["M9", 218.540, 129.000], ["M9", 218.540, 131.000], ["M9", 218.540, 133.000], ["M9", 218.540, 135.000], ["M9", 218.540, 137.000], ["M9", 218.540, 139.000], ["M9", 218.540, 141.000], ["M9", 218.540, 143.000],
+    ["M9", 224.540, 177.000], ["M9", 224.540, 179.000], ["M9", 224.540, 181.000], ["M9", 224.540, 183.000], ["M9", 224.540, 185.000], ["M9", 224.540, 187.000], ["M9", 224.540, 189.000], ["M9", 224.540, 191.000], ["M9", 224.540, 193.000], ["M9", 218.540, 177.000], ["M9", 218.540, 179.000], ["M9", 218.540, 181.000], ["M9", 218.540, 183.000], ["M9", 218.540, 185.000], ["M9", 218.540, 187.000], ["M9", 218.540, 189.000], ["M9", 218.540, 191.000], ["M9", 218.540, 193.000],
+    ["M9", 224.540, 227.000], ["M9", 224.540, 229.000], ["M9", 224.540, 231.000], ["M9", 224.540, 233.000], ["M9", 224.540, 235.000], ["M9", 224.540, 237.000], ["M9", 224.540, 239.000], ["M9", 224.540, 241.000], ["M9", 224.540, 243.000], ["M9", 218.540, 227.000], ["M9", 218.540, 229.000], ["M9", 218.540, 231.000], ["M9", 218.540, 233.000], ["M9", 218.540, 235.000], ["M9", 218.540, 237.000], ["M9", 218.540, 239.000], ["M9", 218.540, 241.000], ["M9", 218.540, 243.000],
 ]
 
 [[macro]]

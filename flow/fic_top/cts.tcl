@@ -115,7 +115,10 @@ while {$count < 40} {
     incr count
 }
 
-# Each held-back pin joins the leaf net whose driver is nearest to it.
+# Each register file gets a clock buffer of its own, the largest of the tree's, driven by the
+# net that feeds the leaf buffer nearest to it, so that it is clocked with the registers of that
+# leaf. Its two clock pins load 50 fF, which on a shared leaf gave 100 to 114 ps of slew at the
+# typical corner.
 set leaves {}
 foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -124,26 +127,44 @@ foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter
     }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            dict set leaves [$net getName] [list $net {*}[$iterm getAvgXY]]
+            dict set leaves [$net getName] [list [$iterm getInst] {*}[$iterm getAvgXY]]
         }
     }
 }
+set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+set macro_clocks {}
 foreach iterm $detached {
-    lassign [$iterm getAvgXY] found x y
+    dict lappend macro_clocks [$iterm getInst] $iterm
+}
+set count 0
+dict for {macro pins} $macro_clocks {
+    lassign [[lindex $pins 0] getAvgXY] found x y
     set best ""
     set best_distance 1e30
     dict for {name leaf} $leaves {
-        lassign $leaf net ok leaf_x leaf_y
+        lassign $leaf driver ok leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    set parent [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $master clkbuf_regfile_$count]
+    set net [odb::dbNet_create $block clknet_regfile_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s clock pins on %s, beside %s %.1f um away" [$macro getName] [$buffer getName] \
+        [$best getName] [ord::dbu_to_microns $best_distance]]
+    incr count
 }
+global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -78,16 +78,21 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed nets changed"
-global_route -end_incremental
-if {$changed > 0} {
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {![$net isSpecial] && $wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    detailed_route -output_drc $build_dir/reports/7_1_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# With nothing changed, ending the incremental global route still left some nets without
+# their detailed wires (slice run 12), so the routed database is then kept as it was.
+if {$changed == 0} {
+    file copy -force $build_dir/7_route.odb $build_dir/7_1_eco.odb
+    exit
 }
+global_route -end_incremental
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+detailed_route -output_drc $build_dir/reports/7_1_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $build_dir/reports/7_1_eco_antennas.rpt
 
 filler_placement $::env(FILL_CELLS)
