@@ -6,7 +6,7 @@ HANDOFF_DIR := build/handoff
 HANDOFF_TOP_SOURCES := $(addprefix $(TOP_DIR)/,8_final.odb 8_final.gds 8_final.v 8_final.spef 1_synth.v)
 HANDOFF_SLICE_SOURCES := $(addprefix $(TOP_SLICE_SOURCE)/,8_final.odb 8_final.v 8_final.spef) \
   $(TOP_SLICE_GDS) $(TOP_SLICE_LEF) $(foreach corner,slow fast typical,$(call TOP_SLICE_LIB,$(corner))) \
-  $(SLICE_DIR)/1_synth.v
+  $(TOP_SLICE_SOURCE)/1_synth.v
 
 .PHONY: handoff-views
 
@@ -16,8 +16,6 @@ $(HANDOFF_DIR)/sources.stamp: FORCE
 	  { echo "$(TOP_DIR) holds no complete routed top"; exit 1; }
 	@cd $(TOP_SLICE_VIEWS) && md5sum --quiet -c sources.md5 || \
 	  { echo "$(TOP_SLICE_VIEWS) differs from the slice views that the top was built with"; exit 1; }
-	@cmp -s $(SLICE_DIR)/8_final.v $(TOP_SLICE_SOURCE)/8_final.v || \
-	  { echo "$(SLICE_DIR) has moved on from the slice that the top was built with, so its 1_synth.v is not that slice's"; exit 1; }
 	$(call hash_stamp,$@,$(HANDOFF_TOP_SOURCES) $(HANDOFF_SLICE_SOURCES))
 
 # layout: the top's GDS already holds the slice's, which must be placed four times
@@ -66,7 +64,7 @@ $(HANDOFF_DIR)/$(SLICE).v: $(HANDOFF_DIR)/sources.stamp
 	cp $(TOP_SLICE_SOURCE)/8_final.v $@
 
 $(HANDOFF_DIR)/$(SLICE)_noscan.v: $(HANDOFF_DIR)/sources.stamp
-	cp $(SLICE_DIR)/1_synth.v $@
+	cp $(TOP_SLICE_SOURCE)/1_synth.v $@
 
 # parasitics: the kit has one extraction rule set, so one file serves both corners
 $(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_DIR)/sources.stamp

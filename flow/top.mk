@@ -97,7 +97,7 @@ define take_slice_views
 	@test $(SLICE_DIR)/8_final.spef -nt $(SLICE_DIR)/8_final.odb -a $(SLICE_DIR)/8_final.gds -nt $(SLICE_DIR)/8_final.odb || \
 	  { echo "$(SLICE_DIR) holds no complete routed slice"; exit 1; }
 	cp $(SLICE_DIR)/8_final.odb $(SLICE_DIR)/8_final.spef $(SLICE_DIR)/8_final.v $(TOP_SLICE_SOURCE)/
-	cp $(SLICE_DIR)/reports/scan_chains.rpt $(TOP_SLICE_SOURCE)/
+	cp $(SLICE_DIR)/reports/scan_chains.rpt $(SLICE_DIR)/1_synth.v $(TOP_SLICE_SOURCE)/
 	cp $(SLICE_DIR)/8_final.gds $(TOP_SLICE_GDS)
 	@$(SLICE_ENV) BUILD_DIR=$(TOP_SLICE_VIEWS) CORNERS=typical VIEW_SOURCE=$(TOP_SLICE_SOURCE)/8_final.odb VIEW=lef \
 	  $(OPENROAD_RUN) -log $(TOP_SLICE_VIEWS)/views_lef.log flow/scripts/views.tcl

@@ -92,7 +92,7 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
     }
 }
-detailed_route -output_drc $build_dir/reports/7_1_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build_dir/reports/7_1_eco_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/reports/7_1_eco_antennas.rpt
 
 filler_placement $::env(FILL_CELLS)
