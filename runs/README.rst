@@ -121,6 +121,26 @@ means little before the clock tree is built.
      - 0
      - 6,229 (58.7%)
      - `slice_07_depth9_signoff.rst`_
+   * - 11
+     - ``fic_slice``
+     - detailed route
+     - 42.0
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - see record
+     - `slice_08_boundary.rst`_
+   * - 12
+     - ``fic_slice``
+     - GDS, sign-off without bench groups PASS
+     - 43.3
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 6,248 (58.9%)
+     - `slice_08_boundary.rst`_
    * - T1
      - ``fic_top``
      - placement
@@ -271,6 +291,26 @@ means little before the clock tree is built.
      - 40
      - see record
      - `top_07_signoff.rst`_
+   * - T16
+     - ``fic_top``
+     - ECO stopped after routing
+     - 20.2
+     - 0
+     - 3.8
+     - 0
+     - 0
+     - see record
+     - `top_08_grid.rst`_
+   * - T17
+     - ``fic_top``
+     - global route
+     - 10.6
+     - 0
+     - 10.5
+     - 0
+     - not routed
+     - see record
+     - `top_10_clock_leaves.rst`_
 
 Area counts cells, taps and macros, with the utilization of the core in
 parentheses. Runs 1 and 2 used the RTL before the counter unit took a result
@@ -314,6 +354,10 @@ At the top the area is dominated by the four slice abstracts. The picture
 .. _top_05_abstract_and_spine.rst: top_05_abstract_and_spine.rst
 .. _top_06_detailed_route.rst: top_06_detailed_route.rst
 .. _top_07_signoff.rst: top_07_signoff.rst
+.. _top_08_grid.rst: top_08_grid.rst
+.. _top_09_eco.rst: top_09_eco.rst
+.. _top_10_clock_leaves.rst: top_10_clock_leaves.rst
+.. _slice_08_boundary.rst: slice_08_boundary.rst
 
 Runs T5 to T8 were made with ``make cts-top`` and ``make groute-top`` on
 slice views written by hand from the slice's clock tree database, because the
