@@ -69,3 +69,22 @@ run 10, together with the changes of the top's clock tree and the ECO stage
 
 .. _top_09_eco.rst: top_09_eco.rst
 .. _top_10_clock_leaves.rst: top_10_clock_leaves.rst
+
+Result
+------
+
+T16 reached GDS and was signed off without the bench groups (``signoff run
+... --only logic,layout,decks,timing,goals``, on the views of slice run 10).
+The deck ran clean and the drop came in a little under the probe:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+           pass drop/VDD: 1.1589 % (at most 2), 8.11 mV at u_source_check.g_rf[1].u_rf.u_macro (79.132, 135.744)
+           pass drop/VSS: 1.1266 % (at most 2), 7.89 mV at clkbuf_leaf_54_clk_regs (164.214, 153.36)
+
+With slice run 12 (0.42% and 0.32%) the sum is 1.58% on VDD and 1.45% on
+VSS against 3%. Global route had no overflow with the M2 rails and the
+denser M7 (10.2% of the tracks used, 0.14% on M7). Setup after routing and
+the ECO was 23.2 ps at the slow corner (sign-off), against 28.7 ps in T15.

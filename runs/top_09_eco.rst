@@ -74,3 +74,21 @@ flow's extraction):
 The ECO added 56 hold buffers and 4 slew buffers, resized 19 cells and
 changed 156 nets, and the new detailed route ended with no marker. Two slew
 misses remained after the new route, so the top's margin was raised to 25%.
+
+In run T16 the stage found 38 slew misses and 65 hold endpoints under 15 ps
+after routing (setup 20.2 ps, hold 3.8 ps at the fast corner, the flow's
+extraction), added 66 cells and changed 207 nets. The new detailed route ended
+with no marker. Sign-off of T16 (without the bench groups) then read:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+           pass slew/func/SS: 0 pins over; worst _10093_/Y 0.2746 ns (at most 0.32)
+   PASS  slack        54 of 54 items passed
+           pass setup/func/SS: 0.023229 ns (at least 0)
+           pass hold/func/FF: 0.01442 ns (at least 0), u_streak.clear[7]_reg/QN to u_streak.streak[56]_reg/SI
+
+The first attempt of T16's ECO stopped after its detailed route with ``invalid
+command name "eco_drc.rpt"``, which did not happen on T15 without the
+router's per-iteration DRC reports, so the stage writes only the final
+report.

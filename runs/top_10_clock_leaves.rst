@@ -60,6 +60,10 @@ sign-off:
      - 10.6 ps
      - 10.5 ps
 
+T16 was taken on to GDS with its tree, and sign-off confirmed the reading::
+
+    fail slew/func/TT: 94.017 ps (at most 60), u_source_check.h2_state[50]_reg/CLK; 54 of 1789 pins over
+
 T17 ran with a ``BUFx8`` for the register files, and the flow then took the
 largest buffer of the tree (``BUFx12f``) for a wider margin. The sign-off
 figure comes from the closure run.
