@@ -59,7 +59,7 @@
       "+test=bist_stuck",
       "+test=malformed",
       "+test=sequence",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+2",
       "+test=registers",
       "+test=mask",
       "+test=cases",

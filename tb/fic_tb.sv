@@ -1114,6 +1114,7 @@ module fic_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
+    fic_plant_pkg::clear_faults();
     crc_init();
     model_reset();
     for (int l = 0; l < LINKS; l++) begin

@@ -380,6 +380,27 @@
 
     crc_syndromes();
     flood_saturation();
+    backlog_bursts();
+  endtask
+
+  // One link at a time floods short cells while the other fifteen run at full rate, so that it gets one
+  // descriptor in sixteen and its queue fills. It then sends full cells, which take the places of the short
+  // ones at the same rate. When the others stop, the queue drains back to back and the link's counter unit
+  // gets a result every cycle, which fills its result buffer to 5 entries. Every cell count is then read.
+  task automatic backlog_bursts();
+    for (int x = 0; x < LINKS; x++) begin
+      for (int s = 0; s < SOURCES; s++)
+        touched[x][s] = 0;
+      start_stagger(~(16'(1) << x));
+      link_mode[x] = MODE_SOP_STUCK;
+      wait_cycles(80);
+      link_mode[x] = MODE_STAGGER;
+      wait_cycles(150);
+      drain();
+      for (int s = 0; s < SOURCES; s++)
+        if (touched[x][s])
+          reg_check(counter_address(x, s, 0));
+    end
   endtask
 
   // FCS error that leaves the receiver's CRC register one bit off its residue, found by running the
@@ -565,10 +586,283 @@
       check_source(pool[i]);
     check_source(102);
     check_source(101);
+
+    // late_count past 32,767, in rounds of 64 numbers with the highest first and the other 63 late
+    for (int round = 0; round < 521; round++) begin
+      add_step(117, 1000 + 64 * round + 63, round == 0 ? CODE_OK : CODE_GAP);
+      for (int i = 0; i < 63; i++)
+        add_step(117, 1000 + 64 * round + i, CODE_LATE);
+    end
+    start_stagger(16'hFFFF);
+    while (script.size() > 0)
+      tick();
+    drain();
+    if (late_count[117] != 521 * 63)
+      fail($sformatf("source 117 counted %0d LATE verdicts, the stimulus states %0d", late_count[117], 521 * 63));
+    check_source(117);
+  endtask
+
+  // Every top and link register at its reset value, and every counter and per-source word clear. One half
+  // of each counter word is read, which shows an uncleared word as well as both halves would.
+  task automatic check_cleared();
+    reg_check(ADDR_ID);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_SPRAY_MASK);
+    reg_check(ADDR_THRESHOLD);
+    reg_check(ADDR_BIST_FAIL);
+    reg_check(ADDR_SNAPSHOT_SOURCE);
+    for (int l = 0; l < LINKS; l++)
+      reg_check(ADDR_STREAK + 16'(l));
+    for (int l = 0; l < LINKS; l++)
+      for (int r = 0; r < 4; r++)
+        reg_check(link_address(l, r));
+    for (int l = 0; l < LINKS; l++)
+      for (int s = 0; s < SOURCES; s++)
+        reg_check(counter_address(l, s, (l + s) % 2));
+    for (int s = 0; s < SOURCES; s++)
+      check_source(s);
+  endtask
+
+  // The run starts every flop and macro word at random, and the power-up reset of 320 cycles must clear them
+  // all. The first good cell of each source is then OK, its number in the upper half included.
+  task automatic reset_power_up();
+    int order [SOURCES];
+    if (!$test$plusargs("verilator+rand+reset+2"))
+      fail("the reset run needs +verilator+rand+reset+2, which starts every flop and macro word at random");
+    check_cleared();
+
+    foreach (order[s])
+      order[s] = s;
+    order.shuffle();
+    foreach (order[i])
+      add_step(order[i], take_sequence(order[i]), CODE_OK);
+    stagger_strict = 1;
+    start_stagger(16'hFFFF);
+    while (script.size() > 0)
+      tick();
+    drain();
+  endtask
+
+  // rst_n low for 320 cycles in mid-traffic, so that every link is cut at a different beat. Links 0 and 1 carry
+  // no traffic: a cell starts on link 0 in the first cycle after the reset, and on link 1 one cycle earlier,
+  // where it must be ignored. A register access of the given kind is issued in that first cycle.
+  task automatic reset_mid_traffic(int access);
+    int source;
+    hold_reset = 1;
+    wait_cycles(320);
+    source = $urandom_range(255);
+    push_idle(0, 4);
+    push_cell(0, source, take_sequence(source), 0, NOT_CHECKED, 0);
+    source = $urandom_range(255);
+    push_idle(1, 3);
+    push_cell(1, source, take_sequence(source), 0, NOT_CHECKED, 0);
+    hold_reset = 0;
+    wait_cycles(4);
+    case (access)
+      0: reg_check(ADDR_SPRAY_MASK);
+      1: reg_check(link_address(5, FRAME_ERRORS));
+      2: reg_check(counter_address(7, 200, 0));
+      default: begin
+        snapshot_request(5);
+        snapshot_finish(600);
+      end
+    endcase
+  endtask
+
+  // lnk_tag_clear for its minimum of one cycle, links idle. Links 0 to 4 start cells from two cycles before to
+  // two cycles after it, each after an earlier cell, and LINK_STATUS of link 7 is read in the first cycle
+  // after the clear.
+  task automatic tag_clear_alone();
+    int          source;
+    longint      pulse;
+    logic [31:0] got;
+    drain();
+    for (int l = 0; l < 8; l++) begin
+      source = $urandom_range(255);
+      push_cell(l, source, take_sequence(source), 0, NOT_CHECKED, 0);
+    end
+    drain();
+    if (next_tag[7] == 0)
+      fail("link 7 has no cell before the clear");
+
+    pulse = cycle + 24;
+    for (int l = 0; l < 5; l++) begin
+      push_idle(l, int'(pulse + l - 3 - cycle));
+      for (int i = 0; i < 2; i++) begin
+        source = $urandom_range(255);
+        push_cell(l, source, take_sequence(source), 0, NOT_CHECKED, 1);
+      end
+    end
+    wait_until(pulse - 1);
+    tag_clear_cycles = 1;
+    wait_until(pulse);
+    reg_read(link_address(7, LINK_STATUS), got, 0);
+    expect_value("LINK_STATUS of link 7 in the first cycle after lnk_tag_clear", got, 0);
+    drain();
+  endtask
+
+  // rst_n for 320 cycles and lnk_tag_clear for one cycle, the clear at the given cycle counted from the first
+  // cycle of the reset. Link 2 starts a cell in the first cycle after the reset and another 16 cycles later,
+  // and link 3 one cycle after link 2, so that the second cell of link 2 shows whether a clear after the
+  // first one acted.
+  task automatic reset_with_tag_clear(int placement);
+    int     source;
+    longint low;
+    low = cycle + 1;
+    hold_reset = 1;
+    if (placement < 320) begin
+      wait_until(low + placement - 1);
+      tag_clear_cycles = 1;
+    end
+    wait_until(low + 319);
+    push_idle(2, 4);
+    push_idle(3, 5);
+    for (int i = 0; i < 3; i++) begin
+      source = $urandom_range(255);
+      push_cell(i == 2 ? 3 : 2, source, take_sequence(source), 0, NOT_CHECKED, 1);
+    end
+    hold_reset = 0;
+    if (placement >= 320) begin
+      wait_until(low + placement - 1);
+      tag_clear_cycles = 1;
+    end
+    drain();
+    reg_check(link_address(2, LINK_STATUS));
+    reg_check(link_address(3, LINK_STATUS));
+  endtask
+
+  // A register request whose first cycle comes offset cycles after rst_n falls (before it, for a negative
+  // offset), with the reset held for 320 cycles. The request is acknowledged once, before the reset acts or
+  // after it ends, and the register is read back.
+  task automatic request_across_reset(bit we, logic [15:0] address, logic [31:0] data, int offset);
+    logic [31:0] got;
+    longint      low;
+    wait_cycles(4);
+    if (offset < 0) begin
+      low = cycle + 1;
+      hold_reset = 1;
+      wait_cycles(-offset);
+      reg_issue_request(we, address, data);
+    end else begin
+      reg_issue_request(we, address, data);
+      wait_cycles(offset);
+      low = cycle + 1;
+      hold_reset = 1;
+    end
+    wait_until(low + 319);
+    hold_reset = 0;
+    reg_wait(got);
+    wait_cycles(4);
+    reg_check(address);
+  endtask
+
+  // rst_n in each cycle of a top, a slice and a counter request, and of a SNAPSHOT_SOURCE write
+  task automatic reset_across_requests();
+    for (int offset = -5; offset <= 1; offset++)
+      request_across_reset(1, ADDR_THRESHOLD, 32'h0000_00C3, offset);
+    for (int offset = -5; offset <= 4; offset++)
+      request_across_reset(1, link_address(6, FRAME_ERRORS), 32'h0000_0BAD, offset);
+    for (int offset = -5; offset <= 8; offset++) begin
+      reg_write(counter_address(11, 99, 1), 32'h0007_0009);
+      request_across_reset(1, counter_address(11, 99, 0), 32'h0003_0050, offset);
+    end
+    for (int offset = -5; offset <= 8; offset++) begin
+      reg_write(counter_address(14, 3, 0), 32'h0001_0002);
+      request_across_reset(0, counter_address(14, 3, 0), 0, offset);
+    end
+
+    // the snapshot of a synchronized source, cleared by the reset wherever it stands
+    for (int offset = -5; offset <= 4; offset++) begin
+      push_cell(4, 40, take_sequence(40), 0, NOT_CHECKED, 0);
+      drain();
+      request_across_reset(1, ADDR_SNAPSHOT_SOURCE, 40, offset);
+      reg_check(ADDR_STATUS);
+      check_source(40);
+    end
+
+    // a snapshot that traffic in its half holds pending when the reset comes
+    filler_mode = FILL_HALF0;
+    start_stagger(16'hFFFF);
+    wait_cycles(40);
+    snapshot_request(17);
+    wait_cycles(30);
+    reg_check(ADDR_STATUS);
+    apply_reset();
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_SNAPSHOT_SOURCE);
+    drain();
+    filler_mode = FILL_ANY;
+  endtask
+
+  // rst_n at a cycle of a BIST run, counted from the rise of bist_start, which falls in the first cycle of the
+  // reset so that no run follows. bist_done and bist_fail stay low after the reset and BIST_FAIL reads 0.
+  task automatic bist_reset_trial(int offset);
+    hold_bist_start = 1;
+    wait_cycles(offset);
+    hold_reset = 1;
+    tick();
+    hold_bist_start = 0;
+    wait_cycles(319);
+    hold_reset = 0;
+    wait_cycles(4);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_BIST_FAIL);
+    wait_cycles(30);
+  endtask
+
+  // rst_n around bist_start, inside the run and around bist_done, with bist_en held high. The reset of the run
+  // cut in the middle must still clear the test patterns, so links and registers are used after it with no
+  // other reset. A last run keeps bist_start high through the reset and starts again after it.
+  task automatic reset_across_bist();
+    int          length;
+    int          source;
+    logic [31:0] got;
+    drain();
+    hold_bist_en = 1;
+    wait_cycles(8);
+    bist_run('0);
+    length = int'(bist_done_cycle - bist_start_cycle);
+    hold_bist_start = 0;
+    apply_reset();
+
+    for (int offset = 0; offset <= 4; offset++)
+      bist_reset_trial(offset);
+    for (int offset = length - 6; offset <= length + 1; offset++)
+      bist_reset_trial(offset);
+    bist_reset_trial(2600);
+
+    hold_bist_en = 0;
+    wait_cycles(20);
+    for (int i = 0; i < 16; i++) begin
+      source = $urandom_range(255);
+      push_cell(i, source, take_sequence(source), $urandom_range(1), NOT_CHECKED, 0);
+    end
+    drain();
+    for (int i = 0; i < 16; i++)
+      reg_check(counter_address($urandom_range(15), $urandom_range(255), $urandom_range(1)));
+    for (int i = 0; i < 4; i++)
+      check_source($urandom_range(255));
+
+    hold_bist_en = 1;
+    wait_cycles(8);
+    hold_bist_start = 1;
+    wait_cycles(1000);
+    hold_reset = 1;
+    wait_cycles(320);
+    hold_reset = 0;
+    while (bist_phase != 2 && cycle - reset_high < 6000)
+      tick();
+    if (bist_phase != 2)
+      fail("no BIST run followed a reset with bist_start held high");
+    reg_read(ADDR_BIST_FAIL, got, 0);
+    expect_value("BIST_FAIL after the run that followed the reset", got, 0);
+    bist_leave();
   endtask
 
   task automatic test_reset();
     logic [31:0] got;
+
+    reset_power_up();
 
     for (int s = 0; s < SOURCES; s++)
       next_sequence[s] = 32768 + $urandom_range(32000);
@@ -576,20 +870,19 @@
     reg_write(counter_address(7, 200, 0), 32'h0123_4567);
     filler_mode = FILL_ANY;
     crc_rate = 6;
-    stagger_strict = 1;
-    start_stagger(16'hFFFF);
+    stagger_strict = 0;
+    start_stagger(16'hFFFC);
     wait_cycles(500);
     snapshot_request(5);
 
-    // the reset alone, traffic running on
-    apply_reset();
-    reg_issue_request(0, ADDR_SPRAY_MASK, 0);
-    tag_clear_cycles = 1;
-    reg_wait(got);
-    reg_check(ADDR_THRESHOLD);
-    reg_check(ADDR_STATUS);
-    reg_check(counter_address(7, 200, 0));
-    wait_cycles(600);
+    // the reset alone in mid-traffic, with an access of each kind in the first cycle after it
+    for (int access = 0; access < 4; access++) begin
+      reset_mid_traffic(access);
+      reg_check(ADDR_THRESHOLD);
+      reg_check(ADDR_STATUS);
+      reg_check(counter_address(7, 200, 0));
+      wait_cycles(200 + 37 * access);
+    end
 
     // tags realigned in mid-traffic
     tag_clear_cycles = 2;
@@ -615,6 +908,17 @@
     wait_cycles(310);
     hold_reset = 0;
     reg_wait(got);
+
+    tag_clear_alone();
+    reset_with_tag_clear(0);
+    reset_with_tag_clear(319);
+    reset_with_tag_clear(320);
+    reset_with_tag_clear(323);
+    reset_with_tag_clear(324);
+    reset_with_tag_clear(325);
+    reset_across_requests();
+    reset_across_bist();
+
     start_stagger(16'hFFFF);
     wait_cycles(200);
   endtask
@@ -779,6 +1083,95 @@
     end
   endtask
 
+  // 48 cells are issued one a cycle from cycle base + 6, the first six of half 1 and the rest of half 0
+  task automatic snapshot_burst(longint base);
+    int source;
+    for (int n = 0; n < 48; n++) begin
+      source = n < 6 ? 150 + n : 16 + n % 8;
+      if (n < LINKS)
+        push_idle(n, int'(base + n - 16 - cycle));
+      push_cell(n % LINKS, source, take_sequence(source), 0, NOT_CHECKED, 1);
+    end
+  endtask
+
+  // One trial of the restart sweep. A snapshot of first is asked for just ahead of the burst, so its half-1
+  // cells hold it back to the first half-0 cell. At base + offset either STATUS is read, which gives done, or
+  // a write of second restarts the snapshot, and the snapshot words are read while the half-0 cells keep
+  // second pending, which gives 1 when they already hold the words of first.
+  task automatic restart_trial(int held, int first, int second, int offset, bit probe, output int result);
+    longint      base;
+    logic [31:0] got;
+    logic [31:0] word [4];
+    logic [63:0] window_read;
+    logic [63:0] state_read;
+
+    snapshot_request(held);
+    snapshot_finish(64);
+    base = cycle + 20;
+    snapshot_burst(base);
+    wait_until(base + 3);
+    reg_issue_request(1, ADDR_SNAPSHOT_SOURCE, first);
+    wait_until(base + offset - 1);
+    if (probe) begin
+      reg_read(ADDR_STATUS, got, 0);
+      result = int'(got[3]);
+    end else begin
+      reg_issue_request(1, ADDR_SNAPSHOT_SOURCE, second);
+      reg_read(ADDR_STATUS, got, 0);
+      if (got[3:2] != 2'b01)
+        fail($sformatf("offset %0d: STATUS snapshot bits %b after the second write, expected pending", offset, got[3:2]));
+      for (int i = 0; i < 4; i++)
+        reg_read(ADDR_SNAPSHOT_WINDOW_LO + 16'(i), word[i], 0);
+      reg_read(ADDR_STATUS, got, 0);
+      if (got[3:2] != 2'b01)
+        fail($sformatf("offset %0d: the second snapshot was not held pending while its words were read", offset));
+      window_read = {word[1], word[0]};
+      state_read = {word[3], word[2]};
+      if (window_read == window[first] && state_read == state_word(first))
+        result = 1;
+      else if (window_read == window[held] && state_read == state_word(held))
+        result = 0;
+      else begin
+        result = -1;
+        fail($sformatf("offset %0d: snapshot words %016h %016h while pending are neither source %0d's nor source %0d's",
+                       offset, window_read, state_read, held, first));
+      end
+    end
+    drain();
+    snapshot_finish(64);
+  endtask
+
+  // A write to SNAPSHOT_SOURCE restarts a pending snapshot, and the snapshot words move only when one completes.
+  // The second write is swept across the cycle in which the first snapshot completes. A read returns the state
+  // in the cycle before its acknowledge and a write acts in the cycle of its own, so the write at an offset
+  // lets the first snapshot complete exactly when a STATUS read one cycle later finds it done.
+  task automatic sweep_snapshot_restart();
+    int held;
+    int first;
+    int second;
+    int done [int];
+    int completed [int];
+
+    held = 255;
+    while (synced[held] || held inside {[150:160]})
+      held--;
+    first = 160;
+    second = 5;
+    push_cell(9, first, take_sequence(first), 0, NOT_CHECKED, 0);
+    drain();
+
+    for (int offset = 10; offset <= 18; offset++) begin
+      restart_trial(held, first, second, offset + 1, 1, done[offset + 1]);
+      restart_trial(held, first, second, offset, 0, completed[offset]);
+      if (completed[offset] >= 0 && completed[offset] != done[offset + 1])
+        fail($sformatf("a second write at offset %0d %s the first snapshot, while STATUS at offset %0d reads it %s",
+                       offset, completed[offset] ? "let complete" : "restarted", offset + 1,
+                       done[offset + 1] ? "done" : "pending"));
+    end
+    if (done[11] != 0 || done[19] != 1)
+      fail("snapshot restart sweep did not see the first snapshot both pending and done");
+  endtask
+
   task automatic test_registers();
     logic [31:0] got;
     logic [31:0] earlier [4];
@@ -902,6 +1295,7 @@
     sweep_counter_read();
     sweep_frame_write();
     sweep_snapshot();
+    sweep_snapshot_restart();
 
     // requests during reset
     hold_reset = 1;
