@@ -853,9 +853,13 @@ manual.
        links, forwarding at each distance
      -
    * - ``+test=reset``
-     - reset of minimum length alone and in mid-traffic, an access in the
-       first cycle after it, ``lnk_tag_clear`` alignment, sources above
-       32,768
+     - from a random start of every flop and macro (Verilator's random
+       reset), ``rst_n`` of minimum length alone and in mid-traffic with an
+       access in the first cycle after it, ``lnk_tag_clear`` alone and with
+       ``rst_n`` in each cycle around the release, a reset in each cycle of a
+       register request and acknowledge at both levels, of a snapshot and
+       around the start, the middle and the end of a BIST run,
+       ``lnk_tag_clear`` alignment, sources above 32,768
      -
    * - ``+test=registers``
      - every register, counter writes at each offset of an update, snapshots
