@@ -90,8 +90,9 @@ recorded in the table of runs.
      - serious
      - Each bump is given to sign-off as its 16 um footprint of source points
        on the M9 straps, with one bump of each rail over the spine's centre.
-     - sign-off ``ir`` of ``fic_top`` and ``fic_slice``
-     - fails: top 2.73% and 3.43% against 2.0% (top run T15)
+     - sign-off ``ir`` of ``fic_top`` and ``fic_slice``, ``make check-ir-sum``
+     - passes: top 1.21% and 1.20%, with the slice 1.62% and 1.52% of 3%
+       (top run T18 and slice run 13, the closure run)
    * - 8
      - With 200 ps of insertion in the top and 300 ps inside a slice, the
        ``dsc_*``, ``res_*`` and ``sreg_*`` registers on the two sides of the
@@ -102,7 +103,8 @@ recorded in the table of runs.
        a slice. The top's registers and register file clock pins are delayed
        to the slices' mean register arrival, taken from the slice abstract.
      - ``make check-clock``
-     - passes: flat skew 84.7 ps at SS (top run T15)
+     - passes: flat skew 33.3 ps at SS and 34.9 ps at FF (top run T18, the
+       closure run)
    * - 9
      - ``clk`` and ``rst_n`` of the slice were placed on its outer edge while
        the clock is fed from the spine, which adds about 100 um and 30 to
@@ -110,7 +112,7 @@ recorded in the table of runs.
      - minor
      - ``clk`` and ``rst_n`` sit at the middle of the slice's spine edge.
      - ``make check-floorplan``
-     - passes (top run T15)
+     - passes (top run T18, the closure run)
    * - 10
      - The checker is reset while the reassembly buffer keeps running. The
        checker's tags restart at 0 and the buffer's do not, so every later
@@ -149,7 +151,9 @@ recorded in the table of runs.
      - The top's M8 and M9 mesh and the M7 straps to the slices are sized
        for the whole die.
      - sign-off ``ir`` of ``fic_top``
-     - runs: the top counts each slice at 31.4 mW and fails its 2.0% (top run T15)
+     - passes: with each slice at 31.4 mW the top reads 1.21% and 1.20%
+       against its 2.0%, on M2-doubled rails, M7 straps at 5.4 um and 2.0 um
+       M8 and M9 straps at 6.0 um (top run T18, the closure run)
    * - 14
      - Two full cells of source 5 on link 1 leave the merges in consecutive
        cycles. To finish one update every two cycles, the second update reads

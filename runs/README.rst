@@ -141,6 +141,16 @@ means little before the clock tree is built.
      - 0
      - 6,248 (58.9%)
      - `slice_08_boundary.rst`_
+   * - 13
+     - ``fic_slice``
+     - GDS, sign-off PASS (closure run)
+     - 43.3
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 6,248 (58.9%)
+     - `closure_signoff.rst`_
    * - T1
      - ``fic_top``
      - placement
@@ -311,6 +321,16 @@ means little before the clock tree is built.
      - not routed
      - see record
      - `top_10_clock_leaves.rst`_
+   * - T18
+     - ``fic_top``
+     - GDS, sign-off PASS (closure run)
+     - 23.3
+     - 0
+     - 13.8
+     - 0
+     - 0
+     - see record
+     - `closure_signoff.rst`_
 
 Area counts cells, taps and macros, with the utilization of the core in
 parentheses. Runs 1 and 2 used the RTL before the counter unit took a result
@@ -358,6 +378,7 @@ At the top the area is dominated by the four slice abstracts. The picture
 .. _top_09_eco.rst: top_09_eco.rst
 .. _top_10_clock_leaves.rst: top_10_clock_leaves.rst
 .. _slice_08_boundary.rst: slice_08_boundary.rst
+.. _closure_signoff.rst: closure_signoff.rst
 
 Runs T5 to T8 were made with ``make cts-top`` and ``make groute-top`` on
 slice views written by hand from the slice's clock tree database, because the
@@ -377,5 +398,10 @@ their utilization is taken over a larger core.
 
 T14 gives its figures from the final database with extracted parasitics, read
 in one session for both corners, and its DRC count is that of the router.
-The picture ``fic_top_route.png`` shows run T15 and ``fic_slice_route.png``
-run 10 (``make top-route-image``, ``make slice-route-image``).
+The picture ``fic_top_route.png`` shows run T18 and ``fic_slice_route.png``
+run 13 (``make top-route-image``, ``make slice-route-image``).
+
+Runs 11 to 13 and T16 to T18 give WNS, TNS and hold of sign-off where it ran
+(T16 and slice run 12 without the bench groups) and of the flow elsewhere.
+Slice run 13 and top run T18 are the closure run, ``make signoff`` from a
+clean checkout of commit ``a5309dc``, which signs off both levels.
