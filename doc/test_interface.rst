@@ -11,7 +11,10 @@ pin shifts, captures and runs the BIST. The modes are selected by
 ``scan_en`` and ``bist_en`` as given in the specification, section Modes.
 
 The figures in this manual come from the routed layouts of top run T15 and of
-slice run 10, which is the slice that run T15 was built on. Instance paths
+slice run 10, which is the slice that run T15 was built on. The chain file of
+the closure run (top run T18 and slice run 13, release 1.0) gives the same
+72 chains with the same lengths and polarities, and its bench gave the same
+BIST cycle count. Instance paths
 are those of the routed netlists, with ``/`` at the slice boundary.
 
 Test pins
