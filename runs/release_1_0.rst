@@ -96,6 +96,11 @@ Open and weak
   middle and end rather than in every cycle, and the result buffer reaches a
   fill of 5 of its 7 entries.
 * The top's Liberty model reads its outputs 38 to 41 ps early (above).
+* In flat timing, 24 of the 1,380 slice input pins see a transition above
+  320 ps at the slow corner (worst 409.4 ps on ``scan_in[2]`` of
+  ``u_slice1``), on the top's long nets from the west pins. Neither level's
+  sign-off sees them, because the top times the slices through their views,
+  and they stand in ``signoff/pending``.
 * ``scan_en`` is held by case analysis in every mode and not timed; the test
   interface manual requires it to change only with the clock stopped. No ATPG
   pattern has been generated, so stuck-at coverage is unknown.

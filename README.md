@@ -25,9 +25,12 @@ four-state reset, floorplan and the IR sum) in 105 min. The run is recorded in
 were run on the same checkout; `runs/release_1_0.rst` gives their results
 and the hand-off contents. CI (`.ci/run`) passes in a fresh clone in 10 min.
 
-Open: the mutant `reg_busy` in `rtl/fic_counter_unit.sv` survives every draw;
-an SBY proof (`tests/proofs/fic_slice_counter.sby`) shows that it never
-decides whether an access starts, so it stays listed in `signoff/pending`.
+Open, and listed in `signoff/pending`: the mutant `reg_busy` in
+`rtl/fic_counter_unit.sv` survives every draw, and an SBY proof
+(`tests/proofs/fic_slice_counter.sby`) shows that it never decides whether an
+access starts. In flat timing 24 of the 1,380 slice input pins see a
+transition above 320 ps at the slow corner (worst 409.4 ps, on the top's long
+nets from the west pins), which neither level's sign-off sees.
 Timing through the macros rests on their typical-only views and is an
 estimate, and so are power and IR drop. The weaknesses of the bench and the
 views are listed in `runs/release_1_0.rst`.
