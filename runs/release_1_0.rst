@@ -22,8 +22,8 @@ turn:
      - 12 min (beside the next one)
      - ``SIGNOFF PASS fic_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
    * - ``signoff run signoff/fic_top.toml --release``
-     - RELEASE_TOP_TIME
-     - RELEASE_TOP_LINE
+     - 27 min
+     - ``SIGNOFF PASS fic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
 
 The release runs compare the figures with ``runs/signoff.csv`` as the
 ``make signoff`` run wrote it, which is committed after the release commit

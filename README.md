@@ -22,8 +22,8 @@ insertion and skew, SLVT share, scan shift through all 72 chains, the
 four-state reset, floorplan and the IR sum) in 105 min. The run is recorded in
 `runs/closure_signoff.rst` (slice run 13, top run T18) and its figures in
 `runs/signoff.csv`. `make handoff` and `signoff run --release` at each level
-were run on the same checkout; `runs/release_1_0.rst` gives their results
-and the hand-off contents. CI (`.ci/run`) passes in a fresh clone in 10 min.
+(`SIGNOFF PASS` at both) were run on the same checkout;
+`runs/release_1_0.rst` gives their results and the hand-off contents. CI (`.ci/run`) passes in a fresh clone in 10 min.
 
 Open, and listed in `signoff/pending`: the mutant `reg_busy` in
 `rtl/fic_counter_unit.sv` survives every draw, and an SBY proof
