@@ -253,7 +253,9 @@ $(TOP_DIR)/bump_sources.toml: $(TOP_DIR)/3_pdn.odb flow/$(TOP)/bump_sources.tcl
 $(TOP_DIR)/flow_settings.txt: FORCE
 	@printf 'MIN_ROUTING_LAYER %s\nMAX_ROUTING_LAYER %s\n' $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) > $@
 
-check-floorplan-top: $(TOP_DIR)/4_place.odb $(TOP_DIR)/flow_settings.txt
+FLOORPLAN_TOP_ODB ?= $(TOP_DIR)/4_place.odb
+
+check-floorplan-top: $(FLOORPLAN_TOP_ODB) $(TOP_DIR)/flow_settings.txt
 	LEVEL=$(TOP) ODB=$< FLOW_SETTINGS=$(TOP_DIR)/flow_settings.txt \
 	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
@@ -298,6 +300,7 @@ FLAT_ENV = FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)" FLAT_SPEF=$
 STA_RUN = sta -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: check-flat-timing check-clock check-slvt check-flat-timing-fault check-clock-fault check-slvt-fault
+.PHONY: check-flat-electrical-fault
 
 $(FLAT_DIR)/$(TOP).spef: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF) flow/$(TOP)/merge_spef.py
 	@mkdir -p $(@D)
@@ -312,6 +315,8 @@ check-flat-timing: $(FLAT_SPEF)
 	    $(STA_RUN) flow/$(TOP)/check_flat_timing.tcl > $(FLAT_DIR)/timing_$${mode}_$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(flat |Error)' $(FLAT_DIR)/timing_$${mode}_$$corner.log || \
 	    { echo "flat $$mode $$corner: no result"; failed=1; }; \
+	  grep -q '^flat .* electrical: ' $(FLAT_DIR)/timing_$${mode}_$$corner.log || \
+	    { echo "flat $$mode $$corner electrical: no result"; failed=1; }; \
 	done; done; exit $$failed
 
 # insertion delay and skew over every register and macro clock pin of both levels
@@ -342,11 +347,18 @@ check-clock-fault: $(FLAT_DIR)/$(TOP)_slow_branch.spef
 	  echo "check-clock failed the slow clock branch to u_slice1, as it must"; \
 	fi
 
+# The check also fails on electrical violators, so the slow branch must show in setup or hold.
 check-flat-timing-fault: $(FLAT_DIR)/$(TOP)_slow_branch.spef
-	@if $(MAKE) -s check-flat-timing FLAT_SPEF=$< FLAT_DIR=$(FLAT_DIR)/fault FLAT_MODES=func; then \
-	  echo "check-flat-timing passed a slow clock branch to u_slice1"; exit 1; \
-	else \
+	@mkdir -p $(FLAT_DIR)/fault
+	@if $(MAKE) -s check-flat-timing FLAT_SPEF=$< FLAT_DIR=$(FLAT_DIR)/fault FLAT_MODES=func \
+	    > $(FLAT_DIR)/fault/timing.log 2>&1; then \
+	  cat $(FLAT_DIR)/fault/timing.log; echo "check-flat-timing passed a slow clock branch to u_slice1"; exit 1; \
+	fi
+	@grep -E '^(flat |Error)' $(FLAT_DIR)/fault/timing.log; \
+	if grep -qE '^flat func (slow|fast): (setup -|.*, hold -)' $(FLAT_DIR)/fault/timing.log; then \
 	  echo "check-flat-timing failed the slow clock branch to u_slice1, as it must"; \
+	else \
+	  echo "check-flat-timing did not fail the slow clock branch to u_slice1 in setup or hold"; exit 1; \
 	fi
 
 check-slvt-fault: $(FLAT_TOP_NETLIST)
@@ -356,4 +368,28 @@ check-slvt-fault: $(FLAT_TOP_NETLIST)
 	  echo "check-slvt passed a top of SLVT cells alone"; exit 1; \
 	else \
 	  echo "check-slvt failed the top of SLVT cells alone, as it must"; \
+	fi
+
+# The released top, whose flat transition at the slice inputs is over the Liberty limit while
+# setup and hold pass. It keeps its own inputs and merged SPEF, so that the check itself can
+# move to a later netlist.
+FAULT_TOP_NETLIST ?= $(TOP_DIR)/8_final.v
+FAULT_TOP_SPEF ?= $(TOP_DIR)/8_final.spef
+FAULT_FLAT_DIR ?= $(FLAT_DIR)/fault_release
+
+check-flat-electrical-fault:
+	@mkdir -p $(FAULT_FLAT_DIR)
+	@if $(MAKE) -s check-flat-timing FLAT_MODES=func FLAT_DIR=$(FAULT_FLAT_DIR) \
+	    FLAT_TOP_NETLIST=$(FAULT_TOP_NETLIST) FLAT_TOP_SPEF=$(FAULT_TOP_SPEF) FLAT_SPEF=$(FAULT_FLAT_DIR)/$(TOP).spef \
+	    > $(FAULT_FLAT_DIR)/check.log 2>&1; then \
+	  cat $(FAULT_FLAT_DIR)/check.log; echo "check-flat-timing passed the released top"; exit 1; \
+	fi
+	@log=$(FAULT_FLAT_DIR)/check.log; grep -E '^(flat |Error)' $$log; \
+	timing=$$(grep -cE '^flat func (slow|fast): setup [0-9.]+ ps, tns [0-9.-]+ ps, hold [0-9.]+ ps$$' $$log); \
+	electrical=$$(grep -cE '^flat func (slow|fast) electrical: transition [0-9]+ over, .*; capacitance 0 over, .*; fanout (0 over|no limit)' $$log); \
+	if [ $$timing -eq 2 ] && [ $$electrical -eq 2 ] && ! grep -qE '^Error|no result' $$log && \
+	   grep -qE '^flat func slow electrical: transition [1-9][0-9]* over' $$log; then \
+	  echo "check-flat-timing failed the released top on transition alone, as it must"; \
+	else \
+	  echo "check-flat-timing did not fail the released top on transition alone ($$log)"; exit 1; \
 	fi
