@@ -604,10 +604,44 @@ level once, and the slow and fast analyses read the same parasitics from one
 SPEF per level.
 
 The Liberty views are written without driving cells, because
-``write_timing_model`` adds a driving cell's delay to every arc. Their arcs
-start from an ideal edge at ``clk``. Setup and hold are single values, and
-clock to output depends on the load alone, so the views do not see the
-transition of the clock or of an input at the pins.
+``write_timing_model`` adds a driving cell's delay to every arc. The clock
+reaches ``clk`` with the transition that the chip delivers there instead.
+For ``fic_top`` this is 80 ps at every corner. With the
+``BUFx4_ASAP7_75t_R`` of the sign-off constraints driving ``clk``, timing of
+the routed top with its parasitics gives 79.2 ps at the slow corner, 51.0 ps
+at the typical corner and 35.4 ps at the fast corner, and the largest is
+rounded up. For ``fic_slice`` it is the transition that the top's tree
+delivers at the slices' clock pins in the same timing, worst over the four
+slices and rounded up: 61 ps at the slow corner (60.8 ps), 50 ps at the fast
+corner (49.8 ps) and 53 ps at the typical corner (52.9 ps), each worst at
+``u_slice2``.
+
+``write_timing_model`` leaves the derates out, takes the latest path for
+clock to output at every corner, and places the output load at the driver
+instead of at the end of the output wire. Every arc of a view is therefore
+timed again on its routed level. Setup and hold carry the 5% OCV of
+sign-off but no clock uncertainty, because the user of a view cannot derate
+a check. Clock to output and the output transitions carry no derate, so they
+are derated like any cell. A Liberty arc has one table for both sides, so
+the slow and typical views give the latest clock to output, for setup, and
+the fast views the earliest, for hold. Hold at the slow corner and setup at
+the fast corner on these views are therefore optimistic, by up to 27 ps and
+16 ps on release 1.0. Output tables are indexed by the load
+outside the block, so output pins have no capacitance of their own. Setup
+and hold are single values for an ideal edge at the input. ``rst_n`` of
+``fic_top`` has no arc, because the block takes it asynchronously (see
+`Port budgets`_). The slice views in ``build/handoff/slice_views/`` (``make
+handoff-slice-views``) are those with which the top's views are written, and
+an ECO of the top is signed off with them.
+
+``make handoff-compare`` times each view of both levels at the slow and fast
+corners as the one cell of a wrapper, and its level as the routed netlist
+with parasitics, under the level's constraints with zero port delays and no
+clock uncertainty. Every arc must be within 5 ps of the level or
+pessimistic, unless ``flow/handoff/optimistic_arcs.txt`` lists it with its
+cause. The target also fails where the build delivers a clock transition
+above the figures given here. The report is ``build/handoff/compare.txt``,
+with every arc in ``build/handoff/compare_pins.txt``.
 
 The mode SDC counts port delays from the clock pin of the register nearest
 the block's mean clock arrival (``-reference_pin``), as the flow's constraints

@@ -75,8 +75,8 @@ check-reset-x-fault: $(RESET_X_DIR)/reset_x_fault.vvp
 	  cat $(RESET_X_DIR)/reset_x_fault.log; echo "check-reset-x failed the partition without reset, as it must"; \
 	fi
 
-# chain file for the pattern tool, traced through the routed netlists of the top and of the slice
-# that it was built with
+# chain file for the pattern tool, traced through the routed netlists of the top (the ECO's, where
+# the hand-off takes it) and of the slice that it was built with
 HANDOFF_CHAINS ?= $(HANDOFF_DIR)/$(TOP).chains
 HANDOFF_CHAINS_FAULT_DIR ?= $(DFT_DIR)/chains_fault
 CHAIN_LEFS = $(SC_LEFS) $(SLICE_REPAIR_LEFS) $(SLICE_MACRO_LEFS) $(TOP_MACRO_LEF)
@@ -89,12 +89,12 @@ endef
 
 .PHONY: handoff-chains handoff-chains-fault
 handoff-chains:
-	@for file in $(TOP_DIR)/8_final.v $(TOP_SLICE_SOURCE)/8_final.v $(TOP_SLICE_SOURCE)/scan_chains.rpt; do \
+	@for file in $(HANDOFF_TOP_V) $(TOP_SLICE_SOURCE)/8_final.v $(TOP_SLICE_SOURCE)/scan_chains.rpt; do \
 	  test -f $$file || { echo "missing $$file"; exit 1; }; \
 	done
 	@mkdir -p $(dir $(HANDOFF_CHAINS))
 	@rm -f $(HANDOFF_CHAINS)
-	$(call write_chains,$(TOP_DIR)/8_final.v,$(TOP_SLICE_SOURCE)/8_final.v,$(HANDOFF_CHAINS))
+	$(call write_chains,$(HANDOFF_TOP_V),$(TOP_SLICE_SOURCE)/8_final.v,$(HANDOFF_CHAINS))
 
 # one open SI in the slice must stop the chain file
 handoff-chains-fault:

@@ -3,7 +3,12 @@ HANDOFF_DIR := build/handoff
 
 # The views are taken from the routed databases as they stand and never rebuild them, so a
 # hand-off always describes the layout that was signed off. make signoff builds those first.
-HANDOFF_TOP_SOURCES := $(addprefix $(TOP_DIR)/,8_final.odb 8_final.gds 8_final.v 8_final.spef 1_synth.v)
+# An ECO of the top points these four at its own database.
+HANDOFF_TOP_ODB ?= $(TOP_DIR)/8_final.odb
+HANDOFF_TOP_V ?= $(TOP_DIR)/8_final.v
+HANDOFF_TOP_SPEF ?= $(TOP_DIR)/8_final.spef
+HANDOFF_TOP_GDS ?= $(TOP_DIR)/8_final.gds
+HANDOFF_TOP_SOURCES := $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_V) $(HANDOFF_TOP_SPEF) $(TOP_DIR)/1_synth.v
 HANDOFF_SLICE_SOURCES := $(addprefix $(TOP_SLICE_SOURCE)/,8_final.odb 8_final.v 8_final.spef) \
   $(TOP_SLICE_GDS) $(TOP_SLICE_LEF) $(foreach corner,slow fast typical,$(call TOP_SLICE_LIB,$(corner))) \
   $(TOP_SLICE_SOURCE)/1_synth.v
@@ -12,15 +17,15 @@ HANDOFF_SLICE_SOURCES := $(addprefix $(TOP_SLICE_SOURCE)/,8_final.odb 8_final.v 
 
 $(HANDOFF_DIR)/sources.stamp: FORCE
 	@mkdir -p $(HANDOFF_DIR)
-	@test $(TOP_DIR)/8_final.spef -nt $(TOP_DIR)/8_final.odb -a $(TOP_DIR)/8_final.gds -nt $(TOP_DIR)/8_final.odb || \
-	  { echo "$(TOP_DIR) holds no complete routed top"; exit 1; }
+	@test $(HANDOFF_TOP_SPEF) -nt $(HANDOFF_TOP_ODB) -a $(HANDOFF_TOP_GDS) -nt $(HANDOFF_TOP_ODB) || \
+	  { echo "$(HANDOFF_TOP_ODB) has no complete routed top beside it"; exit 1; }
 	@cd $(TOP_SLICE_VIEWS) && md5sum --quiet -c sources.md5 || \
 	  { echo "$(TOP_SLICE_VIEWS) differs from the slice views that the top was built with"; exit 1; }
 	$(call hash_stamp,$@,$(HANDOFF_TOP_SOURCES) $(HANDOFF_SLICE_SOURCES))
 
 # layout: the top's GDS already holds the slice's, which must be placed four times
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_DIR)/sources.stamp flow/handoff/gds_cells.py
-	cp $(TOP_DIR)/8_final.gds $@.tmp
+	cp $(HANDOFF_TOP_GDS) $@.tmp
 	klayout -b -r flow/handoff/gds_cells.py -rd gds=$@.tmp -rd top=$(TOP) -rd block=$(SLICE) -rd count=4 \
 	  > $(HANDOFF_DIR)/gds_cells.log 2>&1 || { cat $(HANDOFF_DIR)/gds_cells.log; exit 1; }
 	@cat $(HANDOFF_DIR)/gds_cells.log
@@ -32,7 +37,7 @@ $(HANDOFF_DIR)/$(SLICE).gds: $(HANDOFF_DIR)/sources.stamp
 # abstracts: the top's own, and the trimmed slice abstract that the top was placed and routed with
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/sources.stamp flow/scripts/views.tcl
 	@echo abstract of $(TOP)
-	@$(TOP_ENV) BUILD_DIR=$(HANDOFF_DIR) CORNERS=typical VIEW_SOURCE=$(TOP_DIR)/8_final.odb VIEW=lef \
+	@$(TOP_ENV) BUILD_DIR=$(HANDOFF_DIR) CORNERS=typical VIEW_SOURCE=$(HANDOFF_TOP_ODB) VIEW=lef \
 	  $(OPENROAD_RUN) -log $(HANDOFF_DIR)/views_lef.log flow/scripts/views.tcl > /dev/null || \
 	  { tail -n 20 $(HANDOFF_DIR)/views_lef.log; exit 1; }
 	@test -s $@
@@ -40,22 +45,99 @@ $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/sources.stamp flow/scripts/views.tcl
 $(HANDOFF_DIR)/$(SLICE).lef: $(HANDOFF_DIR)/sources.stamp
 	cp $(TOP_SLICE_LEF) $@
 
-# timing models, one openroad session per corner, because with several corners loaded every view
-# gets the slow delays
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/sources.stamp flow/scripts/views.tcl
-	@echo $* timing view of $(TOP)
-	@$(TOP_ENV) BUILD_DIR=$(HANDOFF_DIR) CORNERS=$* VIEW_SOURCE=$(TOP_DIR)/8_final.odb \
-	  VIEW_SPEF=$(TOP_DIR)/8_final.spef VIEW=lib \
-	  $(OPENROAD_RUN) -log $(HANDOFF_DIR)/views_$*.log flow/scripts/views.tcl > /dev/null || \
-	  { tail -n 20 $(HANDOFF_DIR)/views_$*.log; exit 1; }
+# Timing models, one openroad session per corner, because with several corners loaded every view
+# gets the slow delays. Each is written with the clock transition at clk in ps that the
+# integration notes give (section Hand-off views): at the top's port with the chip's driver,
+# and at the slices' clock pins as the top's tree drives them. The top's views time the slices
+# through the slice views of the hand-off, which the top's ECO is also signed off with.
+HANDOFF_TOP_CLOCK_TRANSITION := 80
+HANDOFF_SLICE_CLOCK_TRANSITION_slow := 61
+HANDOFF_SLICE_CLOCK_TRANSITION_fast := 50
+HANDOFF_SLICE_CLOCK_TRANSITION_typical := 53
+HANDOFF_CORNERS := slow fast typical
+
+# the fast views carry the earliest clock to output, for hold, and the others the latest
+HANDOFF_DELAY_SIDE_slow := max
+HANDOFF_DELAY_SIDE_fast := min
+HANDOFF_DELAY_SIDE_typical := max
+
+HANDOFF_SLICE_VIEWS := $(HANDOFF_DIR)/slice_views
+HANDOFF_SLICE_LIB = $(HANDOFF_SLICE_VIEWS)/$(SLICE)_$(1).lib
+HANDOFF_SLICE_LIBS_slow = $(STD_LIBS_SLOW) $(call slice_repair_libs,SS) $(SLICE_MACRO_LIBS)
+HANDOFF_SLICE_LIBS_fast = $(STD_LIBS_FAST) $(call slice_repair_libs,FF) $(SLICE_MACRO_LIBS)
+HANDOFF_SLICE_LIBS_typical = $(STD_LIBS_TYPICAL) $(call slice_repair_libs,TT) $(SLICE_MACRO_LIBS)
+HANDOFF_TOP_LIBS_slow = $(STD_LIBS_SLOW) $(TOP_MACRO_LIB) $(call HANDOFF_SLICE_LIB,slow)
+HANDOFF_TOP_LIBS_fast = $(STD_LIBS_FAST) $(TOP_MACRO_LIB) $(call HANDOFF_SLICE_LIB,fast)
+HANDOFF_TOP_LIBS_typical = $(STD_LIBS_TYPICAL) $(TOP_MACRO_LIB) $(call HANDOFF_SLICE_LIB,typical)
+
+# The top takes rst_n asynchronously and bounds its wire instead of timing it against clk
+# (integration notes, Port budgets), so the top's views give it no arc.
+HANDOFF_TOP_ASYNC := rst_n
+
+# each level at one corner, as flow/handoff/ times it from its routed netlist and parasitics
+handoff_slice_timing = PORT_LEVEL=$(SLICE) PORT_CORNER=$(1) PORT_LIBS="$(HANDOFF_SLICE_LIBS_$(1))" \
+  PORT_SDC=constraints/$(SLICE).func.sdc PORT_CLOCK_TRANSITION=$(HANDOFF_SLICE_CLOCK_TRANSITION_$(1)) \
+  PORT_NETLIST=$(TOP_SLICE_SOURCE)/8_final.v PORT_SPEF=$(TOP_SLICE_SOURCE)/8_final.spef
+handoff_top_timing = PORT_LEVEL=$(TOP) PORT_CORNER=$(1) PORT_LIBS="$(HANDOFF_TOP_LIBS_$(1))" \
+  PORT_SDC=constraints/$(TOP).func.sdc PORT_CLOCK_TRANSITION=$(HANDOFF_TOP_CLOCK_TRANSITION) \
+  PORT_NETLIST=$(HANDOFF_TOP_V) PORT_SPEF=$(HANDOFF_TOP_SPEF) PORT_ASYNC="$(HANDOFF_TOP_ASYNC)"
+HANDOFF_TABLE_SCRIPTS := flow/handoff/level_load.tcl flow/handoff/view_tables.tcl
+
+.PHONY: handoff-slice-views
+handoff-slice-views: $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_SLICE_LIB,$(corner)))
+
+# the slice views are rewritten when the routed slice, its constraints or a transition changes
+$(HANDOFF_SLICE_VIEWS)/sources.stamp: FORCE
+	@mkdir -p $(@D)
+	@cd $(TOP_SLICE_VIEWS) && md5sum --quiet -c sources.md5 || \
+	  { echo "$(TOP_SLICE_VIEWS) differs from the slice views that the top was built with"; exit 1; }
+	$(call hash_stamp,$@,$(addprefix $(TOP_SLICE_SOURCE)/,8_final.odb 8_final.v 8_final.spef) $(SLICE_SDC) \
+	  flow/scripts/load.tcl flow/scripts/views.tcl,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_CLOCK_TRANSITION_$(corner))))
+
+# write_timing_model's view first, then its arcs timed again on the routed slice
+$(HANDOFF_SLICE_VIEWS)/raw/$(SLICE)_%.lib: $(HANDOFF_SLICE_VIEWS)/sources.stamp
+	@mkdir -p $(@D)
+	@echo $* timing view of $(SLICE), $(HANDOFF_SLICE_CLOCK_TRANSITION_$*) ps at clk
+	@$(SLICE_ROUTE_ENV) BUILD_DIR=$(@D) CORNERS=$* VIEW_SOURCE=$(TOP_SLICE_SOURCE)/8_final.odb \
+	  VIEW_SPEF=$(TOP_SLICE_SOURCE)/8_final.spef VIEW=lib VIEW_CLOCK_TRANSITION=$(HANDOFF_SLICE_CLOCK_TRANSITION_$*) \
+	  $(OPENROAD_RUN) -log $(@D)/views_$*.log flow/scripts/views.tcl > /dev/null || \
+	  { tail -n 20 $(@D)/views_$*.log; exit 1; }
 	@test -s $@
 
-$(HANDOFF_DIR)/$(SLICE)_%.lib: $(HANDOFF_DIR)/sources.stamp
-	cp $(call TOP_SLICE_LIB,$*) $@
+$(HANDOFF_SLICE_VIEWS)/$(SLICE)_%.lib: $(HANDOFF_SLICE_VIEWS)/raw/$(SLICE)_%.lib $(HANDOFF_TABLE_SCRIPTS)
+	@$(call handoff_slice_timing,$*) VIEW_RAW=$< VIEW_OUTPUT=$@.tmp VIEW_DELAY_SIDE=$(HANDOFF_DELAY_SIDE_$*) \
+	  $(STA_RUN) flow/handoff/view_tables.tcl > $(@D)/tables_$*.log 2>&1 || { tail -n 20 $(@D)/tables_$*.log; exit 1; }
+	@tail -n 1 $(@D)/tables_$*.log
+	@mv $@.tmp $@
+
+$(HANDOFF_DIR)/$(SLICE)_%.lib: $(HANDOFF_SLICE_VIEWS)/$(SLICE)_%.lib
+	cp $< $@
+
+HANDOFF_TOP_VIEW_ENV = $(TOP_ENV) LIBS_SLOW="$(HANDOFF_TOP_LIBS_slow)" \
+  LIBS_FAST="$(HANDOFF_TOP_LIBS_fast)" LIBS_TYPICAL="$(HANDOFF_TOP_LIBS_typical)"
+
+$(HANDOFF_DIR)/views.stamp: $(HANDOFF_DIR)/sources.stamp FORCE
+	$(call hash_stamp,$@,$< $(TOP_SDC) flow/scripts/load.tcl flow/scripts/views.tcl,$(HANDOFF_TOP_CLOCK_TRANSITION))
+
+$(HANDOFF_DIR)/raw/$(TOP)_%.lib: $(HANDOFF_DIR)/views.stamp $(call HANDOFF_SLICE_LIB,%)
+	@mkdir -p $(@D)
+	@echo $* timing view of $(TOP), $(HANDOFF_TOP_CLOCK_TRANSITION) ps at clk
+	@$(HANDOFF_TOP_VIEW_ENV) BUILD_DIR=$(@D) CORNERS=$* VIEW_SOURCE=$(HANDOFF_TOP_ODB) \
+	  VIEW_SPEF=$(HANDOFF_TOP_SPEF) VIEW=lib VIEW_CLOCK_TRANSITION=$(HANDOFF_TOP_CLOCK_TRANSITION) \
+	  $(OPENROAD_RUN) -log $(@D)/views_$*.log flow/scripts/views.tcl > /dev/null || \
+	  { tail -n 20 $(@D)/views_$*.log; exit 1; }
+	@test -s $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/raw/$(TOP)_%.lib $(HANDOFF_TABLE_SCRIPTS)
+	@$(call handoff_top_timing,$*) VIEW_RAW=$< VIEW_OUTPUT=$@.tmp VIEW_DELAY_SIDE=$(HANDOFF_DELAY_SIDE_$*) \
+	  $(STA_RUN) flow/handoff/view_tables.tcl > $(HANDOFF_DIR)/tables_$*.log 2>&1 || \
+	  { tail -n 20 $(HANDOFF_DIR)/tables_$*.log; exit 1; }
+	@tail -n 1 $(HANDOFF_DIR)/tables_$*.log
+	@mv $@.tmp $@
 
 # netlists: routed with stitched scan chains, and synthesized before the flow swaps in scan flops
 $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_DIR)/sources.stamp
-	cp $(TOP_DIR)/8_final.v $@
+	cp $(HANDOFF_TOP_V) $@
 
 $(HANDOFF_DIR)/$(TOP)_noscan.v: $(HANDOFF_DIR)/sources.stamp
 	cp $(TOP_DIR)/1_synth.v $@
@@ -68,7 +150,7 @@ $(HANDOFF_DIR)/$(SLICE)_noscan.v: $(HANDOFF_DIR)/sources.stamp
 
 # parasitics: the kit has one extraction rule set, so one file serves both corners
 $(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_DIR)/sources.stamp
-	cp $(TOP_DIR)/8_final.spef $@
+	cp $(HANDOFF_TOP_SPEF) $@
 
 $(HANDOFF_DIR)/$(SLICE).spef: $(HANDOFF_DIR)/sources.stamp
 	cp $(TOP_SLICE_SOURCE)/8_final.spef $@
@@ -76,7 +158,7 @@ $(HANDOFF_DIR)/$(SLICE).spef: $(HANDOFF_DIR)/sources.stamp
 # constraints of each mode, in plain SDC
 $(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_DIR)/sources.stamp flow/$(TOP)/handoff_sdc.tcl $(TOP_SDC)
 	@echo $* constraints of $(TOP)
-	@$(TOP_ENV) CORNERS=slow HANDOFF_SOURCE=$(TOP_DIR)/8_final.odb HANDOFF_SPEF=$(TOP_DIR)/8_final.spef \
+	@$(TOP_ENV) CORNERS=slow HANDOFF_SOURCE=$(HANDOFF_TOP_ODB) HANDOFF_SPEF=$(HANDOFF_TOP_SPEF) \
 	  HANDOFF_MODE=$* HANDOFF_SDC=$@ \
 	  $(OPENROAD_RUN) -log $(HANDOFF_DIR)/sdc_$*.log flow/$(TOP)/handoff_sdc.tcl > /dev/null || \
 	  { tail -n 20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
@@ -107,11 +189,67 @@ $(HANDOFF_DIR)/$(SLICE).budget.sdc: $(BUDGET_DIR)/$(SLICE)_slow.txt $(BUDGET_DIR
 $(HANDOFF_DIR)/$(SLICE).budget.slow.sdc $(HANDOFF_DIR)/$(SLICE).budget.fast.sdc: $(HANDOFF_DIR)/$(SLICE).budget.sdc
 	@test -f $@
 
+# The stated clock transitions must cover what the top delivers with its sign-off constraints.
+HANDOFF_CLOCK_LIBS_slow = $(STD_LIBS_SLOW) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,slow)
+HANDOFF_CLOCK_LIBS_fast = $(STD_LIBS_FAST) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,fast)
+HANDOFF_CLOCK_LIBS_typical = $(STD_LIBS_TYPICAL) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,typical)
+
+$(HANDOFF_DIR)/clock_transition_%.txt: $(HANDOFF_DIR)/views.stamp $(HANDOFF_SLICE_VIEWS)/sources.stamp \
+  flow/handoff/clock_transition.tcl
+	@CLOCK_CORNER=$* CLOCK_LIBS="$(HANDOFF_CLOCK_LIBS_$*)" CLOCK_NETLIST=$(HANDOFF_TOP_V) CLOCK_SPEF=$(HANDOFF_TOP_SPEF) \
+	  CLOCK_TOP=$(TOP) CLOCK_SLICE=$(SLICE) CLOCK_SDC=constraints/$(TOP).func.sdc \
+	  CLOCK_TOP_STATED=$(HANDOFF_TOP_CLOCK_TRANSITION) CLOCK_SLICE_STATED=$(HANDOFF_SLICE_CLOCK_TRANSITION_$*) \
+	  $(STA_RUN) flow/handoff/clock_transition.tcl > $(@:.txt=.log) 2>&1 || { tail -n 2 $(@:.txt=.log); exit 1; }
+	@grep '^clock transition' $(@:.txt=.log) | tee $@
+
+# Each view of the hand-off against its level, timed as the one cell of a wrapper and as the
+# routed netlist with the same constraints. An arc optimistic beyond 5 ps fails unless
+# flow/handoff/optimistic_arcs.txt gives its cause. The tables go into COMPARE_DIR, and the
+# report and the table of every arc beside it (compare.txt and compare_pins.txt).
+COMPARE_DIR ?= $(HANDOFF_DIR)/compare
+COMPARE_TOP_VIEWS ?= $(HANDOFF_DIR)
+COMPARE_SLICE_VIEWS ?= $(HANDOFF_DIR)
+COMPARE_KNOWN := flow/handoff/optimistic_arcs.txt
+COMPARE_SCRIPTS := flow/handoff/level_load.tcl flow/handoff/port_timing.tcl
+
+$(COMPARE_DIR)/$(TOP)_%_level.txt: $(HANDOFF_DIR)/views.stamp $(call HANDOFF_SLICE_LIB,%) $(COMPARE_SCRIPTS)
+	@mkdir -p $(@D)
+	@$(call handoff_top_timing,$*) PORT_OUTPUT=$@ $(STA_RUN) flow/handoff/port_timing.tcl > $(@:.txt=.log) 2>&1 || \
+	  { rm -f $@; tail -n 20 $(@:.txt=.log); exit 1; }
+
+$(COMPARE_DIR)/$(TOP)_%_view.txt: $(COMPARE_TOP_VIEWS)/$(TOP)_%.lib $(call HANDOFF_SLICE_LIB,%) $(COMPARE_SCRIPTS)
+	@mkdir -p $(@D)
+	@$(call handoff_top_timing,$*) PORT_VIEW=$< PORT_OUTPUT=$@ $(STA_RUN) flow/handoff/port_timing.tcl > $(@:.txt=.log) 2>&1 || \
+	  { rm -f $@; tail -n 20 $(@:.txt=.log); exit 1; }
+
+$(COMPARE_DIR)/$(SLICE)_%_level.txt: $(HANDOFF_SLICE_VIEWS)/sources.stamp $(COMPARE_SCRIPTS)
+	@mkdir -p $(@D)
+	@$(call handoff_slice_timing,$*) PORT_OUTPUT=$@ $(STA_RUN) flow/handoff/port_timing.tcl > $(@:.txt=.log) 2>&1 || \
+	  { rm -f $@; tail -n 20 $(@:.txt=.log); exit 1; }
+
+$(COMPARE_DIR)/$(SLICE)_%_view.txt: $(COMPARE_SLICE_VIEWS)/$(SLICE)_%.lib $(COMPARE_SCRIPTS)
+	@mkdir -p $(@D)
+	@$(call handoff_slice_timing,$*) PORT_VIEW=$< PORT_OUTPUT=$@ $(STA_RUN) flow/handoff/port_timing.tcl > $(@:.txt=.log) 2>&1 || \
+	  { rm -f $@; tail -n 20 $(@:.txt=.log); exit 1; }
+
+.PHONY: handoff-compare handoff-compare-fault
+handoff-compare: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/clock_transition_$(corner).txt) \
+  $(foreach level,$(TOP) $(SLICE),$(foreach corner,slow fast,$(foreach side,level view,$(COMPARE_DIR)/$(level)_$(corner)_$(side).txt)))
+	@tclsh flow/handoff/compare_views.tcl $(COMPARE_KNOWN) $(COMPARE_DIR) $(TOP) $(SLICE)
+
+# the slice views that the top was built with, written without a clock transition, must fail
+handoff-compare-fault:
+	@if $(MAKE) -s handoff-compare COMPARE_DIR=$(HANDOFF_DIR)/compare_fault COMPARE_SLICE_VIEWS=$(TOP_SLICE_VIEWS); then \
+	  echo "handoff-compare passed the slice views written without a clock transition"; exit 1; \
+	else \
+	  echo "handoff-compare failed the slice views written without a clock transition, as it must"; \
+	fi
+
 HANDOFF_VIEWS := $(foreach level,$(TOP) $(SLICE),$(addprefix $(HANDOFF_DIR)/$(level),.gds .lef _slow.lib _fast.lib _typical.lib .v _noscan.v .spef)) \
   $(foreach mode,func bist shift,$(HANDOFF_DIR)/$(TOP).$(mode).sdc) \
   $(foreach budget,budget budget.slow budget.fast,$(HANDOFF_DIR)/$(SLICE).$(budget).sdc)
 
 # the chain description comes from the scan flow
-handoff-views: $(HANDOFF_VIEWS) handoff-chains
+handoff-views: $(HANDOFF_VIEWS) handoff-chains handoff-compare
 	@test -s $(HANDOFF_DIR)/$(TOP).chains || { echo "no chain description at $(HANDOFF_DIR)/$(TOP).chains"; exit 1; }
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS)) $(SLICE).budget.txt $(TOP).chains

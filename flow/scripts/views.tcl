@@ -23,5 +23,12 @@ if {$routed} {
 } else {
     estimate_parasitics -placement
 }
+
+# The hand-off views take the clock transition that the chip delivers at clk (ps), because an
+# ideal edge at the port makes every path through the tree early.
+if {[info exists ::env(VIEW_CLOCK_TRANSITION)] && $::env(VIEW_CLOCK_TRANSITION) ne ""} {
+    set_input_transition $::env(VIEW_CLOCK_TRANSITION) [get_ports clk]
+}
+
 set corner $::env(CORNERS)
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib

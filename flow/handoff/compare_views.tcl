@@ -1,0 +1,151 @@
+# usage: tclsh compare_views.tcl KNOWN DIR LEVEL...
+# reads DIR/LEVEL_CORNER_level.txt and DIR/LEVEL_CORNER_view.txt, writes DIR.txt and DIR_pins.txt
+lassign $argv known_file directory
+set levels [lrange $argv 2 end]
+set limit 5.0
+
+# clock to output is compared on the late side at the slow corner and the early side at the fast one
+set corners {slow late fast early}
+set group_names {clock_to_output "clock to output" setup setup hold hold}
+
+proc read_table {file} {
+    if {![file exists $file]} {
+        error "missing table $file"
+    }
+    set handle [open $file]
+    set rows [split [string trim [read $handle]] "\n"]
+    close $handle
+    set header [lindex $rows 0]
+    if {![regexp {^# \S+ \S+ (?:level|view), (clock transition \S+ ps, period \S+ ps)$} $header -> clock]} {
+        error "$file has no header"
+    }
+    set table {}
+    foreach row [lrange $rows 1 end] {
+        if {[llength $row] != 4 || [lindex $row 0] ni {input output}} {
+            error "$file: cannot read '$row'"
+        }
+        lassign $row direction pin first second
+        dict set table $pin [list $direction $first $second]
+    }
+    return [list $clock $table]
+}
+
+# known optimistic arcs: level corner group pin cause
+set known {}
+set handle [open $known_file]
+foreach row [split [read $handle] "\n"] {
+    if {[string trim $row] eq "" || [string index [string trim $row] 0] eq "#"} {
+        continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S.*)$} $row -> level corner group pin cause]} {
+        error "$known_file: cannot read '$row'"
+    }
+    dict set known [list $level $corner $group $pin] $cause
+}
+close $handle
+
+set summary {}
+set pins {}
+set beyond {}
+foreach level $levels {
+    foreach {corner side} $corners {
+        lassign [read_table $directory/${level}_${corner}_level.txt] level_clock level_table
+        lassign [read_table $directory/${level}_${corner}_view.txt] view_clock view_table
+        if {$level_clock ne $view_clock} {
+            error "$level $corner: the level was timed with $level_clock and the view with $view_clock"
+        }
+
+        # difference per arc, positive where the view is pessimistic
+        set differences {clock_to_output {} setup {} hold {}}
+        dict for {pin row} $level_table {
+            lassign $row direction first second
+            set view_row [expr {[dict exists $view_table $pin] ? [dict get $view_table $pin] : [list $direction - -]}]
+            if {$direction eq "output"} {
+                set arcs [list clock_to_output [expr {$side eq "late" ? 1 : 2}]]
+            } else {
+                set arcs {setup 1 hold 2}
+            }
+            foreach {group column} $arcs {
+                set level_value [lindex $row $column]
+                set view_value [lindex $view_row $column]
+                if {$level_value eq "-"} {
+                    continue
+                }
+                if {$view_value eq "-"} {
+                    set difference -Inf
+                } elseif {$group eq "clock_to_output" && $side eq "early"} {
+                    set difference [expr {$level_value - $view_value}]
+                } else {
+                    set difference [expr {$view_value - $level_value}]
+                }
+                dict lappend differences $group [list $pin $difference]
+                lappend pins [list $level $corner $group $pin $level_value $view_value $difference]
+                if {$difference < -$limit} {
+                    lappend beyond [list $level $corner $group $pin $difference]
+                }
+            }
+        }
+        foreach group {clock_to_output setup hold} {
+            set arcs [lsort -real -index 1 [dict get $differences $group]]
+            if {![llength $arcs]} {
+                error "$level $corner has no $group arc"
+            }
+            lassign [lindex $arcs 0] low_pin low
+            lassign [lindex $arcs end] high_pin high
+            lappend summary [list $level $corner [dict get $group_names $group] [llength $arcs] $low $low_pin $high $high_pin]
+        }
+    }
+}
+
+proc figure {value} {
+    if {$value == -Inf} {
+        return "no arc"
+    }
+    format %.1f [expr {abs($value) < 0.05 ? 0.0 : $value}]
+}
+
+set report [open $directory.txt w]
+puts $report "Hand-off Liberty views against timing of the routed level, in ps. A positive difference"
+puts $report "is pessimistic. Clock to output is the late arrival at the slow corner and the early one at"
+puts $report "the fast corner, and setup and hold are the requirements at each input.\n"
+puts $report [format "%-10s %-7s %-16s %5s %11s  %-18s %11s  %s" level corner group arcs optimistic pin pessimistic pin]
+foreach row $summary {
+    lassign $row level corner group count low low_pin high high_pin
+    puts $report [format "%-10s %-7s %-16s %5d %11s  %-18s %11s  %s" $level $corner $group $count \
+        [figure $low] $low_pin [figure $high] $high_pin]
+}
+
+set failed 0
+puts $report "\nArcs optimistic by more than $limit ps:"
+if {![llength $beyond]} {
+    puts $report "none"
+}
+foreach arc $beyond {
+    lassign $arc level corner group pin difference
+    set key [list $level $corner $group $pin]
+    if {[dict exists $known $key]} {
+        set cause [dict get $known $key]
+        dict unset known $key
+    } else {
+        set cause "no cause listed in $known_file"
+        set failed 1
+    }
+    puts $report [format "%-10s %-7s %-16s %-18s %8s  %s" $level $corner $group $pin [figure $difference] $cause]
+}
+dict for {key cause} $known {
+    puts $report "listed in $known_file but within $limit ps: $key"
+}
+close $report
+
+set table [open ${directory}_pins.txt w]
+puts $table [format "%-10s %-7s %-16s %-18s %10s %10s %10s" level corner group pin level view difference]
+foreach row $pins {
+    lassign $row level corner group pin level_value view_value difference
+    puts $table [format "%-10s %-7s %-16s %-18s %10s %10s %10s" $level $corner $group $pin $level_value $view_value [figure $difference]]
+}
+close $table
+
+set handle [open $directory.txt]
+puts -nonewline [read $handle]
+close $handle
+exit $failed

@@ -1,0 +1,183 @@
+source flow/handoff/level_load.tcl
+
+# write_timing_model leaves out the level's derates, takes the latest path for clock to output
+# at every corner, and adds the load at the output driver, where it misses the resistance of the
+# wire to the pin. Its view is therefore rewritten here with figures timed on the level itself:
+# input checks with the derates, and clock to output and output transition without them (the
+# user derates those arcs like any cell's), on the side of the corner, for each load of the
+# table placed at the pin.
+set raw $::env(VIEW_RAW)
+set side $::env(VIEW_DELAY_SIDE)
+if {$view ne "" || $side ni {max min}} {
+    error "view_tables.tcl times a routed level, on the max or min side"
+}
+set handle [open $raw]
+set lines [split [read $handle] "\n"]
+close $handle
+
+proc number {value} {
+    format %.5f $value
+}
+
+# checks per input and data edge
+set_input_delay 0 -clock $clock $data_inputs
+sta::worst_slack_cmd max
+set checks {}
+foreach port $data_inputs {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+        set setup [port_slack $port max $edge]
+        set hold [port_slack $port min $edge]
+        if {$setup ne "-"} {
+            dict set checks $name setup_rising $edge [expr {$period - $setup}]
+        }
+        if {$hold ne "-"} {
+            dict set checks $name hold_rising $edge [expr {-$hold}]
+        }
+    }
+}
+
+# clock to output and transition per output, edge and load
+foreach port $data_inputs {
+    unset_input_delay -clock $clock $port
+}
+set_output_delay 0 -clock $clock [all_outputs]
+unset_timing_derate
+set loads {}
+foreach line $lines {
+    if {[regexp {^\s*index_1\("([^"]*)"\);} $line -> values]} {
+        lappend loads {*}[split [string map {" " ""} $values] ,]
+    }
+}
+set loads [lsort -real -unique $loads]
+set delays {}
+foreach load $loads {
+    set_load $load [all_outputs]
+
+    # OpenSTA keeps a net's reduced parasitics, with the load they were reduced with, when
+    # the load changes, so the parasitics are read again for each load.
+    read_spef -corner $corner $::env(PORT_SPEF)
+    sta::worst_slack_cmd max
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+            set slack [port_slack $port $side $edge]
+            if {$slack eq "-"} {
+                continue
+            }
+            set arrival [expr {$side eq "max" ? $period - $slack : $slack}]
+            set slew [get_property $port slew_${side}_$edge]
+            dict set delays $name $edge [number $load] [list $arrival $slew]
+        }
+    }
+}
+
+proc check_group {type values} {
+    set group [list "      timing() {" "        related_pin : \"clk\";" "        timing_type : $type;"]
+    foreach edge {rise fall} {
+        if {[dict exists $values $edge]} {
+            lappend group "        ${edge}_constraint(scalar) {" "          values(\"[number [dict get $values $edge]]\");" "        }"
+        }
+    }
+    lappend group "      }"
+}
+
+proc delay_group {template index values} {
+    set group [list "      timing() {" "        related_pin : \"clk\";" "        timing_type : rising_edge;"]
+    foreach edge {rise fall} {
+        if {![dict exists $values $edge]} {
+            continue
+        }
+        set arrivals {}
+        set slews {}
+        foreach load $index {
+            lassign [dict get $values $edge [number $load]] arrival slew
+            lappend arrivals [number $arrival]
+            lappend slews [number $slew]
+        }
+        set axis "          index_1(\"[join $index {, }]\");"
+        lappend group "        cell_$edge\($template\) {" $axis "          values(\"[join $arrivals ,]\");" "        }"
+        lappend group "        ${edge}_transition\($template\) {" $axis "          values(\"[join $slews ,]\");" "        }"
+    }
+    lappend group "      }"
+}
+
+# Every data pin gets its timing groups anew, and an output pin a capacitance of 0, because
+# its tables are indexed by the load outside the view, and a timer adds a driver's pin
+# capacitance to the load of its net. The clock pin and its tree latency are kept.
+set level_ports {}
+foreach port [concat $data_inputs [all_outputs]] {
+    dict set level_ports [get_full_name $port] 1
+}
+set written {}
+set pin ""
+set skip 0
+set seen {}
+foreach line $lines {
+    if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> pin]} {
+        dict set seen $pin 1
+        set direction ""
+        set template ""
+        set index {}
+        lappend written $line
+        continue
+    }
+    if {$pin eq "" || $pin eq "clk"} {
+        if {$pin eq "clk" && $line eq "    \}"} {
+            set pin ""
+        }
+        lappend written $line
+        continue
+    }
+    if {$skip} {
+        regexp {^        cell_(?:rise|fall)\((\S+)\) \{$} $line -> template
+        if {[regexp {^\s*index_1\("([^"]*)"\);} $line -> values]} {
+            set index [split [string map {" " ""} $values] ,]
+        }
+        if {[regexp {^        timing_type : (\S+);$} $line -> type] && $type ni {setup_rising hold_rising rising_edge}} {
+            error "$raw has a $type arc at $pin, which view_tables.tcl does not write"
+        }
+        if {$line eq "      \}"} {
+            set skip 0
+        }
+        if {![dict exists $level_ports $pin]} {
+            error "$raw has an arc at $pin, which the level does not have"
+        }
+        continue
+    }
+    if {$line eq "      timing() \{"} {
+        set skip 1
+        continue
+    }
+    regexp {^      direction : (\S+);$} $line -> direction
+    if {$direction eq "output" && [regexp {^      capacitance : } $line]} {
+        lappend written "      capacitance : 0.0000;"
+        continue
+    }
+    if {$line eq "    \}"} {
+        if {$direction eq "input"} {
+            foreach type {hold_rising setup_rising} {
+                if {[dict exists $checks $pin $type]} {
+                    lappend written {*}[check_group $type [dict get $checks $pin $type]]
+                }
+            }
+        } elseif {[dict exists $delays $pin]} {
+            if {![llength $index]} {
+                error "$raw has no clock to output table at $pin"
+            }
+            lappend written {*}[delay_group $template $index [dict get $delays $pin]]
+        }
+        set pin ""
+    }
+    lappend written $line
+}
+foreach name [dict keys $level_ports] {
+    if {![dict exists $seen $name]} {
+        error "$raw has no pin $name"
+    }
+}
+
+set output [open $::env(VIEW_OUTPUT) w]
+puts -nonewline $output [join $written "\n"]
+close $output
+puts "view tables $level $corner: [dict size $checks] inputs with checks, [dict size $delays] outputs at [llength $loads] loads, $side side"
