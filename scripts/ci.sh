@@ -39,6 +39,7 @@ signoff_step() {
 mkdir -p build/ci
 
 step lock signoff lock
+step eco-config signoff validate signoff/fic_top_eco.toml
 step function-top signoff_step build/ci/function_top.log signoff/fic_top.toml --only lock,design,bench,mutants,coverage --out build/ci/function_top
 step function-slice signoff_step build/ci/function_slice.log signoff/fic_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/function_slice
 step flow-slice make THREADS="$threads" ci-slice
