@@ -3,8 +3,8 @@
 one is what this script writes.
 
 The ECO is judged on the released top's configuration with its own files, the slice views that
-carry the clock transition, a [frozen] table against the released routed database that excepts
-the fill that gave way to the repeaters, and goals on the cells and nets that the plan touches."""
+carry the clock transition, a [frozen] table against the released routed database, and goals on
+the cells and nets that the plan touches."""
 import argparse
 import difflib
 import re
@@ -62,15 +62,14 @@ def write(released, plan, rerouted, fill, added_fill):
     repeaters = count_lines(plan, header=True)
     nets = count_lines(rerouted)
     cells = gave_way(fill)
-    lines = [HEADER, text.rstrip() + "\n", "\n[frozen]\n",
+    # Sign-off's frozen check does not count fill, so the fill that gave way needs no exception;
+    # its count is given here and the cells are listed in the ECO's report.
+    lines = [HEADER, text.rstrip() + "\n", "\n",
+             f"# {len(cells)} fill cells gave way in the gaps that the {repeaters} repeaters went into, and each\n",
+             "# gap was filled again around its repeater (reports/eco_fill_gave_way.txt of the ECO)\n",
+             "[frozen]\n",
              'start = "build/fic_top/8_final.odb"\n',
-             'keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]\n',
-             "except = [\n"]
-    for start in range(0, len(cells), 6):
-        lines.append("    " + ", ".join(f'"{cell}"' for cell in cells[start:start + 6]) + ",\n")
-    lines.append("]\n")
-    lines.append(f'reason = "the fill of the gaps that the {repeaters} repeaters went into ({len(cells)} cells); '
-                 'each gap was filled again around its repeater"\n')
+             'keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]\n']
     lines.append(f"\n# {repeaters} repeaters and {added_fill} new fill cells, {nets} nets routed again\n")
     lines.append(f'[[goal]]\nfigure = "cells_added"\nmax = {repeaters + added_fill}\n\n')
     lines.append(f'[[goal]]\nfigure = "nets_rerouted"\nmax = {nets}\n')

@@ -144,128 +144,11 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# 696 fill cells gave way in the gaps that the 43 repeaters went into, and each
+# gap was filled again around its repeater (reports/eco_fill_gave_way.txt of the ECO)
 [frozen]
 start = "build/fic_top/8_final.odb"
 keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = [
-    "FILLER_404_2134", "FILLER_404_2136", "FILLER_404_2138", "FILLER_404_2140", "FILLER_404_2142", "FILLER_404_2144",
-    "FILLER_404_2146", "FILLER_404_2148", "FILLER_404_2150", "FILLER_404_2152", "FILLER_404_2154", "FILLER_404_2156",
-    "FILLER_404_2158", "FILLER_404_2160", "FILLER_404_2162", "FILLER_404_2164", "FILLER_404_2166", "FILLER_406_2106",
-    "FILLER_406_2108", "FILLER_406_2110", "FILLER_406_2112", "FILLER_406_2126", "FILLER_406_2128", "FILLER_406_2130",
-    "FILLER_406_2132", "FILLER_406_2148", "FILLER_406_2150", "FILLER_406_2152", "FILLER_406_2154", "FILLER_408_1676",
-    "FILLER_408_1678", "FILLER_408_1680", "FILLER_408_1682", "FILLER_408_1684", "FILLER_408_1686", "FILLER_408_1688",
-    "FILLER_408_1690", "FILLER_408_1692", "FILLER_408_1694", "FILLER_408_1696", "FILLER_408_1698", "FILLER_408_1700",
-    "FILLER_408_1702", "FILLER_408_1704", "FILLER_408_1706", "FILLER_408_1708", "FILLER_408_1710", "FILLER_408_1712",
-    "FILLER_408_1714", "FILLER_408_1716", "FILLER_408_1718", "FILLER_408_1720", "FILLER_408_1722", "FILLER_408_1724",
-    "FILLER_408_1726", "FILLER_408_1728", "FILLER_408_1730", "FILLER_408_1732", "FILLER_408_1734", "FILLER_408_1736",
-    "FILLER_408_1738", "FILLER_408_1740", "FILLER_408_1742", "FILLER_408_1744", "FILLER_408_1746", "FILLER_408_1748",
-    "FILLER_408_1750", "FILLER_408_1752", "FILLER_408_1754", "FILLER_408_1756", "FILLER_408_1758", "FILLER_408_1760",
-    "FILLER_408_1762", "FILLER_408_1764", "FILLER_408_1766", "FILLER_408_1768", "FILLER_408_1770", "FILLER_408_1772",
-    "FILLER_408_1774", "FILLER_408_1776", "FILLER_408_1778", "FILLER_408_1780", "FILLER_408_1782", "FILLER_408_1784",
-    "FILLER_408_1786", "FILLER_408_1788", "FILLER_408_1790", "FILLER_408_1792", "FILLER_408_1794", "FILLER_408_1796",
-    "FILLER_408_1798", "FILLER_408_1800", "FILLER_408_1802", "FILLER_408_1804", "FILLER_408_1806", "FILLER_408_1808",
-    "FILLER_408_1810", "FILLER_408_1812", "FILLER_408_1814", "FILLER_408_1816", "FILLER_408_1818", "FILLER_408_1820",
-    "FILLER_408_1822", "FILLER_408_1824", "FILLER_408_1826", "FILLER_408_1828", "FILLER_408_1830", "FILLER_408_1832",
-    "FILLER_408_1834", "FILLER_408_1836", "FILLER_408_1838", "FILLER_408_1840", "FILLER_408_1842", "FILLER_408_1844",
-    "FILLER_408_1846", "FILLER_408_1848", "FILLER_408_1850", "FILLER_408_1852", "FILLER_408_1854", "FILLER_408_1856",
-    "FILLER_408_1858", "FILLER_408_1860", "FILLER_408_1862", "FILLER_408_1864", "FILLER_408_1866", "FILLER_408_1868",
-    "FILLER_408_1870", "FILLER_408_1872", "FILLER_408_1874", "FILLER_408_1876", "FILLER_408_1878", "FILLER_408_1880",
-    "FILLER_408_1882", "FILLER_408_1884", "FILLER_408_1886", "FILLER_408_1888", "FILLER_408_1890", "FILLER_408_1892",
-    "FILLER_408_1894", "FILLER_408_1896", "FILLER_408_1898", "FILLER_408_1900", "FILLER_408_1902", "FILLER_408_1904",
-    "FILLER_408_1906", "FILLER_408_1908", "FILLER_408_1910", "FILLER_408_1912", "FILLER_408_1914", "FILLER_408_1916",
-    "FILLER_408_1918", "FILLER_408_1920", "FILLER_408_1922", "FILLER_408_1924", "FILLER_408_1926", "FILLER_408_1928",
-    "FILLER_408_1930", "FILLER_408_1932", "FILLER_408_1934", "FILLER_408_1936", "FILLER_408_1938", "FILLER_408_1940",
-    "FILLER_408_1942", "FILLER_408_1944", "FILLER_408_1946", "FILLER_408_1948", "FILLER_408_1950", "FILLER_408_1952",
-    "FILLER_408_1954", "FILLER_408_1956", "FILLER_408_1958", "FILLER_408_1960", "FILLER_408_1962", "FILLER_408_1964",
-    "FILLER_408_1966", "FILLER_408_1968", "FILLER_408_1970", "FILLER_408_1972", "FILLER_408_1974", "FILLER_408_1976",
-    "FILLER_408_1978", "FILLER_408_1980", "FILLER_408_1982", "FILLER_408_1984", "FILLER_408_1986", "FILLER_408_1988",
-    "FILLER_408_1990", "FILLER_408_1992", "FILLER_408_1994", "FILLER_408_1996", "FILLER_408_1998", "FILLER_408_2000",
-    "FILLER_408_2002", "FILLER_408_2004", "FILLER_408_2006", "FILLER_408_2008", "FILLER_408_2010", "FILLER_408_2012",
-    "FILLER_408_2014", "FILLER_408_2016", "FILLER_408_2018", "FILLER_408_2020", "FILLER_408_2022", "FILLER_408_2024",
-    "FILLER_408_2026", "FILLER_408_2028", "FILLER_408_2030", "FILLER_408_2032", "FILLER_408_2034", "FILLER_408_2036",
-    "FILLER_408_2038", "FILLER_408_2040", "FILLER_408_2042", "FILLER_408_2044", "FILLER_408_2046", "FILLER_408_2048",
-    "FILLER_408_2050", "FILLER_408_2052", "FILLER_408_2054", "FILLER_408_2056", "FILLER_408_2058", "FILLER_408_2060",
-    "FILLER_408_2062", "FILLER_408_2064", "FILLER_408_2066", "FILLER_408_2068", "FILLER_408_2070", "FILLER_408_2072",
-    "FILLER_408_2074", "FILLER_408_2076", "FILLER_408_2078", "FILLER_408_2080", "FILLER_410_1753", "FILLER_410_1755",
-    "FILLER_410_1757", "FILLER_410_1759", "FILLER_412_1693", "FILLER_412_1695", "FILLER_412_1697", "FILLER_412_1699",
-    "FILLER_414_1704", "FILLER_414_1706", "FILLER_414_1708", "FILLER_414_1710", "FILLER_414_1724", "FILLER_414_1726",
-    "FILLER_414_1728", "FILLER_414_1730", "FILLER_422_1983", "FILLER_422_1985", "FILLER_422_1987", "FILLER_422_1989",
-    "FILLER_422_1991", "FILLER_422_1993", "FILLER_422_1995", "FILLER_422_1997", "FILLER_422_1999", "FILLER_422_2001",
-    "FILLER_422_2003", "FILLER_422_2005", "FILLER_422_2007", "FILLER_422_2009", "FILLER_422_2011", "FILLER_422_2013",
-    "FILLER_422_2015", "FILLER_422_2017", "FILLER_422_2019", "FILLER_422_2021", "FILLER_422_2023", "FILLER_422_2025",
-    "FILLER_422_2027", "FILLER_422_2029", "FILLER_422_2031", "FILLER_422_2033", "FILLER_422_2035", "FILLER_422_2037",
-    "FILLER_422_2039", "FILLER_422_2041", "FILLER_442_2353", "FILLER_442_2355", "FILLER_442_2357", "FILLER_442_2359",
-    "FILLER_442_2361", "FILLER_442_2363", "FILLER_442_2365", "FILLER_442_2367", "FILLER_442_2369", "FILLER_442_2371",
-    "FILLER_442_2373", "FILLER_442_2375", "FILLER_442_2377", "FILLER_442_2379", "FILLER_442_2381", "FILLER_442_2383",
-    "FILLER_442_2385", "FILLER_442_2387", "FILLER_442_2389", "FILLER_442_2391", "FILLER_442_2393", "FILLER_442_2395",
-    "FILLER_442_2397", "FILLER_442_2399", "FILLER_442_2401", "FILLER_442_2403", "FILLER_442_2405", "FILLER_442_2407",
-    "FILLER_442_2409", "FILLER_442_2411", "FILLER_442_2413", "FILLER_442_2415", "FILLER_442_2417", "FILLER_442_2419",
-    "FILLER_442_2421", "FILLER_442_2423", "FILLER_442_2425", "FILLER_442_2427", "FILLER_442_2429", "FILLER_442_2431",
-    "FILLER_442_2433", "FILLER_442_2435", "FILLER_442_2437", "FILLER_442_2439", "FILLER_442_2441", "FILLER_442_2443",
-    "FILLER_442_2445", "FILLER_442_2447", "FILLER_442_2449", "FILLER_442_2451", "FILLER_442_2453", "FILLER_442_2455",
-    "FILLER_442_2457", "FILLER_442_2459", "FILLER_442_2461", "FILLER_442_2463", "FILLER_442_2465", "FILLER_452_2254",
-    "FILLER_452_2256", "FILLER_452_2258", "FILLER_452_2260", "FILLER_457_1778", "FILLER_457_1780", "FILLER_457_1782",
-    "FILLER_457_1784", "FILLER_457_1786", "FILLER_457_1788", "FILLER_457_1790", "FILLER_457_1792", "FILLER_457_1794",
-    "FILLER_457_1796", "FILLER_457_1798", "FILLER_457_1800", "FILLER_457_1802", "FILLER_457_1804", "FILLER_457_1806",
-    "FILLER_457_1808", "FILLER_462_1875", "FILLER_462_1877", "FILLER_462_1879", "FILLER_462_1881", "FILLER_462_1883",
-    "FILLER_462_1885", "FILLER_462_1887", "FILLER_462_1889", "FILLER_462_1891", "FILLER_462_1893", "FILLER_462_1895",
-    "FILLER_462_1897", "FILLER_462_1899", "FILLER_462_1901", "FILLER_462_1903", "FILLER_462_1905", "FILLER_462_1907",
-    "FILLER_462_1909", "FILLER_462_1911", "FILLER_462_1913", "FILLER_462_1915", "FILLER_463_1716", "FILLER_463_1718",
-    "FILLER_463_1720", "FILLER_463_1722", "FILLER_465_1660", "FILLER_465_1662", "FILLER_465_1664", "FILLER_465_1666",
-    "FILLER_468_2079", "FILLER_468_2081", "FILLER_468_2083", "FILLER_468_2085", "FILLER_468_2087", "FILLER_468_2089",
-    "FILLER_468_2091", "FILLER_468_2093", "FILLER_468_2095", "FILLER_468_2097", "FILLER_468_2099", "FILLER_468_2101",
-    "FILLER_468_2103", "FILLER_468_2105", "FILLER_468_2107", "FILLER_468_2109", "FILLER_468_2111", "FILLER_468_2113",
-    "FILLER_468_2115", "FILLER_468_2117", "FILLER_468_2119", "FILLER_468_2121", "FILLER_468_2123", "FILLER_468_2125",
-    "FILLER_490_1771", "FILLER_490_1773", "FILLER_490_1775", "FILLER_490_1777", "FILLER_508_2222", "FILLER_508_2224",
-    "FILLER_508_2226", "FILLER_508_2228", "FILLER_508_2230", "FILLER_508_2232", "FILLER_508_2234", "FILLER_508_2236",
-    "FILLER_508_2238", "FILLER_508_2240", "FILLER_508_2242", "FILLER_508_2244", "FILLER_509_1728", "FILLER_509_1730",
-    "FILLER_509_1732", "FILLER_509_1734", "FILLER_509_1736", "FILLER_509_1738", "FILLER_509_1740", "FILLER_509_1742",
-    "FILLER_509_1744", "FILLER_509_1746", "FILLER_509_1748", "FILLER_509_1750", "FILLER_517_1717", "FILLER_517_1719",
-    "FILLER_517_1721", "FILLER_517_1723", "FILLER_517_1725", "FILLER_517_1727", "FILLER_517_1729", "FILLER_517_1731",
-    "FILLER_517_1733", "FILLER_517_1735", "FILLER_517_1737", "FILLER_517_1739", "FILLER_517_1741", "FILLER_517_1743",
-    "FILLER_517_1745", "FILLER_517_1747", "FILLER_517_1749", "FILLER_517_1751", "FILLER_517_1753", "FILLER_517_1755",
-    "FILLER_517_1757", "FILLER_517_1759", "FILLER_517_1761", "FILLER_517_1763", "FILLER_517_1765", "FILLER_517_1767",
-    "FILLER_517_1769", "FILLER_517_1771", "FILLER_517_1773", "FILLER_517_1775", "FILLER_517_1777", "FILLER_518_1737",
-    "FILLER_518_1739", "FILLER_518_1741", "FILLER_518_1743", "FILLER_518_1745", "FILLER_518_1747", "FILLER_518_1749",
-    "FILLER_518_1751", "FILLER_518_1753", "FILLER_518_1755", "FILLER_518_1757", "FILLER_518_1759", "FILLER_518_1761",
-    "FILLER_518_1763", "FILLER_518_1765", "FILLER_518_1767", "FILLER_518_1769", "FILLER_518_1771", "FILLER_518_1773",
-    "FILLER_518_1775", "FILLER_518_1777", "FILLER_518_1779", "FILLER_518_1781", "FILLER_534_2189", "FILLER_534_2191",
-    "FILLER_534_2193", "FILLER_534_2195", "FILLER_545_2114", "FILLER_545_2116", "FILLER_545_2118", "FILLER_545_2120",
-    "FILLER_545_2122", "FILLER_545_2124", "FILLER_545_2126", "FILLER_545_2128", "FILLER_545_2130", "FILLER_545_2132",
-    "FILLER_545_2134", "FILLER_545_2136", "FILLER_545_2138", "FILLER_545_2140", "FILLER_545_2142", "FILLER_545_2144",
-    "FILLER_545_2146", "FILLER_545_2148", "FILLER_545_2150", "FILLER_545_2152", "FILLER_547_1714", "FILLER_547_1716",
-    "FILLER_547_1718", "FILLER_547_1720", "FILLER_547_1722", "FILLER_547_1724", "FILLER_547_1726", "FILLER_547_1728",
-    "FILLER_547_1730", "FILLER_547_1732", "FILLER_547_1734", "FILLER_547_1736", "FILLER_547_1738", "FILLER_547_1740",
-    "FILLER_547_1742", "FILLER_547_1744", "FILLER_547_1746", "FILLER_547_1748", "FILLER_547_1750", "FILLER_547_1752",
-    "FILLER_547_1754", "FILLER_547_1756", "FILLER_547_1758", "FILLER_547_1760", "FILLER_547_1762", "FILLER_547_1764",
-    "FILLER_547_1766", "FILLER_547_1768", "FILLER_547_1770", "FILLER_547_1772", "FILLER_547_1774", "FILLER_549_1773",
-    "FILLER_549_1775", "FILLER_549_1777", "FILLER_549_1779", "FILLER_549_1793", "FILLER_549_1795", "FILLER_549_1797",
-    "FILLER_549_1799", "FILLER_579_1717", "FILLER_579_1719", "FILLER_579_1721", "FILLER_579_1723", "FILLER_581_1701",
-    "FILLER_581_1703", "FILLER_581_1705", "FILLER_581_1707", "FILLER_581_1709", "FILLER_581_1711", "FILLER_581_1713",
-    "FILLER_581_1715", "FILLER_581_1717", "FILLER_581_1719", "FILLER_581_1721", "FILLER_581_1723", "FILLER_581_1725",
-    "FILLER_581_1727", "FILLER_581_1729", "FILLER_581_1731", "FILLER_581_1733", "FILLER_581_1735", "FILLER_581_1737",
-    "FILLER_581_1739", "FILLER_581_1741", "FILLER_581_1743", "FILLER_581_1745", "FILLER_581_1747", "FILLER_581_1749",
-    "FILLER_581_1751", "FILLER_581_1753", "FILLER_581_1755", "FILLER_581_1757", "FILLER_581_1759", "FILLER_581_1761",
-    "FILLER_581_1763", "FILLER_581_1765", "FILLER_581_1767", "FILLER_581_1769", "FILLER_581_1771", "FILLER_581_1773",
-    "FILLER_581_1775", "FILLER_581_1777", "FILLER_581_1779", "FILLER_581_1781", "FILLER_581_1783", "FILLER_581_1785",
-    "FILLER_581_1787", "FILLER_581_1789", "FILLER_581_1791", "FILLER_581_1793", "FILLER_581_1795", "FILLER_581_1797",
-    "FILLER_581_1799", "FILLER_581_1801", "FILLER_581_1803", "FILLER_581_1805", "FILLER_581_1807", "FILLER_581_1809",
-    "FILLER_581_1811", "FILLER_581_1813", "FILLER_581_1815", "FILLER_581_1817", "FILLER_581_1819", "FILLER_581_1821",
-    "FILLER_581_1823", "FILLER_581_1825", "FILLER_581_1827", "FILLER_581_1829", "FILLER_581_1831", "FILLER_581_1833",
-    "FILLER_581_1835", "FILLER_581_1837", "FILLER_581_1839", "FILLER_581_1841", "FILLER_581_1843", "FILLER_581_1845",
-    "FILLER_581_1847", "FILLER_581_1986", "FILLER_581_1988", "FILLER_581_1990", "FILLER_581_1992", "FILLER_583_1698",
-    "FILLER_583_1700", "FILLER_583_1702", "FILLER_583_1704", "FILLER_583_1718", "FILLER_583_1720", "FILLER_583_1722",
-    "FILLER_583_1724", "FILLER_585_1692", "FILLER_585_1694", "FILLER_585_1696", "FILLER_585_1698", "FILLER_585_1712",
-    "FILLER_585_1714", "FILLER_585_1716", "FILLER_585_1718", "FILLER_587_1692", "FILLER_587_1694", "FILLER_587_1696",
-    "FILLER_587_1698", "FILLER_587_1712", "FILLER_587_1714", "FILLER_587_1716", "FILLER_587_1718", "FILLER_587_1732",
-    "FILLER_587_1734", "FILLER_587_1736", "FILLER_587_1738", "FILLER_593_2092", "FILLER_593_2094", "FILLER_593_2096",
-    "FILLER_593_2098", "FILLER_593_2100", "FILLER_593_2102", "FILLER_593_2104", "FILLER_593_2106", "FILLER_593_2108",
-    "FILLER_593_2110", "FILLER_593_2112", "FILLER_593_2114", "FILLER_593_2116", "FILLER_593_2118", "FILLER_593_2120",
-    "FILLER_593_2122", "FILLER_593_2124", "FILLER_593_2126", "FILLER_593_2128", "FILLER_593_2130", "FILLER_593_2132",
-    "FILLER_593_2134", "FILLER_593_2136", "FILLER_593_2138", "FILLER_593_2140", "FILLER_593_2142", "FILLER_593_2144",
-    "FILLER_593_2146", "FILLER_593_2148", "FILLER_593_2150", "FILLER_593_2152", "FILLER_593_2154", "FILLER_593_2156",
-]
-reason = "the fill of the gaps that the 43 repeaters went into (696 cells); each gap was filled again around its repeater"
 
 # 43 repeaters and 496 new fill cells, 86 nets routed again
 [[goal]]
