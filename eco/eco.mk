@@ -103,8 +103,8 @@ eco-pin-slews:
 	@mkdir -p $(ECO_PIN_DIR)
 	@test -f $(ECO_PIN_BEFORE)/timing_func_slow.log -a -f build/flat_eco/$(TOP).spef || \
 	  { echo "run make check-flat-timing check-flat-electrical-fault $(ECO_CHECK_VARS) first"; exit 1; }
-	@sed -n '/^max slew/,/^$$/p' $(ECO_PIN_BEFORE)/timing_func_slow.log | awk '/VIOLATED/ { print $$1 }' \
-	  | sort -u > $(ECO_PIN_DIR)/pins.txt
+	@awk '/^max slew/ { slew = 1; next } /^max (capacitance|fanout)/ { slew = 0 } slew && /VIOLATED/ { print $$1 }' \
+	  $(ECO_PIN_BEFORE)/timing_func_slow.log | sort -u > $(ECO_PIN_DIR)/pins.txt
 	@test -s $(ECO_PIN_DIR)/pins.txt || { echo "no violators in $(ECO_PIN_BEFORE)/timing_func_slow.log"; exit 1; }
 	@for corner in slow fast; do \
 	  libs="$(FLAT_LIBS_slow)"; test $$corner = fast && libs="$(FLAT_LIBS_fast)"; \
