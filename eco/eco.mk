@@ -40,8 +40,6 @@ release-eco: $(ECO_DIR)/9_eco.gds
 $(ECO_DIR)/route.stamp: $(ECO_START) FORCE
 	$(call hash_stamp,$@,$(ECO_START) $(ECO_START_SPEF) $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl eco/repeaters.tcl,$(ECO_SLEW_LIMIT) $(ECO_SLEW_FRACTION) $(ECO_BUFFER) $(ECO_BUFFER_LARGE) $(ECO_BUFFER_MAX_FF) $(ECO_PADDING_SITES) $(ECO_SEARCH_UM) $(ECO_THREADS) $(ECO_MAX_LAYER) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_ROUNDS) $(TOP_ROUTING_ADJUSTMENT) $(TOP_FILL_CELLS))
 
-# The ECO's sign-off configuration must except exactly the fill that gave way, and bound exactly
-# the cells and nets that the plan touched.
 $(ECO_DIR)/9_eco_route.odb: $(ECO_DIR)/route.stamp
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	@echo ECO of $(TOP): repeaters on the slice inputs
@@ -53,18 +51,20 @@ $(ECO_DIR)/9_eco_route.odb: $(ECO_DIR)/route.stamp
 	  $(ECO_OPENROAD) -log $(ECO_DIR)/logs/9_eco_route.log eco/repeaters.tcl > $(ECO_DIR)/logs/9_eco_route.out 2>&1 || \
 	  { grep -E '^(Error|\[ERROR)' $(ECO_DIR)/logs/9_eco_route.out; exit 1; }
 	@grep -E '^(eco_before (slow|fast):|eco:)' $(ECO_DIR)/logs/9_eco_route.log
-	python3 eco/eco_config.py --check --reports $(ECO_DIR)/reports $(ECO_CONFIG)
 
 $(ECO_DIR)/final.stamp: $(ECO_DIR)/9_eco_route.odb FORCE
 	$(call hash_stamp,$@,$< $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl eco/final.tcl)
 
-# the chains are those of the released top, which the ECO leaves alone
+# The chains are those of the released top, which the ECO leaves alone. The ECO's sign-off
+# configuration must bound exactly the cells that it added and the nets whose wiring changed.
 $(ECO_DIR)/9_eco.odb: $(ECO_DIR)/final.stamp
 	@echo final database of the ECO
 	@$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_DIR)/logs/9_eco.log eco/final.tcl > $(ECO_DIR)/logs/9_eco.out 2>&1 || \
 	  { grep -E '^(Error|\[ERROR)' $(ECO_DIR)/logs/9_eco.out; exit 1; }
 	@grep -E '^9_eco (slow|fast):' $(ECO_DIR)/logs/9_eco.log
 	cp $(TOP_DIR)/reports/scan_chains.rpt $(ECO_DIR)/reports/scan_chains.rpt
+	python3 eco/eco_config.py --check --reports $(ECO_DIR)/reports --start-def $(TOP_DIR)/8_final.def \
+	  --final-def $(ECO_DIR)/9_eco.def $(ECO_CONFIG)
 
 $(ECO_DIR)/9_eco.def $(ECO_DIR)/9_eco.spef $(ECO_DIR)/9_eco.v: $(ECO_DIR)/9_eco.odb
 

@@ -35,13 +35,38 @@ def gave_way(path):
     return sorted(cells)
 
 
+def routed_nets(path):
+    """Routing of every net in a DEF, as the set of its wire and via statements."""
+    nets = {}
+    name = None
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            text = line.strip()
+            if text.startswith("- "):
+                name = text.split()[1]
+                nets[name] = set()
+                continue
+            text = re.sub(r"^(\+ ROUTED|\+ FIXED|NEW)\s+", "", text).rstrip(" ;")
+            if re.match(r"^M\d|^V\d", text):
+                nets[name].add(text)
+    return nets
+
+
 def count_lines(path, header=False):
     with open(path) as handle:
         lines = [line for line in handle if line.strip()]
     return len(lines) - (1 if header else 0)
 
 
-def write(released, plan, rerouted, fill, added_fill):
+def write(released, plan, rerouted, fill, added_fill, start_def, final_def):
     with open(released) as handle:
         text = handle.read()
 
@@ -60,7 +85,16 @@ def write(released, plan, rerouted, fill, added_fill):
         "# the clock transition that the top delivers, by make handoff-slice-views")
 
     repeaters = count_lines(plan, header=True)
-    nets = count_lines(rerouted)
+    with open(rerouted) as handle:
+        planned = {line.strip() for line in handle if line.strip()}
+    before = routed_nets(start_def)
+    after = routed_nets(final_def)
+    changed = {name for name in after if before.get(name) != after[name]}
+    besides = sorted(changed - planned)
+    missing = sorted(planned - changed)
+    if missing:
+        sys.exit(f"{final_def}: nets that the ECO routed again are unchanged: {', '.join(missing)}")
+    nets = len(changed)
     cells = gave_way(fill)
     # Sign-off's frozen check does not count fill, so the fill that gave way needs no exception;
     # its count is given here and the cells are listed in the ECO's report.
@@ -70,8 +104,10 @@ def write(released, plan, rerouted, fill, added_fill):
              "[frozen]\n",
              'start = "build/fic_top/8_final.odb"\n',
              'keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]\n']
-    lines.append(f"\n# {repeaters} repeaters and {added_fill} new fill cells, {nets} nets routed again\n")
-    lines.append(f'[[goal]]\nfigure = "cells_added"\nmax = {repeaters + added_fill}\n\n')
+    lines.append(f"\n# {repeaters} repeaters and {added_fill} new fill cells; {nets} nets routed again, the "
+                 f"{len(planned)} of the ECO\n# and {len(besides)} whose wires the router rewrote besides: "
+                 f"{', '.join(besides) if besides else 'none'}\n")
+    lines.append(f'[[goal]]\nfigure = "cells_added"\nmax = {repeaters}\n\n')
     lines.append(f'[[goal]]\nfigure = "nets_rerouted"\nmax = {nets}\n')
     return "".join(lines)
 
@@ -80,6 +116,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--check", action="store_true", help="fail unless OUTPUT equals what would be written")
 parser.add_argument("--released", default="signoff/fic_top.toml")
 parser.add_argument("--reports", default="build/fic_top_eco/reports")
+parser.add_argument("--start-def", default="build/fic_top/8_final.def")
+parser.add_argument("--final-def", default="build/fic_top_eco/9_eco.def")
 parser.add_argument("output")
 arguments = parser.parse_args()
 
@@ -87,7 +125,7 @@ reports = arguments.reports
 with open(f"{reports}/eco_fill_added.txt") as handle:
     added_fill = len([line for line in handle if line.strip()])
 text = write(arguments.released, f"{reports}/eco_plan.txt", f"{reports}/eco_rerouted.txt",
-             f"{reports}/eco_fill_gave_way.txt", added_fill)
+             f"{reports}/eco_fill_gave_way.txt", added_fill, arguments.start_def, arguments.final_def)
 
 if not arguments.check:
     with open(arguments.output, "w") as handle:
