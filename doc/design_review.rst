@@ -4,8 +4,10 @@ Monrovia-FIC design review
 The architecture of Monrovia-FIC was reviewed against its requirements by
 working concrete cases through it. Only faults shown by a failing case are
 listed. Rows 1 to 9 are the findings of the first review, rows 10 to 13 the
-cases of a second review of the changed architecture, and rows 14 to 18
-faults found while writing the specification, the RTL and the testbench. Every fix is part of the
+cases of a second review of the changed architecture, rows 14 to 18
+faults found while writing the specification, the RTL and the testbench, and
+rows 19 to 21 faults of release 1.0 found in its flat timing and hand-off
+views. Every fix is part of the
 specification or the interface manual. The status gives the outcome of the named bench runs and of the layout runs
 recorded in the table of runs.
 
@@ -205,3 +207,39 @@ recorded in the table of runs.
        requirement sets it, and the path has no spare stage to remove.
      - ``+test=registers`` and every run that reads counters
      - passes
+   * - 19
+     - Flat timing of release 1.0 (top run T18) shows 24 of the 1,380 slice
+       input pins above the Liberty limit of 320 ps at the slow corner
+       (worst 409.4 ps, ``scan_in[2]`` of ``u_slice1``) and one at the fast
+       corner. The top times the slices through views that carry no input
+       transition limit, and the flat check read setup and hold only, so no
+       check failed.
+     - serious
+     - The flat check judges transition, capacitance and fanout over the
+       whole flat netlist in every mode at both corners, with the limits of
+       each level's sign-off, and fails on any violator.
+     - ``make check-flat-timing``, ``make check-flat-electrical-fault``
+     - passes (release 1.1)
+   * - 20
+     - The long nets from the west pins and from the spine to ``u_slice1``
+       and ``u_slice3`` (150 to 235 um, driven by ``BUFx3`` cells and
+       inverters) cause the transitions of row 19.
+     - serious
+     - A post-release ECO on the released routed top adds one repeater on
+       each such net and routes only the changed nets, with placement,
+       clock tree, pins and logic frozen.
+     - ``make release-eco``, ``signoff/fic_top_eco.toml``
+     - passes (release 1.1)
+   * - 21
+     - The released timing views of ``fic_top`` put ``vrd_valid``,
+       ``spray_mask[0]`` and ``reg_ack`` 38 to 41 ps earlier than flat
+       timing, because they were written with an ideal edge at ``clk``,
+       without the sign-off derates and with the output load at the driver.
+       An optimistic view is a timing escape at the chip level.
+     - serious
+     - Every view is written with the clock transition that the chip
+       delivers and its arcs are timed again on the routed level. Each arc
+       is compared with level timing and must be within 5 ps or
+       pessimistic.
+     - ``make handoff-compare``, ``make handoff-compare-fault``
+     - passes (release 1.1)

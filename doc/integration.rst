@@ -648,6 +648,31 @@ the block's mean clock arrival (``-reference_pin``), as the flow's constraints
 do. It therefore applies to the block's netlist and not to its Liberty view,
 which has no such pin.
 
+ECO of release 1.1
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is release 1.0 with one ECO on the routed top (``make
+release-eco``, ``eco/``). It adds a ``BUFx4f_ASAP7_75t_R`` repeater on each top
+net that brought a slice input within 10% of its 320 ps transition limit:
+the ``scan_in`` nets of ``u_slice1`` and ``u_slice3`` from the west pins, and
+the ``sreg_addr``, ``sreg_wdata`` and ``res_src`` nets from the spine to the
+east slices. Ports, pins, the die, every released cell and its place, the
+clock tree and the logic are those of release 1.0, as the ECO's sign-off
+configuration (``signoff/fic_top_eco.toml``, section ``[frozen]``) checks
+against the released database. Only the fill under the repeaters gave way,
+and only the split nets, the new ones and the few that the router needed
+were routed again.
+
+For the chip the ECO changes the following views. The GDS, the netlist with
+scan, the SPEF and the mode SDC of ``fic_top`` come from the ECO's database,
+and its netlist has the repeaters, named ``eco_slice_input_0`` to
+``eco_slice_input_42``, on nets named after them. The LEF abstract, the
+netlist without scan, the slice's views and the chain file are unchanged,
+since the repeaters sit on the scan inputs ahead of the first flop of each
+chain. The timing views are new in any case, as the previous paragraphs
+describe. The slice budget is written from the ECO's flat timing, in which
+no slice input is over its limit.
+
 Slice budget
 ~~~~~~~~~~~~
 

@@ -116,3 +116,9 @@ eco-pin-slews:
 	    $(STA_RUN) eco/pin_slews.tcl > $(ECO_PIN_DIR)/after_$$corner.log 2>&1 || exit 1; \
 	done
 	@python3 eco/pin_table.py $(ECO_PIN_DIR) | tee $(ECO_PIN_DIR)/table.txt
+
+# picture of the ECO's layout for the run record
+.PHONY: eco-route-image
+eco-route-image: $(ECO_DIR)/9_eco.odb
+	@$(TOP_ENV) CORNERS=slow IMAGE_SOURCE=$< IMAGE=runs/fic_top_eco_route.png IMAGE_ROUTED=1 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -exit flow/$(TOP)/image.tcl

@@ -331,6 +331,16 @@ means little before the clock tree is built.
      - 0
      - see record
      - `closure_signoff.rst`_
+   * - T19
+     - ``fic_top``
+     - post-release ECO of T18, GDS, sign-off of the ECO
+     - 24.3
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - see record
+     - `top_11_slice_input_eco.rst`_
 
 Area counts cells, taps and macros, with the utilization of the core in
 parentheses. Runs 1 and 2 used the RTL before the counter unit took a result
@@ -379,6 +389,7 @@ At the top the area is dominated by the four slice abstracts. The picture
 .. _top_10_clock_leaves.rst: top_10_clock_leaves.rst
 .. _slice_08_boundary.rst: slice_08_boundary.rst
 .. _closure_signoff.rst: closure_signoff.rst
+.. _top_11_slice_input_eco.rst: top_11_slice_input_eco.rst
 
 Runs T5 to T8 were made with ``make cts-top`` and ``make groute-top`` on
 slice views written by hand from the slice's clock tree database, because the
@@ -405,3 +416,8 @@ Runs 11 to 13 and T16 to T18 give WNS, TNS and hold of sign-off where it ran
 (T16 and slice run 12 without the bench groups) and of the flow elsewhere.
 Slice run 13 and top run T18 are the closure run, ``make signoff`` from a
 clean checkout of commit ``a5309dc``, which signs off both levels.
+
+Run T19 is the ECO of release 1.1 (``make release-eco``) on the routed
+database of T18. Its WNS and hold are those of its own sign-off
+(``signoff/fic_top_eco.toml``), which times the slices through the views
+written with the clock transition, and its DRC count is that of the router.
