@@ -729,7 +729,10 @@ Views as read
 
 Every view of release 1.0 was read once. The release build is that of the
 closure run, and a row that names top run T15 gives an older reading that
-was not repeated.
+was not repeated. The views of release 1.1 were not read by hand again. Its
+timing views were compared arc by arc with level timing by ``make
+handoff-compare``, and the 24 slice inputs of the slice budget row below are
+within their limit after the ECO (267.0 ps at worst at the slow corner).
 
 .. list-table::
    :header-rows: 1

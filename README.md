@@ -14,49 +14,84 @@ holds the top level (`fic_top`), with 16 `fakeram_256x64` and 4
 
 ## Status
 
-Release 1.0. Both levels are signed off: one `make signoff` from a clean
-checkout of commit `a5309dc` (the release commit) rebuilt the slice and the
-top from synthesis to GDS, ECO stages included, gave `SIGNOFF PASS` for
-`fic_slice` and `fic_top`, and passed every project check (flat timing,
-insertion and skew, SLVT share, scan shift through all 72 chains, the
-four-state reset, floorplan and the IR sum) in 105 min. The run is recorded in
-`runs/closure_signoff.rst` (slice run 13, top run T18) and its figures in
-`runs/signoff.csv`. `make handoff` and `signoff run --release` at each level
-(`SIGNOFF PASS` at both) were run on the same checkout;
-`runs/release_1_0.rst` gives their results and the hand-off contents. CI (`.ci/run`) passes in a fresh clone in 10 min.
+Release 1.1 is release 1.0 (commit `a5309dc`, slice run 13, top run T18)
+with one post-release ECO on the routed top and hand-off timing views that
+agree with level timing. Release 1.0's flat timing put 24 of the 1,380 slice
+input pins above the 320 ps transition limit at the slow corner (worst
+409.4 ps) and one at the fast corner, which neither level's sign-off sees, and
+its timing views read outputs up to 47 ps early. Since then:
+
+* the flat check judges transition, capacitance and fanout over the whole
+  flat netlist in every mode at both corners, and fails on the released top
+  (`make check-flat-electrical-fault`);
+* `make release-eco` (`eco/`) adds 43 `BUFx4f` repeaters to the released
+  routed top in free sites, moves no released cell, and routes only the 86
+  changed nets (top run T19, `runs/top_11_slice_input_eco.rst`); the router
+  also rewrote the wires of 7 untouched nets, six clock nets among them with
+  the same shapes, so sign-off counts 93. Flat
+  timing then has no pin over any limit (worst transition 267.0 ps on the 24
+  pins, 294.8 ps anywhere), setup 17.2 ps at SS and hold 9.8 ps at FF;
+* every hand-off timing view is written with the clock transition that the
+  chip delivers at `clk` and timed again on its routed level, and `make
+  handoff-compare` finds every arc within 0.2 ps of level timing;
+* `signoff/fic_top_eco.toml` signs the ECO off against the released
+  database (`[frozen]`), with the new slice views, and `make signoff` runs the
+  sign-off command on `fic_slice`, `fic_top` and the ECO and every project
+  check on the ECO database.
+
+The release checkout (`runs/release_1_1.rst`) rebuilt the slice and the top
+exactly as released (netlists and DEF equal to release 1.0's byte for byte)
+in 77 min, `make release-eco` made the same ECO as T19 in 14 min, and every
+project check passed on the ECO's database. The sign-off command gave
+`SIGNOFF PASS fic_slice` and `SIGNOFF PASS fic_top_eco`, the latter also with
+`--release`, and `make handoff` wrote every view
+from the ECO's database in 8 min, every timing arc within 0.2 ps of level
+timing. `make signoff` was not run as one command from a clean checkout, so
+that step of the release procedure is still open. CI (`.ci/run`) passed in a
+fresh clone in 10 min on release 1.0 and was not run again on this commit
+before it landed.
 
 Open, and listed in `signoff/pending`: the mutant `reg_busy` in
 `rtl/fic_counter_unit.sv` survives every draw, and an SBY proof
 (`tests/proofs/fic_slice_counter.sby`) shows that it never decides whether an
-access starts. In flat timing 24 of the 1,380 slice input pins see a
-transition above 320 ps at the slow corner (worst 409.4 ps, on the top's long
-nets from the west pins), which neither level's sign-off sees.
-Timing through the macros rests on their typical-only views and is an
-estimate, and so are power and IR drop. The weaknesses of the bench and the
-views are listed in `runs/release_1_0.rst`.
+access starts. The row
+`fic_top-slice-input-slew` also stays: the ECO brings release 1.0's 24 slice
+inputs over the transition limit to 267.0 ps at worst, and the flat check
+passes on the ECO's database, but the row comes out only when the check
+passes in one `make signoff` from a clean checkout. Timing through the macros rests on their
+typical-only views and is an estimate, and so are power and IR drop. The
+timing views give one table per arc, so hold at the slow corner and setup at
+the fast corner on them are optimistic (by up to 27 and 16 ps on release
+1.0), and their checks take an ideal edge at the input. The weaknesses of the
+bench and the views are listed in `runs/release_1_0.rst` and
+`runs/release_1_1.rst`.
 
-Figures below come from the closure run on commit `a5309dc`. The RTL is
-frozen at `cd1f54c` (see `runs/rtl_freeze.rst`).
+Figures below come from the release checkout at commit `d66ec3f` (slice run
+13 and top run T18 rebuilt, and the ECO, top run T19), except where a row
+names run T18 alone. The RTL is frozen at `cd1f54c` (see `runs/rtl_freeze.rst`).
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C | 941 ps, 30 ps uncertainty, 5% OCV | slice +43.3 ps; top +23.3 ps; flat +16.9 ps | slice run 13, top run T18, `make check-flat-timing` |
-| Hold at FF (and SS), 8 ps uncertainty | 0 ps | slice +9.8 ps; top +13.8 ps; flat +9.8 ps FF, +41.5 ps SS | slice run 13, top run T18 |
+| Clock, setup at SS 0.63 V 100 C | 941 ps, 30 ps uncertainty, 5% OCV | slice +43.3 ps; top +24.3 ps after the ECO (+23.3 ps released); flat +17.2 ps | slice run 13, top runs T19 and T18, `make check-flat-timing` |
+| Hold at FF (and SS), 8 ps uncertainty | 0 ps | slice +9.8 ps; top +8.5 ps after the ECO, on the new slice views (+13.8 ps released); flat +9.8 ps FF, +41.5 ps SS | slice run 13, top runs T19 and T18 |
 | Throughput | at least 1,085 Gb/s | 1,088.2 Gb/s | bench `+test=workload` |
 | Verdict latency | at most 11 cycles | 10 cycles | bench `+test=latency` |
 | Mask latency | at most 13 cycles | 11 cycles | bench `+test=latency` |
 | Full BIST of 20 macros | at most 8,000 cycles | 5,128 cycles | bench `+test=bist` |
-| Insertion delay, flat | at most 595 ps | 340.1 ps SS, 210.0 ps FF | `make check-clock`, run T18 |
-| Skew, flat | at most 100 ps | 33.3 ps SS, 34.9 ps FF | `make check-clock`, run T18 |
-| SLVT share | at most 32% of cells | 3.0% (slice 3.4%, top 0%) | `make check-slvt`, runs 13 and T18 |
-| Static IR drop | slice 1.0%, top 2.0%, 3% in all | slice 0.42% VDD, 0.32% VSS; top 1.21%, 1.20%; sum 1.62%, 1.52% | runs 13 and T18, `make check-ir-sum` |
+| Flat transition, capacitance and fanout | Liberty limits of both levels (320 ps) | no pin over a limit: worst transition 294.8 ps SS, 230.5 ps FF (409.4 and 333.0 ps released) | `make check-flat-timing`, run T19 |
+| Hand-off timing views | each arc within 5 ps of level timing or pessimistic | within 0.2 ps (up to 58 ps optimistic in release 1.0) | `make handoff-compare`, run T19 |
+| ECO footprint | only the planned cells and nets | 43 cells added, none moved, removed or resized; 93 nets routed again (86 planned) | `signoff/fic_top_eco.toml`, run T19 |
+| Insertion delay, flat | at most 595 ps | 341.8 ps SS, 210.0 ps FF | `make check-clock`, run T19 |
+| Skew, flat | at most 100 ps | 35.0 ps SS, 34.4 ps FF | `make check-clock`, run T19 |
+| SLVT share | at most 32% of cells | 3.0% (slice 3.4%, top 0%) | `make check-slvt`, runs 13 and T19 |
+| Static IR drop | slice 1.0%, top 2.0%, 3% in all | slice 0.42% VDD, 0.32% VSS; top 1.21%, 1.20%; sum 1.62%, 1.52% | runs 13 and T19, `make check-ir-sum` |
 | Die | slice 11,530 um2, top 61,200 um2 | 11,524 um2, 61,178 um2 | sign-off `goals` |
 | Channels between slices | at most 12 um | 10.8 um | `make check-floorplan-top` |
 | Scan chains | at most 300 flops, none across a slice | 16 chains of 227 in each slice, 8 of 223 to 224 in the top | `make check-scan`, `make check-floorplan` |
 | Slice utilization at the start | 54% | 53% at floorplan, 58.9% at sign-off | slice run 13 |
-| Cells | slice about 22,000, top about 12,000 | slice 22,251 (`DESC_DEPTH` 9), top 10,896 synthesized; 109,336 placed in all | synthesis of the frozen RTL, run T18 |
+| Cells | slice about 22,000, top about 12,000 | slice 22,251 (`DESC_DEPTH` 9), top 10,896 synthesized; 109,379 placed in all, 43 of them the ECO's | synthesis of the frozen RTL, run T19 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 29/30 and 20/20, slice 30/30 and 20/20 (seed 2: top 28/30 and 19/20) | sign-off `mutants` |
 
@@ -69,6 +104,7 @@ frozen at `cd1f54c` (see `runs/rtl_freeze.rst`).
 | `model/` | Murphi models of the per-source protocol (`make model`) |
 | `constraints/` | SDC of each level and mode (`func`, `bist`, `shift`) |
 | `flow/` | Yosys and OpenROAD stage scripts and their make rules |
+| `eco/` | the post-release ECO of the top and its sign-off configuration's generator |
 | `signoff/` | sign-off configurations, the specification's locked limits and the open items (`signoff/pending`) |
 | `doc/` | specification, interface manual, integration notes, design review, protocol models |
 | `runs/` | table of runs, run records, sign-off figures and layout pictures |
@@ -90,11 +126,13 @@ signed off.
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: lock, design, bench, mutants and coverage at both levels, the slice flow through placement with its checks, early sign-off of both levels and the floorplan check |
 | `make gds-slice`, `make gds-top` | the flow of one level to GDS |
-| `make signoff` | both levels to GDS, the sign-off command at each level and the project's own checks |
-| `make handoff` | the hand-off views in `build/handoff/`, from the signed-off databases |
+| `make signoff` | both levels to GDS, the ECO on the released top, the sign-off command on the slice, the released top and the ECO, and the project's own checks on the ECO database |
+| `make release-eco` | the post-release ECO of the top (`eco/`), from the released routed database to `build/fic_top_eco/9_eco.*` |
+| `make handoff` | the hand-off views in `build/handoff/`, from the slice and the ECO's database, with `make handoff-compare` of every timing view against level timing |
+| `make eco-pin-slews` | the transitions at the slice inputs that broke the limit in release 1.0, before and after the ECO |
 | `tests/proofs/prove.sh` | the SBY proofs of the mutants that no port test can reach, each with a flawed variant that must fail |
 | `make model` | the Murphi models |
-| `make check-scan`, `make check-reset-x`, `make check-floorplan`, `make check-flat-timing`, `make check-clock`, `make check-slvt`, `make check-ir-sum` | the project's own checks, each with a `-fault` twin that must fail |
+| `make check-scan`, `make check-reset-x`, `make check-floorplan`, `make check-flat-timing`, `make check-clock`, `make check-slvt`, `make check-ir-sum` | the project's own checks, each with a `-fault` twin that must fail; `make check-flat-electrical-fault` runs the flat check on the released top, which must fail on transition |
 
 `build/` is the output folder. It can be a link to a cache folder and is
 never committed.
