@@ -47,9 +47,9 @@ project check passed on the ECO's database. The sign-off command gave
 `--release`, and `make handoff` wrote every view
 from the ECO's database in 8 min, every timing arc within 0.2 ps of level
 timing. `make signoff` was not run as one command from a clean checkout, so
-that step of the release procedure is still open. CI (`.ci/run`) passed in a
-fresh clone in 10 min on release 1.0 and was not run again on this commit
-before it landed.
+that step of the release procedure is still open. CI (`.ci/run`, with an
+empty `HOME`) passed in a fresh clone of commit `f251723` in 11 min (10
+passed, 0 failed).
 
 Open, and listed in `signoff/pending`: the mutant `reg_busy` in
 `rtl/fic_counter_unit.sv` survives every draw, and an SBY proof
