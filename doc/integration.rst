@@ -634,8 +634,8 @@ and hold are single values for an ideal edge at the input. ``rst_n`` of
 handoff-slice-views``) are those with which the top's views are written, and
 an ECO of the top is signed off with them.
 
-``make handoff-compare`` times each view of both levels at the slow and fast
-corners as the one cell of a wrapper, and its level as the routed netlist
+``make handoff-compare`` times each view of both levels at the slow, fast and
+typical corners as the one cell of a wrapper, and its level as the routed netlist
 with parasitics, under the level's constraints with zero port delays and no
 clock uncertainty. Every arc must be within 5 ps of the level or
 pessimistic, unless ``flow/handoff/optimistic_arcs.txt`` lists it with its

@@ -234,7 +234,7 @@ $(COMPARE_DIR)/$(SLICE)_%_view.txt: $(COMPARE_SLICE_VIEWS)/$(SLICE)_%.lib $(COMP
 
 .PHONY: handoff-compare handoff-compare-fault
 handoff-compare: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/clock_transition_$(corner).txt) \
-  $(foreach level,$(TOP) $(SLICE),$(foreach corner,slow fast,$(foreach side,level view,$(COMPARE_DIR)/$(level)_$(corner)_$(side).txt)))
+  $(foreach level,$(TOP) $(SLICE),$(foreach corner,$(HANDOFF_CORNERS),$(foreach side,level view,$(COMPARE_DIR)/$(level)_$(corner)_$(side).txt)))
 	@tclsh flow/handoff/compare_views.tcl $(COMPARE_KNOWN) $(COMPARE_DIR) $(TOP) $(SLICE)
 
 # the slice views that the top was built with, written without a clock transition, must fail

@@ -4,8 +4,9 @@ lassign $argv known_file directory
 set levels [lrange $argv 2 end]
 set limit 5.0
 
-# clock to output is compared on the late side at the slow corner and the early side at the fast one
-set corners {slow late fast early}
+# clock to output is compared on the late side at the slow and typical corners and the early
+# side at the fast one, as each view gives it
+set corners {slow late fast early typical late}
 set group_names {clock_to_output "clock to output" setup setup hold hold}
 
 proc read_table {file} {
@@ -106,8 +107,8 @@ proc figure {value} {
 
 set report [open $directory.txt w]
 puts $report "Hand-off Liberty views against timing of the routed level, in ps. A positive difference"
-puts $report "is pessimistic. Clock to output is the late arrival at the slow corner and the early one at"
-puts $report "the fast corner, and setup and hold are the requirements at each input.\n"
+puts $report "is pessimistic. Clock to output is the late arrival at the slow and typical corners and the"
+puts $report "early one at the fast corner, and setup and hold are the requirements at each input.\n"
 puts $report [format "%-10s %-7s %-16s %5s %11s  %-18s %11s  %s" level corner group arcs optimistic pin pessimistic pin]
 foreach row $summary {
     lassign $row level corner group count low low_pin high high_pin
