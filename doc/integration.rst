@@ -832,26 +832,35 @@ top's tree takes from the slice abstract.
 Status
 ------
 
-Both levels are signed off. The closure run built them from a clean
-checkout and gave SIGNOFF PASS on slice run 13 (28 checks passed) and on top
-run T18 (29 checks passed), and every check of the project passed with it.
+Both levels and the ECO of release 1.1 are signed off. The release run
+(``make signoff`` from a clean checkout) built both levels and the ECO and
+gave SIGNOFF PASS on slice run 13 (28 checks passed), on the released top,
+top run T18 (29 checks passed), and on its ECO, top run T19 (30 checks
+passed), and every check of the project passed on the ECO's database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 25 25 25 25
 
    * - Figure
      - ``fic_slice`` (slice run 13)
-     - ``fic_top`` (top run T18)
+     - ``fic_top`` as released (T18)
+     - ``fic_top`` with the ECO (T19)
    * - setup, worst over modes and corners
      - 43.3 ps
      - 23.3 ps
+     - 24.3 ps
    * - hold, worst (FF)
      - 9.8 ps
      - 13.8 ps
+     - 8.5 ps
 
-Flat timing of both levels has 16.9 ps of setup slack at the slow corner and
-9.8 ps of hold slack at the fast corner.
+The ECO's sign-off times the slices through the views written with the
+clock transition, and the released top's through those without; on the new
+views the released top's hold is 7.8 ps (Release 1.1 record, Sign-off of the ECO). Flat
+timing of both levels with the ECO has 17.2 ps of setup slack at the slow
+corner and 9.8 ps of hold slack at the fast corner, and no pin over a
+transition or capacitance limit.
 
 One item stays open in ``signoff/pending``. The mutant ``reg_busy`` of the
 counter unit survives with every seed, so 29 of the 30 mutants of the top

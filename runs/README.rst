@@ -421,3 +421,8 @@ Run T19 is the ECO of release 1.1 (``make release-eco``) on the routed
 database of T18. Its WNS and hold are those of its own sign-off
 (``signoff/fic_top_eco.toml``), which times the slices through the views
 written with the clock transition, and its DRC count is that of the router.
+Slice run 13 and top runs T18 and T19 were built again, byte for byte, by the
+release run of release 1.1, ``make signoff`` from a clean checkout of commit
+``c307495`` (`release_1_1.rst`_).
+
+.. _release_1_1.rst: release_1_1.rst

@@ -39,26 +39,23 @@ its timing views read outputs up to 47 ps early. Since then:
   sign-off command on `fic_slice`, `fic_top` and the ECO and every project
   check on the ECO database.
 
-The release checkout (`runs/release_1_1.rst`) rebuilt the slice and the top
-exactly as released (netlists and DEF equal to release 1.0's byte for byte)
-in 77 min, `make release-eco` made the same ECO as T19 in 14 min, and every
-project check passed on the ECO's database. The sign-off command gave
-`SIGNOFF PASS fic_slice` and `SIGNOFF PASS fic_top_eco`, the latter also with
-`--release`, and `make handoff` wrote every view
-from the ECO's database in 8 min, every timing arc within 0.2 ps of level
-timing. `make signoff` was not run as one command from a clean checkout, so
-that step of the release procedure is still open. CI (`.ci/run`, with an
-empty `HOME`) passed in a fresh clone of commit `f251723` in 11 min (10
-passed, 0 failed).
+The release run (`runs/release_1_1.rst`) is one `make signoff` from a clean
+checkout of commit `c307495`, with four threads: it rebuilt the slice and the
+top exactly as released (netlists and DEF equal to release 1.0's byte for
+byte), made the same ECO as T19, gave `SIGNOFF PASS` on `fic_slice`,
+`fic_top` and `fic_top_eco`, passed every project check on the ECO's
+database, the flat check among them, and exited 0 with "SIGNED OFF" after
+2 h 8 min. In the same checkout, at commit `882f368`, `make handoff` wrote
+every view from the ECO's database in 9 min, every timing arc at the slow,
+fast and typical corners within 0.2 ps of level timing, and `signoff run
+signoff/fic_top_eco.toml --release` gave `SIGNOFF PASS fic_top_eco` (31 passed). CI (`.ci/run`,
+with an empty `HOME`) passed in a fresh clone of commit `f251723` in 11 min
+(10 passed, 0 failed).
 
 Open, and listed in `signoff/pending`: the mutant `reg_busy` in
 `rtl/fic_counter_unit.sv` survives every draw, and an SBY proof
 (`tests/proofs/fic_slice_counter.sby`) shows that it never decides whether an
-access starts. The row
-`fic_top-slice-input-slew` also stays: the ECO brings release 1.0's 24 slice
-inputs over the transition limit to 267.0 ps at worst, and the flat check
-passes on the ECO's database, but the row comes out only when the check
-passes in one `make signoff` from a clean checkout. Timing through the macros rests on their
+access starts. Timing through the macros rests on their
 typical-only views and is an estimate, and so are power and IR drop. The
 timing views give one table per arc, so hold at the slow corner and setup at
 the fast corner on them are optimistic (by up to 27 and 16 ps on release
@@ -66,9 +63,11 @@ the fast corner on them are optimistic (by up to 27 and 16 ps on release
 bench and the views are listed in `runs/release_1_0.rst` and
 `runs/release_1_1.rst`.
 
-Figures below come from the release checkout at commit `d66ec3f` (slice run
-13 and top run T18 rebuilt, and the ECO, top run T19), except where a row
-names run T18 alone. The RTL is frozen at `cd1f54c` (see `runs/rtl_freeze.rst`).
+Figures below come from the release run of commit `c307495` (slice run 13
+and top run T18 rebuilt, and the ECO, top run T19), except where a row names
+run T18 alone, and the hand-off row from `make handoff` of commit `882f368`
+in the same checkout. The RTL is frozen at `cd1f54c` (see
+`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
@@ -81,7 +80,7 @@ names run T18 alone. The RTL is frozen at `cd1f54c` (see `runs/rtl_freeze.rst`).
 | Mask latency | at most 13 cycles | 11 cycles | bench `+test=latency` |
 | Full BIST of 20 macros | at most 8,000 cycles | 5,128 cycles | bench `+test=bist` |
 | Flat transition, capacitance and fanout | Liberty limits of both levels (320 ps) | no pin over a limit: worst transition 294.8 ps SS, 230.5 ps FF (409.4 and 333.0 ps released) | `make check-flat-timing`, run T19 |
-| Hand-off timing views | each arc within 5 ps of level timing or pessimistic | within 0.2 ps (up to 58 ps optimistic in release 1.0) | `make handoff-compare`, run T19 |
+| Hand-off timing views | each arc within 5 ps of level timing or pessimistic | within 0.2 ps at SS, FF and TT (release 1.0: up to 58 ps optimistic at SS and FF) | `make handoff-compare`, run T19 |
 | ECO footprint | only the planned cells and nets | 43 cells added, none moved, removed or resized; 93 nets routed again (86 planned) | `signoff/fic_top_eco.toml`, run T19 |
 | Insertion delay, flat | at most 595 ps | 341.8 ps SS, 210.0 ps FF | `make check-clock`, run T19 |
 | Skew, flat | at most 100 ps | 35.0 ps SS, 34.4 ps FF | `make check-clock`, run T19 |
