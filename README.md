@@ -49,7 +49,7 @@ database, the flat check among them, and exited 0 with "SIGNED OFF" after
 every view from the ECO's database in 9 min, every timing arc at the slow,
 fast and typical corners within 0.2 ps of level timing, and `signoff run
 signoff/fic_top_eco.toml --release` gave `SIGNOFF PASS fic_top_eco` (31 passed). CI (`.ci/run`,
-with an empty `HOME`) passed in a fresh clone of commit `f251723` in 11 min
+with an empty `HOME`) passed in a fresh clone of commit `65d1275` in 10 min
 (10 passed, 0 failed).
 
 Open, and listed in `signoff/pending`: the mutant `reg_busy` in
