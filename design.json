@@ -59,7 +59,7 @@
       "+test=bist_stuck",
       "+test=malformed",
       "+test=sequence",
-      "+test=reset +verilator+rand+reset+2",
+      "+test=reset +verilator+rand+reset+2 +mem_fill_seed=1 +reset_offsets=3",
       "+test=registers",
       "+test=mask",
       "+test=cases",

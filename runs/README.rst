@@ -426,3 +426,8 @@ release run of release 1.1, ``make signoff`` from a clean checkout of commit
 ``c307495`` (`release_1_1.rst`_).
 
 .. _release_1_1.rst: release_1_1.rst
+
+The reset sweeps of the testbench (``make bench-long``) are recorded in
+`bench_long.rst`_.
+
+.. _bench_long.rst: bench_long.rst

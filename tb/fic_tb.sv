@@ -128,6 +128,33 @@ module fic_tb;
     $finish;
   endfunction
 
+  // cover points
+  // a test names the points that it must reach with cover_expect; a point still at zero when the run
+  // ends fails the run, and every point of the run is printed with its count
+  int cover_count [string];
+  bit cover_needed [string];
+
+  function automatic void cover_hit(string name);
+    if (cover_count.exists(name))
+      cover_count[name]++;
+    else
+      cover_count[name] = 1;
+  endfunction
+
+  function automatic void cover_expect(string name);
+    cover_needed[name] = 1;
+    if (!cover_count.exists(name))
+      cover_count[name] = 0;
+  endfunction
+
+  function automatic void cover_report();
+    foreach (cover_count[name])
+      $display("COVER %s %0d%s", name, cover_count[name], cover_needed.exists(name) ? "" : " (not required)");
+    foreach (cover_needed[name])
+      if (cover_count[name] == 0)
+        fail($sformatf("cover point %s not reached", name));
+  endfunction
+
   // inputs for the next cycle
   bit     hold_reset = 1;
   bit     hold_bist_en = 0;
@@ -1106,6 +1133,10 @@ module fic_tb;
   endtask
 
   `include "fic_tb_tests.svh"
+  `include "fic_tb_meet.svh"
+  `include "fic_tb_reset.svh"
+  `include "fic_tb_burst.svh"
+  `include "fic_tb_cover.svh"
 
   initial begin
     int unsigned seed;
@@ -1141,6 +1172,7 @@ module fic_tb;
       default: abort($sformatf("unknown test '%s'", test));
     endcase
     final_checks();
+    cover_report();
 
     $display("verdicts %0d, worst latency %0d cycles", verdict_count, worst_latency);
     if (errors == 0)

@@ -39,6 +39,8 @@
     int  measured;
     real throughput;
     measured = 4800;
+    cover_expect("tag_wrap_255_to_0");
+    cover_expect("snapshot_waits_read_port");
     filler_mode = FILL_HALF0;
     crc_rate = 64;
     stagger_strict = 1;
@@ -98,6 +100,7 @@
       push_cell(4 * k + k, source, take_sequence(source), 0, NOT_CHECKED, 1);
     end
     wait_cycles(48);
+    meet_merge_order();
 
     // with threshold 0 one bad verdict takes a link out of the mask
     reg_write(ADDR_THRESHOLD, 0);
@@ -112,6 +115,7 @@
     end
     reg_write(ADDR_THRESHOLD, THRESHOLD_RESET);
     drain();
+    meet_tag_clear();
 
     $display("FIGURE verdict_latency_cycles %0d", worst_strict_latency);
     $display("FIGURE mask_latency_cycles %0d", worst_mask_latency);
@@ -319,6 +323,8 @@
     drops_allowed = 1;
     filler_mode = FILL_ANY;
     crc_rate = 16;
+    cover_expect_links("queue_overflow");
+    cover_expect("overflow_write_meets_count");
 
     // links 5 and 10 misbehave while the others run at full rate
     start_stagger(~16'h0420);
@@ -377,10 +383,12 @@
     wait_cycles(300);
     drain();
     reg_check(link_address(9, OVERFLOW));
+    meet_full_queue_head();
 
     crc_syndromes();
     flood_saturation();
     backlog_bursts();
+    worst_bursts();
   endtask
 
   // One link at a time floods short cells while the other fifteen run at full rate, so that it gets one
@@ -600,6 +608,8 @@
     if (late_count[117] != 521 * 63)
       fail($sformatf("source 117 counted %0d LATE verdicts, the stimulus states %0d", late_count[117], 521 * 63));
     check_source(117);
+    meet_source_forwarding();
+    meet_bad_ahead();
   endtask
 
   // Every top and link register at its reset value, and every counter and per-source word clear. One half
@@ -862,6 +872,12 @@
   task automatic test_reset();
     logic [31:0] got;
 
+    random_start_check();
+    cover_expect("tag_clear_with_reset_low");
+    cover_expect("tag_clear_after_reset_release");
+    cover_expect("reset_falls_on_open_request");
+    cover_expect("request_acked_as_reset_falls");
+    cover_expect("request_acked_after_reset");
     reset_power_up();
 
     for (int s = 0; s < SOURCES; s++)
@@ -918,6 +934,8 @@
     reset_with_tag_clear(325);
     reset_across_requests();
     reset_across_bist();
+    reset_sweep_bist();
+    reset_sweep_transfer();
 
     start_stagger(16'hFFFF);
     wait_cycles(200);
@@ -1177,6 +1195,11 @@
     logic [31:0] earlier [4];
     logic [15:0] unmapped [$];
 
+    cover_expect("snapshot_waits_read_port");
+    cover_expect("snapshot_waits_update");
+    cover_expect("snapshot_restart_while_pending");
+    cover_expect("request_at_first_free_cycle");
+    cover_expect("frame_errors_write_meets_count");
     reg_check(ADDR_ID);
     reg_check(ADDR_STATUS);
     reg_check(ADDR_SPRAY_MASK);
@@ -1294,8 +1317,11 @@
       sweep_counter_write(l < 0 ? 9 : l, l < 0 ? 77 : $urandom_range(255), l < 0 ? -14 : -6, l < 0 ? 12 : 6);
     sweep_counter_read();
     sweep_frame_write();
+    meet_dropped_write();
     sweep_snapshot();
     sweep_snapshot_restart();
+    meet_counter_updates();
+    meet_counter_access();
 
     // requests during reset
     hold_reset = 1;
@@ -1438,6 +1464,10 @@
     reg_write(ADDR_THRESHOLD, THRESHOLD_RESET);
 
     sweep_restore();
+    meet_mask_restore();
+    meet_threshold_edge();
+    cover_expect("threshold_below_running_streak");
+    cover_expect("streak_saturated");
 
     // the streak saturates, and threshold 255 never removes a link
     reg_write(ADDR_THRESHOLD, 255);
@@ -1454,6 +1484,7 @@
     reg_write(ADDR_SPRAY_MASK, 32'hFFFF);
     reg_write(ADDR_THRESHOLD, THRESHOLD_RESET);
     reg_check(ADDR_STREAK + 13);
+    meet_bist_start();
   endtask
 
   task automatic test_cases();
