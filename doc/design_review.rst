@@ -7,8 +7,10 @@ listed. Rows 1 to 9 are the findings of the first review, rows 10 to 13 the
 cases of a second review of the changed architecture, rows 14 to 18
 faults found while writing the specification, the RTL and the testbench, and
 rows 19 to 21 faults of release 1.0 found in its flat timing and hand-off
-views. Every fix is part of the
-specification or the interface manual. The status gives the outcome of the named bench runs and of the layout runs
+views. Rows 22 to 24 are holes in the testbench, found when the worst cases and
+the meeting requests of the specification were derived, and rows 25 and 26
+what the closed holes found in release 1.1. Every fix to the
+design is part of the specification or the interface manual. The status gives the outcome of the named bench runs and of the layout runs
 recorded in the table of runs.
 
 .. list-table::
@@ -243,3 +245,68 @@ recorded in the table of runs.
        pessimistic.
      - ``make handoff-compare``, ``make handoff-compare-fault``
      - passes (release 1.1)
+   * - 22
+     - No bench run fills a counter unit's result buffer beyond 5 of its 7
+       entries (the backlog bursts of ``+test=malformed``), while the ports
+       can fill 6. A buffer that held only five entries would pass every run.
+     - minor
+     - The bench drives the worst case on every counter unit of one slice and
+       on links of every slice: a backlog of ``DESC_DEPTH`` + 1 full cells on
+       one link, drained back to back with one more cell ending during the
+       drain and a counter read that takes the port in the cycle of the first
+       result, followed by a read of every counter word touched. The seventh
+       entry cannot be reached from the ports.
+     - ``+test=malformed`` (``burst_run_11_link*``), ``make bench-bound``
+       (``result_fill_6_link*``), ``tests/proofs/fic_result_fill.sby``
+     - passes (release 1.2)
+   * - 23
+     - The reset run starts from Verilator's random reset, which gives every
+       word of one macro the same value. The macros therefore never start
+       from a random state, and the run does not show that a reset clears
+       every word whatever the macros hold.
+     - minor
+     - The macro models take a per-word fill. With ``+mem_fill_seed`` every
+       word starts from a value made of the seed, the instance name and the
+       address, and the reset run checks that every word was written with
+       zero during the reset.
+     - ``+test=reset``
+     - passes (release 1.2)
+   * - 24
+     - The reset run applies ``rst_n`` during a BIST run only in its first
+       five cycles, in cycle 2,600 and in its last eight cycles. A reset in
+       any other cycle, such as the write of a read-then-write element or an
+       element turnaround, is never applied, so an engine or wrapper state
+       that the reset leaves behind there would pass.
+     - minor
+     - ``make bench-long`` applies ``rst_n`` in every cycle of a BIST run and
+       of one cell's transfer, spread over 128 runs of ``+test=reset``, and
+       checks after each reset that the macro enables stay low and every word
+       was cleared. ``make bench-sample`` runs a drawn sample of the offsets.
+     - ``make bench-long``, ``make bench-sample``
+     - passes (release 1.2, 5,129 BIST offsets and 64 transfer trials)
+   * - 25
+     - ``bist_en`` rises in a cycle in which link 0 carries the last beat of
+       a cell and link 15 a ``lnk_sop`` beat. The interface manual says beats
+       are ignored while ``bist_en`` is high, but release 1.1 closes the cell
+       on link 0 and opens one on link 15 (``LINK_STATUS`` 0x02c, expected
+       0x12c). The top registers ``bist_en`` once and the receivers gate the
+       input of their beat register with that copy, a cycle late, so a beat in
+       the cycle in which ``bist_en`` falls is ignored as well.
+     - minor
+     - Release 1.2 gates the registered beat instead (``eco/fic_link_rx.patch``),
+       by a functional ECO on the released routed slice: one OR gate a link
+       and one reconnected NOR input.
+     - ``+test=mask`` (``bist_start_at_beat_0`` to ``_15``)
+     - fails on release 1.1, passes on release 1.2
+   * - 26
+     - Short cells flood one link of each slice, and a counter read of that
+       link is requested while its backlog drains four cycles apart. Each
+       result keeps the counter macro busy until the next one, and the read
+       waited 61 cycles in a trial from the ports, against the interface
+       manual's 40 cycles under full traffic, which did not cover this case.
+     - minor
+     - The interface manual gives 70 cycles after a backlog of short cells,
+       derived in section Counter unit of the specification. The design is
+       unchanged.
+     - derivation only; no bench run measures the longest wait
+     - open

@@ -278,7 +278,9 @@ verdict of the link clears. When a bad verdict leaves the streak above
 ``STREAK_THRESHOLD``, the link's mask bit is cleared in the next cycle. The
 comparison uses the threshold in force when the verdict is counted, so
 lowering the threshold below a running streak removes the link at its next
-bad verdict.
+bad verdict. A ``STREAK_THRESHOLD`` write takes effect at the edge that raises
+``reg_ack``, so a verdict counted at that edge is still compared with the old
+threshold.
 
 Software restores a link by writing 1 to its bit of ``SPRAY_MASK``. The write
 takes effect at the edge that raises ``reg_ack``. It sets the bit and clears
@@ -297,9 +299,17 @@ cycles after it first sees the request, and ``reg_req`` must be low in the
 cycle after ``reg_ack``. Requests are served one at a time. While reset is
 applied, no request is acknowledged.
 Counted from the first cycle in which ``reg_req`` is high, top-level
-registers answer within 4 cycles and slice registers within 8 cycles. A
+registers answer within 4 cycles and slice registers within 8 cycles.
+A write to a top-level register takes effect at the edge that raises
+``reg_ack``, and a read returns the value that the register held in the cycle
+before ``reg_ack`` is high. A write to a per-link slice register takes effect
+one edge earlier, and a read of one returns its value of two cycles before
+``reg_ack`` is high. A
 counter access answers within 10 cycles when no update is open or waiting on
-its macro, and within 40 cycles under full traffic.
+its macro, and within 40 cycles under full traffic of full cells. After short
+cells have built a backlog on a link, the link's results can keep its counter
+macro busy until the backlog has drained, and an access to that macro then
+answers within 70 cycles.
 
 Addresses are word addresses. An address that no register uses reads 0,
 ignores writes and is acknowledged.
@@ -372,8 +382,11 @@ which the read port of their half is not used by a cell and no update of that
 source is in flight. It then clears pending and sets done. The snapshot gives
 the words as they stand after every cell whose verdict is on ``vrd_*`` up to
 5 cycles after the ``reg_ack`` of the write, and possibly some later ones. A new write
-to ``SNAPSHOT_SOURCE`` while pending restarts it. The snapshot registers hold
-their value until the next snapshot completes.
+to ``SNAPSHOT_SOURCE`` while pending restarts it. The new source is read back
+from the edge that raises ``reg_ack``, and the snapshot starts one edge later,
+so a pending snapshot that would complete at that edge is restarted. The
+snapshot registers hold their value until the next snapshot completes. Reset
+clears ``SNAPSHOT_SOURCE``, pending, done and the snapshot registers.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -408,7 +421,11 @@ links 4\ *k* to 4\ *k*\ +3. The low 12 bits are the slice's own address.
      - [7:0] tag of the next cell, [8] cell open
 
 A write to one of the first three replaces the value. When a write and a
-count fall in the same cycle the write wins.
+count fall in the same cycle the write wins. Counted from the cycle in which
+``reg_ack`` is high, that is a short cell or a dropped beat whose beat is on
+``lnk_*`` three cycles earlier, or a descriptor dropped at a full queue whose
+cell ended with a beat on ``lnk_*`` four cycles earlier (the last beat of a full
+cell, or the ``lnk_sop`` beat that ends a short one).
 
 .. list-table:: Counter words (address bit 11 = 1)
    :header-rows: 1
@@ -454,20 +471,25 @@ registers work as usual. ``bist_start`` is taken only while ``bist_en`` is
 high. The slices' ``bist_fail`` bits are sticky and are meaningful once
 ``bist_done`` is high. A BIST run
 leaves test patterns in the macros, so a reset is required before traffic.
+``bist_en`` must rise only when every cell that reached the links has its
+verdict and no register request is open. A cell still in flight when it rises
+can get no verdict, and a counter access or snapshot open at that time
+returns an undefined value.
 
 Reset
 -----
 
 ``rst_n`` must be held low for at least 320 cycles of ``clk``, with the clock
 running. The synchronizer and the distribution registers take up to 5 cycles
-to act, so a verdict can still appear in the first 4 cycles after ``rst_n``
-falls. The block synchronizes it in two stages and distributes it by
+to act, so a verdict or a ``reg_ack`` can still appear in the first 4 cycles
+after ``rst_n`` falls. The block synchronizes it in two stages and distributes it by
 register. The memory walks run only while reset is held, and their addresses
 wrap, so any 256 cycles of reset clear every word whatever state the block
 starts in. A reset shorter than the minimum can leave words uncleared. While it is applied, and for at most 4 cycles after it is released,
 ``vrd_valid`` and ``reg_ack`` are low, ``spray_mask`` is all ones,
 ``bist_done`` and ``bist_fail`` are low, link beats are ignored and every
-memory is cleared by an address walk. A cell whose ``lnk_sop`` beat arrives
+memory is cleared by an address walk, whose last writes can fall in those
+4 cycles. A cell whose ``lnk_sop`` beat arrives
 in the first cycle after that is framed and checked. A cell that was open when
 reset was applied gets no verdict.
 
@@ -538,4 +560,6 @@ queue. Link ports face the outer edge. All others face the spine.
      - Scan, held low in the RTL
 
 Descriptors of one link leave the slice in the order of their cells. The
-slice merge serves its four queues round robin, one descriptor a cycle.
+slice merge serves its four queues round robin, one descriptor a cycle, and
+the top merge serves the four slices round robin. After reset both start with
+link 0 and slice 0.

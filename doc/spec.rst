@@ -300,18 +300,32 @@ first write and returns a stale word. The second update must then take the
 word that the first one wrote, kept in a register at the write edge.
 
 A result buffer of ``DESC_DEPTH``/2 + 3 entries holds updates that wait for
-the port. The worst burst reaches a counter unit back to back: the link's
-full queue, the slice's ``dsc_*`` register, the top's two input buffer entries
-and one cell that ends on the link during the drain, ``DESC_DEPTH`` + 4
-results in all. At one update every two cycles that leaves ``DESC_DEPTH``/2 + 2
-results waiting, and one more entry covers a register access that took the
-port just ahead of the burst. FRAME results do not enter the buffer.
+the port. It is sized as if every place ahead of the counter unit held the
+link's cells and they arrived back to back: the link's full queue, the
+slice's ``dsc_*`` register, the top's two input buffer entries and one cell
+that ends on the link during the drain, ``DESC_DEPTH`` + 4 results in all. At
+one update every two cycles that leaves ``DESC_DEPTH``/2 + 2 results waiting,
+and one more entry covers a register access that took the port just ahead of
+the burst. The merges let fewer results through (section Storage and worst
+cases). FRAME results do not enter the buffer.
 
 A register access to the macro waits until no update is open on it and the
 result buffer is empty, and then takes the port. This places a register write after
 every update whose read has started and before every later one, which is the
 order given in the interface manual. While reset is low the unit walks all
 256 words to zero.
+
+Results that reach the unit at most four cycles apart keep it busy without a
+break, because each keeps the port or the buffer occupied until the next one
+arrives. With full cells alone a link brings one result in 16 cycles, and an
+access waits for at most the updates already open. After short cells a link
+holds at most ``DESC_DEPTH`` + 1 full cells (section Storage and worst cases),
+and while the slice merge serves its four links in turn they arrive four
+cycles apart. A train of *n* such results spans 4(*n* - 1) cycles, in which
+(*n* - 1)/4 new cells can end, so *n* <= ``DESC_DEPTH`` + 2 + (*n* - 1)/4 gives
+at most 14 results and 52 cycles. The last update frees the port 5 cycles
+after its result, and with the 10 cycles of an access on an idle macro the
+access answers within 67 cycles. The interface manual gives 70.
 
 Descriptor queue depth
 ----------------------
@@ -818,6 +832,272 @@ The block is handed to chip integration as:
 The design is handed over when both levels pass sign-off and flat timing
 passes.
 
+Storage and worst cases
+-----------------------
+
+Every storage is sized from what the ports can bring. A link ends at most one
+full cell in 16 cycles, but it can end a short cell on every beat, and each
+short cell makes a FRAME descriptor. The slice merge serves each waiting queue
+at least once in four grants, and the top merge serves each slice with a
+waiting descriptor at least once in four cycles. With all sixteen links busy,
+a link is therefore served at least once in 16 cycles, as often as it can end
+full cells. Full cells alone build no backlog, because the sixteen links then
+bring at most the one descriptor a cycle that the top takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 38 18
+
+   * - Storage
+     - Depth
+     - Worst fill
+     - Derivation
+     - Reached by
+   * - descriptor queue, each link
+     - ``DESC_DEPTH`` (9)
+     - 9, further descriptors dropped and counted in ``OVERFLOW``
+     - Short cells bring up to one descriptor a cycle against a share that
+       can fall to one in 16 cycles.
+     - ``+test=malformed`` (``queue_overflow_link*``)
+   * - ``dsc_*`` register, each slice
+     - 1
+     - 1, held
+     - Held while the top's input buffer of the slice is full.
+     - ``+test=malformed`` (``dsc_held_slice*``)
+   * - top input buffer, each slice
+     - 2
+     - 2
+     - Full while the slice has a backlog and the top serves other slices.
+       ``dsc_ready`` is high only in a cycle with a free slot, so the buffer
+       never overflows.
+     - ``+test=malformed`` (``top_buffer_full_slice*``)
+   * - result buffer, each counter unit
+     - ``DESC_DEPTH``/2 + 3 (7)
+     - 6
+     - ``DESC_DEPTH`` + 2 results back to back, with a register access just
+       ahead (below).
+     - ``+test=malformed`` (``burst_run_11_link*``,
+       ``result_fill_6_link*``), ``tests/proofs/fic_result_fill.sby``
+   * - per-source pipeline (issue, read, read data and result registers)
+     - 4 cells
+     - 4
+     - The top never stalls, so each stage holds the cell issued that many
+       cycles earlier.
+     - ``+test=workload`` (``source_pipeline_4``)
+   * - forwarding (result register and two history registers)
+     - 3 results
+     - 3
+     - A write lands three edges after its read address, so the three cells
+       behind a good cell can read a stale word. CRC and FRAME cells neither
+       write nor forward.
+     - ``+test=sequence`` (``forward_3_results``)
+   * - register port of the top
+     - 1 request
+     - 1
+     - ``reg_req`` is held until ``reg_ack`` and is low in the cycle after it.
+     - ``+test=registers`` (``request_at_first_free_cycle``)
+   * - ``sreg_*`` bus, each slice
+     - 1 request
+     - 1, in one slice at a time
+     - The top forwards its one request to one slice, and the slice to one
+       counter unit at most.
+     - ``+test=registers``
+   * - snapshot
+     - 1 request
+     - 1 pending
+     - A new write to ``SNAPSHOT_SOURCE`` restarts it.
+     - ``+test=registers`` (``snapshot_restart_while_pending``)
+   * - streak counter, each link
+     - 8 bits
+     - 255, saturating
+     - One count for each bad verdict in a row, and a link with ``lnk_sop``
+       stuck high brings one a cycle.
+     - ``+test=mask`` (``streak_saturated``)
+   * - tag count, each link
+     - 8 bits
+     - 255, then 0
+     - One count for each cell, full or short.
+     - ``+test=workload`` (``tag_wrap_255_to_0``)
+   * - BIST controller
+     - 20 engines, 3 reads in flight each
+     - 3 reads in flight, one run a reset
+     - The last element reads every cycle. ``bist_done`` waits for the last
+       compare, and a finished engine does not start again until reset.
+     - ``+test=bist``, ``+test=bist_stuck`` (``bist_reads_3_*``)
+
+The names in the last column are the bench's cover points. A run fails when
+a point that it requires is not reached. The points of the ``dsc_*`` register,
+the top's input buffer, the per-source pipeline, the forwarding, the result
+buffer and the BIST engines are seen inside the design by checkers bound into
+the RTL (``tb/fic_bind.sv``), which also fail on any update that a result
+buffer drops and on any descriptor that a queue drops without counting it.
+The sign-off command does not accept a testbench that binds into the design,
+so these checkers run under ``make bench-bound``, which runs every run of the
+testbench with them.
+
+The result buffer is sized in section Counter unit as if every place ahead of
+the counter unit held the link's own cells. The merges let fewer through. A
+link's full cells can fill its queue and one of the three places in the
+``dsc_*`` register and the top's input buffer, ``DESC_DEPTH`` + 1 in all. Any
+further place that the link holds was taken from its queue, and a descriptor
+leaves the three places within 12 cycles of its grant, before a second full
+cell can end and refill the queue. One more cell can end during the drain, so at
+most ``DESC_DEPTH`` + 2 = 11 results reach the counter unit back to back.
+
+The unit starts one update every two cycles. A register access that took the
+port in the cycle of the first result delays the first update by one cycle, and
+11 results then leave 11 - 5 = 6 waiting. The seventh entry is spare, and a
+full buffer cannot be reached from the ports. Dropping an update would take 14
+results in 14 cycles, three more than the ports can bring.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+The table gives every place where two requests meet on one word, port or
+register, with its outcome and the section of the interface manual that gives
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 14 14 12
+
+   * - Meeting
+     - Outcome
+     - Interface manual
+     - Test
+     - Cover point
+   * - two updates of one counter word in consecutive update slots
+     - Both are counted. The second update takes the word that the first one
+       wrote.
+     - Slice registers
+     - ``+test=registers``
+     - ``counter_update_spacing_1`` to ``_4``
+   * - register access to a counter word against an open read-modify-write
+       or a waiting result
+     - The access waits for both. A write lands after those updates and
+       before any later one, and a read returns the word with them applied.
+     - Slice registers
+     - ``+test=registers``
+     - ``counter_write_after_update_*``, ``counter_read_after_update_*``, ``counter_write_behind_backlog_*``, ``counter_read_behind_backlog_*``, ``access_waits_link*``
+   * - result that reaches the counter unit in the cycle in which a register
+       access takes the port
+     - The update follows the access.
+     - Slice registers
+     - ``+test=registers``
+     - ``burst_write_ahead_link*``, ``access_ahead_link*``
+   * - good cell with a good cell of its source one, two or three places
+       ahead in the top
+     - Judged on the words that the cell ahead left, taken from the result
+       and history registers.
+     - Verdicts
+     - ``+test=sequence``
+     - ``source_update_distance_1`` to ``_3``
+   * - good cell with a good cell of its source four or more places ahead,
+       or with a CRC or FRAME cell ahead
+     - Judged on the register file's words. A CRC or FRAME cell changes
+       nothing.
+     - Verdicts
+     - ``+test=sequence``
+     - ``source_update_distance_4``, ``source_behind_crc_cell``,
+       ``source_behind_frame_cell``
+   * - descriptors of two links or two slices ready in the same cycle
+     - Verdicts come out in the order in which the descriptors win the
+       merges, and sequence checks follow it. The slice merge serves its
+       queues round robin.
+     - Verdicts, Partition ports
+     - ``+test=latency``, ``+test=sequence``
+     - ``merge_two_links_same_cycle``, ``merge_two_slices_same_cycle``
+   * - snapshot read against a cell on the half's read port or an update of
+       its source in flight
+     - The cell goes first. The snapshot holds every cell whose verdict is on
+       ``vrd_*`` up to 5 cycles after the ``reg_ack`` of its write.
+     - Snapshots
+     - ``+test=registers``, ``+test=workload``
+     - ``snapshot_waits_read_port``, ``snapshot_waits_update``
+   * - ``SNAPSHOT_SOURCE`` write while a snapshot is pending
+     - The snapshot restarts with the new source. The snapshot registers keep
+       their words until one completes.
+     - Snapshots
+     - ``+test=registers``
+     - ``snapshot_restart_while_pending``
+   * - ``SPRAY_MASK`` restore and a bad verdict of the link counted at the
+       same edge
+     - The restore acts first. The streak reads 1, and the bit is cleared
+       only with a threshold of 0.
+     - Streaks and the spray mask
+     - ``+test=mask``
+     - ``mask_restore_bad_verdict_*``
+   * - ``SPRAY_MASK`` restore and a clear ordered by a bad verdict of the
+       cycle before
+     - The clear wins, and the streak is cleared.
+     - Streaks and the spray mask
+     - ``+test=mask``
+     - ``mask_restore_bad_over_threshold_*``
+   * - ``SPRAY_MASK`` restore and a good verdict of the link at the same edge
+     - The bit is set, and the streak reads 0.
+     - Streaks and the spray mask
+     - ``+test=mask``
+     - ``mask_restore_good_verdict_*``
+   * - ``STREAK_THRESHOLD`` write against a running streak
+     - The next bad verdict is compared with the new threshold.
+     - Streaks and the spray mask
+     - ``+test=mask``
+     - ``threshold_below_running_streak``, ``threshold_write_bad_verdict_m1``, ``_0``, ``_p1``
+   * - write of ``FRAME_ERRORS``, ``DROPPED_BEATS`` or ``OVERFLOW`` and a
+       count of the same register in the same cycle
+     - The write wins.
+     - Slice registers
+     - ``+test=registers``, ``+test=malformed``
+     - ``frame_errors_write_meets_count``, ``dropped_beats_write_meets_count``, ``overflow_write_meets_count``
+   * - descriptor at a full queue whose head leaves in the same cycle
+     - Dropped with its tag and counted in ``OVERFLOW``.
+     - Cell tags
+     - ``+test=malformed``
+     - ``queue_drop_as_head_leaves``
+   * - ``lnk_sop`` beat in a cycle with ``lnk_tag_clear`` high, on a link
+       with traffic
+     - The cell gets tag 0, and the next cell of the link tag 1.
+     - Cell tags
+     - ``+test=latency``, ``+test=reset``
+     - ``tag_clear_beat_0`` to ``_15``
+   * - ``lnk_tag_clear`` and ``rst_n``
+     - The tags of every link start at 0 after either.
+     - Cell tags
+     - ``+test=reset``
+     - ``tag_clear_with_reset_low``, ``tag_clear_after_reset_release``
+   * - ``rst_n`` against traffic
+     - Beats are ignored, and an open cell gets no verdict. Verdicts can
+       appear for 4 cycles after ``rst_n`` falls. A cell whose ``lnk_sop``
+       beat arrives in the first cycle after the reset is framed and checked.
+     - Reset
+     - ``+test=reset``
+     - ``make bench-long``, every offset from a cell's first beat to its counter write
+   * - ``rst_n`` against a register request
+     - No acknowledge once the reset acts. A request is acknowledged once,
+       in the first 4 cycles after ``rst_n`` falls or after the reset.
+     - Register port, Reset
+     - ``+test=reset``
+     - ``reset_falls_on_open_request``, ``request_acked_as_reset_falls``, ``request_acked_after_reset``
+   * - ``rst_n`` during a BIST run
+     - The run stops, ``bist_done``, ``bist_fail`` and ``BIST_FAIL`` are
+       cleared and every word is cleared. A ``bist_start`` still high starts
+       a new run after the reset.
+     - Memory BIST, Reset
+     - ``+test=reset``
+     - ``make bench-long``, every offset of a BIST run
+   * - ``bist_en`` and ``bist_start`` against traffic and register accesses
+     - Beats are ignored, counter writes are acknowledged and ignored,
+       counter reads return 0 and snapshot writes leave ``SNAPSHOT_SOURCE``
+       unchanged. Traffic needs a reset after the run.
+     - Memory BIST
+     - ``+test=mask``, ``+test=registers``
+     - ``bist_start_at_beat_0`` to ``_15``
+   * - ``bist_start`` with ``bist_en`` low
+     - Ignored.
+     - Memory BIST
+     - ``+test=bist``
+     - ``bist_start_without_bist_en``
+
 Verification
 ------------
 
@@ -837,8 +1117,9 @@ manual.
        activity for power
      - throughput, at least 1,085 Gb/s
    * - ``+test=latency``
-     - isolated cells, and the four links of one slice ending cells in
-       consecutive cycles
+     - isolated cells, the four links of one slice ending cells in
+       consecutive cycles, cells of two links and of two slices ending in one
+       cycle, ``lnk_tag_clear`` at each beat of a cell
      - verdict latency, mask latency
    * - ``+test=bist``, ``+test=bist_stuck``
      - BIST on clean macros, and with a stuck bit in one macro reported in
@@ -846,28 +1127,35 @@ manual.
      - BIST cycles
    * - ``+test=malformed``
      - short cells, ``lnk_sop`` stuck high or on every other beat, beats
-       outside cells, queue overflow
+       outside cells, queue overflow, and on every link the longest run of
+       its results (11) with a counter write taking the port just ahead and
+       a read waiting behind it
      -
    * - ``+test=sequence``
      - gaps, late cells, duplicates, stale cells, wrap, merge order between
-       links, forwarding at each distance
+       links, forwarding at each distance, a CRC or FRAME cell of the source
+       just ahead
      -
    * - ``+test=reset``
-     - from a random start of every flop and macro (Verilator's random
-       reset), ``rst_n`` of minimum length alone and in mid-traffic with an
+     - from a random start of every flop (Verilator's random reset) and of
+       every macro word (``+mem_fill_seed``), ``rst_n`` of minimum length alone and in mid-traffic with an
        access in the first cycle after it, ``lnk_tag_clear`` alone and with
        ``rst_n`` in each cycle around the release, a reset in each cycle of a
        register request and acknowledge at both levels, of a snapshot and
        around the start, the middle and the end of a BIST run,
-       ``lnk_tag_clear`` alignment, sources above 32,768
+       ``lnk_tag_clear`` alignment, sources above 32,768, and three offsets
+       of each reset sweep below
      -
    * - ``+test=registers``
-     - every register, counter writes at each offset of an update, snapshots
-       under full traffic in one half
+     - every register, counter writes at each offset of an update, two
+       updates of one word one to four results apart, counter accesses behind
+       an open update and a waiting result, snapshots under full traffic in
+       one half and restarted while pending
      -
    * - ``+test=mask``
-     - streaks, thresholds (also lowered below a running streak), restores
-       against clears and bad verdicts on the same edge
+     - streaks, thresholds (also lowered below a running streak and written
+       at the edge of a bad verdict), restores against clears and verdicts
+       at offsets -2 to +2, ``bist_en`` rising at each beat of a cell
      -
    * - ``+test=cases``
      - the files of ``tests/cases``
@@ -875,3 +1163,27 @@ manual.
    * - ``+test=random``
      - random traffic, errors and register accesses against the model
      -
+
+The sign-off command runs these twelve runs on the RTL and on the netlists.
+Three further targets run the same testbench outside it, built the same way on
+the RTL of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Runs
+   * - ``make bench-bound``
+     - the twelve runs with the checkers of ``tb/fic_bind.sv`` bound into the
+       RTL (section Storage and worst cases), which require a result buffer
+       fill of 6 on every counter unit in ``+test=malformed``;
+       ``make bench-bound-fault`` requires 7 and must fail
+   * - ``make bench-long``
+     - ``rst_n`` at the minimum length at every cycle offset of one BIST run
+       and of one cell's transfer from its first beat to its counter write,
+       in 128 runs of ``+test=reset``; after each reset, the BIST outputs,
+       the macro enables, every macro word, a register access in the first
+       cycle and a full BIST or the model's verdicts and counters are checked
+   * - ``make bench-sample``
+     - a few offsets of both sweeps from a new seed, printed first; run in CI
