@@ -6,7 +6,9 @@ include flow/slice.mk
 -include flow/dft.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include eco/slice.mk
 -include model/model.mk
+-include eco/top_1_2.mk
 
 all: gds-slice slice-views gds-top
 
@@ -18,9 +20,12 @@ ci:
 handoff:
 	$(MAKE) handoff-views $(ECO_HANDOFF_VARS)
 
-# Both levels to GDS, the ECO on the released top, the sign-off command on the slice, the
-# released top and the ECO, and the project's own checks on the ECO database. Every step runs,
-# and the target fails unless all three give SIGNOFF PASS and every check passes.
+# Release 1.2: both levels to GDS as released, the release 1.1 ECO of the top, the release 1.2 ECO
+# of the slice and the top streamed around it, the sign-off command on the slice ECO and on the
+# release 1.2 top, and the project's own checks on the release 1.2 databases. Every step runs, and
+# the target fails unless both give SIGNOFF PASS and every check passes. The configurations of
+# release 1.0 and 1.1 (fic_slice, fic_top, fic_top_eco) still sign off their layouts, but their RTL
+# fails the release 1.2 testbench (signoff/pending).
 OWN_CHECKS := check-floorplan check-floorplan-fault check-floorplan-top check-floorplan-top-fault \
   check-scan check-scan-fault check-reset-x check-reset-x-fault \
   check-flat-timing check-flat-timing-fault check-flat-electrical-fault check-clock check-clock-fault check-slvt check-slvt-fault \
@@ -32,63 +37,163 @@ tail -n 1 build/signoff/$(1).log; \
 	tail -n 1 build/signoff/$(1).log | grep -q '^SIGNOFF PASS' || failed="$$failed $(1)"
 endef
 
-# The slice's sign-off runs beside the top's flow, the released top's beside the ECO, and the
-# ECO's beside the project's checks, each of which only reads what the earlier steps built. No
-# two sign-off runs overlap, because each writes its figures into runs/signoff.csv. The IR sum
-# reads the ECO's sign-off report, so it runs last.
+# The slice ECO and its sign-off run beside the top's flow, and the release 1.2 top's sign-off beside
+# the project's checks, each of which only reads what the earlier steps built. No two sign-off runs
+# overlap, because each writes its figures into runs/signoff.csv. The top's run needs the slice's
+# report, and the IR sum reads both, so it runs last.
 LAST_CHECKS := check-ir-sum check-ir-sum-fault
 
 signoff: gds-slice slice-views
 	@mkdir -p build/signoff
-	@signoff run signoff/fic_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/fic_slice.log 2>&1 & \
+	@( $(MAKE) rtl-1-2 synth-slice-1-2 slice-eco > build/signoff/slice-eco.log 2>&1 || \
+	  { echo "the ECO of fic_slice failed (build/signoff/slice-eco.log)" > build/signoff/fic_slice_eco.log; exit 1; }; \
+	  signoff run signoff/fic_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/fic_slice_eco.log 2>&1 ) & \
 	slice_run=$$!; \
 	$(MAKE) gds-top > build/signoff/gds-top.log 2>&1; top_flow=$$?; \
 	wait $$slice_run; \
 	failed=""; \
-	$(call signoff_verdict,fic_slice); \
+	$(call signoff_verdict,fic_slice_eco); \
 	if [ $$top_flow -eq 0 ]; then \
-	  signoff run signoff/fic_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/fic_top.log 2>&1 & \
-	  top_run=$$!; \
-	  $(MAKE) release-eco handoff-slice-views > build/signoff/release-eco.log 2>&1; eco_flow=$$?; \
-	  wait $$top_run; \
-	  $(call signoff_verdict,fic_top); \
+	  $(MAKE) release-eco handoff-slice-views-1-2 gds-top-1-2 > build/signoff/release-eco.log 2>&1; eco_flow=$$?; \
 	  if [ $$eco_flow -eq 0 ]; then \
-	    signoff run signoff/fic_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/fic_top_eco.log 2>&1 & \
-	    eco_run=$$!; \
+	    signoff run signoff/fic_top_1_2.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/fic_top_1_2.log 2>&1 & \
+	    top_run=$$!; \
 	  else \
-	    echo "the ECO of fic_top failed (build/signoff/release-eco.log)"; failed="$$failed release-eco"; \
+	    echo "the ECOs of fic_top failed (build/signoff/release-eco.log)"; failed="$$failed release-eco"; \
 	  fi; \
 	else \
 	  echo "the flow of fic_top failed (build/signoff/gds-top.log)"; failed="$$failed gds-top"; \
 	fi; \
 	for check in $(filter-out $(LAST_CHECKS),$(OWN_CHECKS)); do \
-	  if $(MAKE) -s $$check $(ECO_CHECK_VARS) > build/signoff/$$check.log 2>&1; then echo "pass  $$check"; \
+	  if $(MAKE) -s $$check $(CHECK_1_2_VARS) > build/signoff/$$check.log 2>&1; then echo "pass  $$check"; \
 	  else echo "FAIL  $$check (build/signoff/$$check.log)"; failed="$$failed $$check"; fi; \
 	done; \
-	if [ -n "$${eco_run:-}" ]; then \
-	  wait $$eco_run; \
-	  $(call signoff_verdict,fic_top_eco); \
+	if [ -n "$${top_run:-}" ]; then \
+	  wait $$top_run; \
+	  $(call signoff_verdict,fic_top_1_2); \
 	fi; \
 	for check in $(LAST_CHECKS); do \
-	  if $(MAKE) -s $$check $(ECO_CHECK_VARS) > build/signoff/$$check.log 2>&1; then echo "pass  $$check"; \
+	  if $(MAKE) -s $$check $(CHECK_1_2_VARS) > build/signoff/$$check.log 2>&1; then echo "pass  $$check"; \
 	  else echo "FAIL  $$check (build/signoff/$$check.log)"; failed="$$failed $$check"; fi; \
 	done; \
-	if [ -z "$$failed" ]; then echo "make signoff: SIGNED OFF, the slice, the released top and its ECO pass and every check passes"; \
+	if [ -z "$$failed" ]; then echo "make signoff: SIGNED OFF, release 1.2 of the slice and the top pass and every check passes"; \
 	else echo "make signoff: NOT SIGNED OFF, failed:$$failed"; exit 1; fi
 
 # static drop per rail over both levels, from the two sign-off reports
 IR_TOP_REPORT ?= build/signoff/fic_top/report.json
+IR_SLICE_REPORT ?= build/signoff/fic_slice/report.json
 
 check-ir-sum:
-	python3 scripts/check_ir_sum.py $(IR_TOP_REPORT) build/signoff/fic_slice/report.json
+	python3 scripts/check_ir_sum.py $(IR_TOP_REPORT) $(IR_SLICE_REPORT)
 
 # a top report whose drop is raised past the sum must fail
 check-ir-sum-fault:
 	@mkdir -p build/signoff/fault
 	@sed -E 's/"text": "[0-9.]+ % \(at most/"text": "2.9 % (at most/g' $(IR_TOP_REPORT) \
 	  > build/signoff/fault/fic_top_report.json
-	@if python3 scripts/check_ir_sum.py build/signoff/fault/fic_top_report.json build/signoff/fic_slice/report.json; then \
+	@if python3 scripts/check_ir_sum.py build/signoff/fault/fic_top_report.json $(IR_SLICE_REPORT); then \
 	  echo "check-ir-sum passed a top drop of 2.9% on each rail"; exit 1; \
 	else \
 	  echo "check-ir-sum failed the top drop of 2.9% on each rail, as it must"; \
+	fi
+
+# Runs of the testbench outside the sign-off command, on the RTL of release 1.2 with the checkers of
+# tb/fic_bind.sv bound into it, built as the sign-off command builds the bench. bench-long runs every
+# offset of both reset sweeps, split over BENCH_SHARES runs because the bench stops at 600,000 cycles.
+# bench-sample runs a few offsets drawn from SEED, or from a new seed when none is given. bench-bound
+# runs every run of the design file with the checkers live.
+BENCH_DESIGN ?= design_1_2.json
+BENCH_BIND := tb/fic_bind.sv
+BENCH_LONG_DIR ?= build/bench_long
+BENCH_SAMPLE_DIR ?= build/bench_sample
+BENCH_BIN := $(BENCH_LONG_DIR)/obj/bench
+BENCH_SHARES ?= 128
+BENCH_SEED ?= 1
+BENCH_SOURCES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]["files"]; \
+  print(" ".join([f for f in b if f.endswith("_pkg.sv")] + d["files"] + [f for f in b if not f.endswith("_pkg.sv")]))' \
+  $(BENCH_DESIGN)) $(BENCH_BIND)
+BENCH_VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench --top-module fic_tb \
+  -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -Itb -Irtl -I.
+
+# one run of +test=reset: log, seed, sweep plusargs
+bench_reset_run = $(BENCH_BIN) +verilator+seed+$(2) +test=reset +verilator+rand+reset+2 +mem_fill_seed=$(2) \
+  +seed=$(2) $(3) +period_ns=0.941 > $(1) 2>&1
+
+bench_verdict = for log in $(1); do \
+	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAIL $$log"; grep -m 4 'BENCH FAIL\|%Error' $$log; fi; \
+	done
+
+.PHONY: bench-long bench-sample bench-bound bench-bound-fault
+$(BENCH_SOURCES): $(RTL_1_2_DIR)/patched
+
+$(BENCH_BIN): $(BENCH_SOURCES) $(wildcard rtl/macros/*.v tb/*.svh) $(BENCH_DESIGN)
+	@mkdir -p $(BENCH_LONG_DIR)
+	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_LONG_DIR)/obj $(BENCH_SOURCES) $(wildcard rtl/macros/*.v) \
+	  > $(BENCH_LONG_DIR)/build.log 2>&1 || { tail -n 20 $(BENCH_LONG_DIR)/build.log; exit 1; }
+	@# The test sequence is one coroutine of some 170,000 lines, which takes minutes at -O1, so the
+	@# largest file, which holds it, is compiled without optimization, as the sign-off command does.
+	cd $(BENCH_LONG_DIR)/obj && long=$$(ls -S Vbench___024root__[0-9]*.cpp | grep -v Slow | head -n 1 | sed 's/cpp$$/o/'); \
+	$(MAKE) -s -f Vbench.mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	  --eval="$$long: override OPT_FAST :=" --eval="$$long: override VK_PCH_I_FAST :=" >> ../build.log 2>&1 || { tail -n 20 ../build.log; exit 1; }
+
+bench-long: $(BENCH_BIN)
+	@rm -rf $(BENCH_LONG_DIR)/runs
+	@mkdir -p $(BENCH_LONG_DIR)/runs
+	@echo "reset sweeps: $(BENCH_SHARES) runs from seed $(BENCH_SEED), $(THREADS) at a time"
+	@seq 0 $$(($(BENCH_SHARES) - 1)) | xargs -P $(THREADS) -I SHARE sh -c 'seed=$$(($(BENCH_SEED) + SHARE)); \
+	  $(call bench_reset_run,$(BENCH_LONG_DIR)/runs/share_SHARE.log,$$seed,+reset_offsets=all +reset_share=SHARE +reset_shares=$(BENCH_SHARES))'
+	@passed=0; failed=0; \
+	$(call bench_verdict,$(BENCH_LONG_DIR)/runs/share_*.log); \
+	echo "BIST offsets $$(cat $(BENCH_LONG_DIR)/runs/share_*.log | grep -c '^reset at BIST offset'), transfer trials $$(cat $(BENCH_LONG_DIR)/runs/share_*.log | grep -c '^reset at transfer offset')"; \
+	echo "bench-long: $$passed runs passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# the seed comes first in the log, ahead of the build
+bench-sample:
+	@seed=$(if $(SEED),$(SEED),$$(($$(od -An -N2 -tu2 /dev/urandom) + 1))); \
+	echo "reset sample seed $$seed"; \
+	$(MAKE) -s $(BENCH_BIN) || exit 1; \
+	rm -rf $(BENCH_SAMPLE_DIR); mkdir -p $(BENCH_SAMPLE_DIR); \
+	seq 0 $$(($(THREADS) - 1)) | xargs -P $(THREADS) -I RUN sh -c "run_seed=\$$(($$seed + RUN)); \
+	  $(call bench_reset_run,$(BENCH_SAMPLE_DIR)/run_RUN.log,\$$run_seed,+reset_offsets=4)"; \
+	passed=0; failed=0; \
+	$(call bench_verdict,$(BENCH_SAMPLE_DIR)/run_*.log); \
+	grep -h '^reset at' $(BENCH_SAMPLE_DIR)/run_*.log; \
+	echo "bench-sample: $$passed runs passed, $$failed failed, seed $$seed"; \
+	[ $$failed -eq 0 ]
+
+# The sign-off command refuses a bench that binds into the design, so the checkers of tb/fic_bind.sv
+# run here, in every run of the design file. The malformed run drives the worst result bursts and must
+# fill every result buffer to 6.
+BENCH_BOUND_DIR ?= build/bench_bound
+BENCH_BOUND_FILL := 6
+
+bench-bound: $(BENCH_BIN)
+	@rm -rf $(BENCH_BOUND_DIR); mkdir -p $(BENCH_BOUND_DIR)
+	@python3 -c 'import json, sys; [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
+	  $(BENCH_DESIGN) > $(BENCH_BOUND_DIR)/runs.txt
+	@cat -n $(BENCH_BOUND_DIR)/runs.txt | xargs -P $(THREADS) -L 1 sh -c 'number=$$0; extra=; \
+	  case "$$*" in *test=malformed*) extra="+result_fill=$(BENCH_BOUND_FILL) +storage_cover=buffer";; \
+	    *test=workload*) extra=+storage_cover=pipeline;; *test=sequence*) extra=+storage_cover=forward;; \
+	    *test=bist*) extra=+storage_cover=bist;; esac; \
+	  $(BENCH_BIN) +verilator+seed+1 "$$@" $$extra +period_ns=0.941 > $(BENCH_BOUND_DIR)/run_$$number.log 2>&1'
+	@passed=0; failed=0; \
+	$(call bench_verdict,$(BENCH_BOUND_DIR)/run_*.log); \
+	for point in result_fill_$(BENCH_BOUND_FILL) access_waits access_ahead; do \
+	  echo "$$point reached on $$(grep -h "^COVER $${point}_link[0-9]* [1-9]" $(BENCH_BOUND_DIR)/run_*.log | wc -l) of 16 counter units"; \
+	done; \
+	echo "bench-bound: $$passed runs passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# a fill one above the worst that the ports can bring must not be reached
+bench-bound-fault: $(BENCH_BIN)
+	@mkdir -p $(BENCH_BOUND_DIR)
+	@if $(BENCH_BIN) +verilator+seed+1 +test=malformed +result_fill=$$(($(BENCH_BOUND_FILL) + 1)) +period_ns=0.941 \
+	  > $(BENCH_BOUND_DIR)/fault.log 2>&1 && ! grep -q '%Error' $(BENCH_BOUND_DIR)/fault.log; then \
+	  echo "bench-bound passed a required fill of $$(($(BENCH_BOUND_FILL) + 1))"; exit 1; \
+	else \
+	  grep -m 1 'result buffer fill reached' $(BENCH_BOUND_DIR)/fault.log; \
+	  echo "bench-bound failed a required fill of $$(($(BENCH_BOUND_FILL) + 1)), as it must"; \
 	fi
