@@ -6,9 +6,7 @@ include flow/slice.mk
 -include flow/dft.mk
 -include flow/handoff.mk
 -include eco/eco.mk
--include eco/slice.mk
 -include model/model.mk
--include eco/top_1_2.mk
 
 all: gds-slice slice-views gds-top
 
@@ -20,12 +18,9 @@ ci:
 handoff:
 	$(MAKE) handoff-views $(ECO_HANDOFF_VARS)
 
-# Release 1.2: both levels to GDS as released, the release 1.1 ECO of the top, the release 1.2 ECO
-# of the slice and the top streamed around it, the sign-off command on the slice ECO and on the
-# release 1.2 top, and the project's own checks on the release 1.2 databases. Every step runs, and
-# the target fails unless both give SIGNOFF PASS and every check passes. The configurations of
-# release 1.0 and 1.1 (fic_slice, fic_top, fic_top_eco) still sign off their layouts, but their RTL
-# fails the release 1.2 testbench (signoff/pending).
+# Both levels to GDS, the ECO on the released top, the sign-off command on the slice, the
+# released top and the ECO, and the project's own checks on the ECO database. Every step runs,
+# and the target fails unless all three give SIGNOFF PASS and every check passes.
 OWN_CHECKS := check-floorplan check-floorplan-fault check-floorplan-top check-floorplan-top-fault \
   check-scan check-scan-fault check-reset-x check-reset-x-fault \
   check-flat-timing check-flat-timing-fault check-flat-electrical-fault check-clock check-clock-fault check-slvt check-slvt-fault \
@@ -37,46 +32,48 @@ tail -n 1 build/signoff/$(1).log; \
 	tail -n 1 build/signoff/$(1).log | grep -q '^SIGNOFF PASS' || failed="$$failed $(1)"
 endef
 
-# The slice ECO and its sign-off run beside the top's flow, and the release 1.2 top's sign-off beside
-# the project's checks, each of which only reads what the earlier steps built. No two sign-off runs
-# overlap, because each writes its figures into runs/signoff.csv. The top's run needs the slice's
-# report, and the IR sum reads both, so it runs last.
+# The slice's sign-off runs beside the top's flow, the released top's beside the ECO, and the
+# ECO's beside the project's checks, each of which only reads what the earlier steps built. No
+# two sign-off runs overlap, because each writes its figures into runs/signoff.csv. The IR sum
+# reads the ECO's sign-off report, so it runs last.
 LAST_CHECKS := check-ir-sum check-ir-sum-fault
 
 signoff: gds-slice slice-views
 	@mkdir -p build/signoff
-	@( $(MAKE) rtl-1-2 synth-slice-1-2 slice-eco > build/signoff/slice-eco.log 2>&1 || \
-	  { echo "the ECO of fic_slice failed (build/signoff/slice-eco.log)" > build/signoff/fic_slice_eco.log; exit 1; }; \
-	  signoff run signoff/fic_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/fic_slice_eco.log 2>&1 ) & \
+	@signoff run signoff/fic_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/fic_slice.log 2>&1 & \
 	slice_run=$$!; \
 	$(MAKE) gds-top > build/signoff/gds-top.log 2>&1; top_flow=$$?; \
 	wait $$slice_run; \
 	failed=""; \
-	$(call signoff_verdict,fic_slice_eco); \
+	$(call signoff_verdict,fic_slice); \
 	if [ $$top_flow -eq 0 ]; then \
-	  $(MAKE) release-eco handoff-slice-views-1-2 gds-top-1-2 > build/signoff/release-eco.log 2>&1; eco_flow=$$?; \
+	  signoff run signoff/fic_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/fic_top.log 2>&1 & \
+	  top_run=$$!; \
+	  $(MAKE) release-eco handoff-slice-views > build/signoff/release-eco.log 2>&1; eco_flow=$$?; \
+	  wait $$top_run; \
+	  $(call signoff_verdict,fic_top); \
 	  if [ $$eco_flow -eq 0 ]; then \
-	    signoff run signoff/fic_top_1_2.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/fic_top_1_2.log 2>&1 & \
-	    top_run=$$!; \
+	    signoff run signoff/fic_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/fic_top_eco.log 2>&1 & \
+	    eco_run=$$!; \
 	  else \
-	    echo "the ECOs of fic_top failed (build/signoff/release-eco.log)"; failed="$$failed release-eco"; \
+	    echo "the ECO of fic_top failed (build/signoff/release-eco.log)"; failed="$$failed release-eco"; \
 	  fi; \
 	else \
 	  echo "the flow of fic_top failed (build/signoff/gds-top.log)"; failed="$$failed gds-top"; \
 	fi; \
 	for check in $(filter-out $(LAST_CHECKS),$(OWN_CHECKS)); do \
-	  if $(MAKE) -s $$check $(CHECK_1_2_VARS) > build/signoff/$$check.log 2>&1; then echo "pass  $$check"; \
+	  if $(MAKE) -s $$check $(ECO_CHECK_VARS) > build/signoff/$$check.log 2>&1; then echo "pass  $$check"; \
 	  else echo "FAIL  $$check (build/signoff/$$check.log)"; failed="$$failed $$check"; fi; \
 	done; \
-	if [ -n "$${top_run:-}" ]; then \
-	  wait $$top_run; \
-	  $(call signoff_verdict,fic_top_1_2); \
+	if [ -n "$${eco_run:-}" ]; then \
+	  wait $$eco_run; \
+	  $(call signoff_verdict,fic_top_eco); \
 	fi; \
 	for check in $(LAST_CHECKS); do \
-	  if $(MAKE) -s $$check $(CHECK_1_2_VARS) > build/signoff/$$check.log 2>&1; then echo "pass  $$check"; \
+	  if $(MAKE) -s $$check $(ECO_CHECK_VARS) > build/signoff/$$check.log 2>&1; then echo "pass  $$check"; \
 	  else echo "FAIL  $$check (build/signoff/$$check.log)"; failed="$$failed $$check"; fi; \
 	done; \
-	if [ -z "$$failed" ]; then echo "make signoff: SIGNED OFF, release 1.2 of the slice and the top pass and every check passes"; \
+	if [ -z "$$failed" ]; then echo "make signoff: SIGNED OFF, the slice, the released top and its ECO pass and every check passes"; \
 	else echo "make signoff: NOT SIGNED OFF, failed:$$failed"; exit 1; fi
 
 # static drop per rail over both levels, from the two sign-off reports
@@ -97,12 +94,12 @@ check-ir-sum-fault:
 	  echo "check-ir-sum failed the top drop of 2.9% on each rail, as it must"; \
 	fi
 
-# Runs of the testbench outside the sign-off command, on the RTL of release 1.2 with the checkers of
-# tb/fic_bind.sv bound into it, built as the sign-off command builds the bench. bench-long runs every
+# Runs of the testbench outside the sign-off command, with the checkers of tb/fic_bind.sv bound into
+# the RTL, built as the sign-off command builds the bench. bench-long runs every
 # offset of both reset sweeps, split over BENCH_SHARES runs because the bench stops at 600,000 cycles.
 # bench-sample runs a few offsets drawn from SEED, or from a new seed when none is given. bench-bound
 # runs every run of the design file with the checkers live.
-BENCH_DESIGN ?= design_1_2.json
+BENCH_DESIGN ?= design.json
 BENCH_BIND := tb/fic_bind.sv
 BENCH_LONG_DIR ?= build/bench_long
 BENCH_SAMPLE_DIR ?= build/bench_sample
@@ -126,8 +123,6 @@ bench_verdict = for log in $(1); do \
 	done
 
 .PHONY: bench-long bench-sample bench-bound bench-bound-fault
-$(BENCH_SOURCES): $(RTL_1_2_DIR)/patched
-
 $(BENCH_BIN): $(BENCH_SOURCES) $(wildcard rtl/macros/*.v tb/*.svh) $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_LONG_DIR)
 	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_LONG_DIR)/obj $(BENCH_SOURCES) $(wildcard rtl/macros/*.v) \

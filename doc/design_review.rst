@@ -9,7 +9,7 @@ faults found while writing the specification, the RTL and the testbench, and
 rows 19 to 21 faults of release 1.0 found in its flat timing and hand-off
 views. Rows 22 to 24 are holes in the testbench, found when the worst cases and
 the meeting requests of the specification were derived, and rows 25 and 26
-what the closed holes found in release 1.1. Every fix to the
+what the closed holes found in the interface manual of release 1.1. Every fix to the
 design is part of the specification or the interface manual. The status gives the outcome of the named bench runs and of the layout runs
 recorded in the table of runs.
 
@@ -286,18 +286,21 @@ recorded in the table of runs.
      - passes (release 1.2, 5,129 BIST offsets and 64 transfer trials)
    * - 25
      - ``bist_en`` rises in a cycle in which link 0 carries the last beat of
-       a cell and link 15 a ``lnk_sop`` beat. The interface manual says beats
-       are ignored while ``bist_en`` is high, but release 1.1 closes the cell
-       on link 0 and opens one on link 15 (``LINK_STATUS`` 0x02c, expected
-       0x12c). The top registers ``bist_en`` once and the receivers gate the
-       input of their beat register with that copy, a cycle late, so a beat in
-       the cycle in which ``bist_en`` falls is ignored as well.
+       a cell and link 15 a ``lnk_sop`` beat. The interface manual said that
+       beats are ignored while ``bist_en`` is high, but the block closes the
+       cell on link 0 and opens one on link 15 (``LINK_STATUS`` 0x02c,
+       expected 0x12c), and ignores a beat in the cycle in which ``bist_en``
+       falls. The top registers ``bist_en`` once, and the receivers gate the
+       input of their beat register with that copy.
      - minor
-     - Release 1.2 gates the registered beat instead (``eco/fic_link_rx.patch``),
-       by a functional ECO on the released routed slice: one OR gate a link
-       and one reconnected NOR input.
+     - The interface manual now states that ``bist_en`` acts one cycle late.
+       A receiver that gates its registered beat instead was built as an ECO
+       of the routed slice (slice run 14) and passed the slice's sign-off
+       checks but flat timing: the path from the top's ``bist_en`` register
+       through the new gates misses setup by 389 ps at SS, and only a second
+       copy of the pin in each slice could meet it. The design is unchanged.
      - ``+test=mask`` (``bist_start_at_beat_0`` to ``_15``)
-     - fails on release 1.1, passes on release 1.2
+     - passes (release 1.2)
    * - 26
      - Short cells flood one link of each slice, and a counter read of that
        link is requested while its backlog drains four cycles apart. Each

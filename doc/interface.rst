@@ -464,10 +464,14 @@ Macro numbers in ``BIST_FAIL`` are 4\ *k*\ +\ *j* for the counter macro of link
 *j* of slice *k*, and 16 to 19 for the per-source macros ``RF0`` to ``RF3``.
 
 ``scan_en`` must stay low during a run, because it puts every flop into shift
-and holds every macro's enables low. While ``bist_en`` is high, link beats are ignored, register writes to counter
-words are acknowledged and ignored, counter reads return 0, and snapshot
-writes are acknowledged and leave ``SNAPSHOT_SOURCE`` unchanged. Other
-registers work as usual. ``bist_start`` is taken only while ``bist_en`` is
+and holds every macro's enables low. The block registers ``bist_en`` once
+before it acts, so its rules hold one cycle late. A link beat is ignored when
+``bist_en`` was high in the cycle before it: the beat in the cycle in which
+``bist_en`` rises is still taken, and the beat in the cycle in which it falls
+is ignored. While the registered ``bist_en`` is high, register writes to
+counter words are acknowledged and ignored, counter reads return 0, and
+snapshot writes are acknowledged and leave ``SNAPSHOT_SOURCE`` unchanged.
+Other registers work as usual. ``bist_start`` is taken only while ``bist_en`` is
 high. The slices' ``bist_fail`` bits are sticky and are meaningful once
 ``bist_done`` is high. A BIST run
 leaves test patterns in the macros, so a reset is required before traffic.

@@ -1086,9 +1086,11 @@ it.
      - ``+test=reset``
      - ``make bench-long``, every offset of a BIST run
    * - ``bist_en`` and ``bist_start`` against traffic and register accesses
-     - Beats are ignored, counter writes are acknowledged and ignored,
-       counter reads return 0 and snapshot writes leave ``SNAPSHOT_SOURCE``
-       unchanged. Traffic needs a reset after the run.
+     - ``bist_en`` acts a cycle late. Beats from the cycle after it rises
+       are ignored, the beat of the cycle in which it rises is taken, counter
+       writes are acknowledged and ignored, counter reads return 0 and
+       snapshot writes leave ``SNAPSHOT_SOURCE`` unchanged. Traffic needs a
+       reset after the run.
      - Memory BIST
      - ``+test=mask``, ``+test=registers``
      - ``bist_start_at_beat_0`` to ``_15``

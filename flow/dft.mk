@@ -54,8 +54,7 @@ check-scan-fault: $(SCAN_SLICE_DIR)/scan.v
 
 # four-state reset of the top's rtl, every register starting unknown
 RESET_X_DIR := $(DFT_DIR)/reset_x
-RESET_X_DESIGN ?= design.json
-RESET_X_RTL := $(shell python3 scripts/design_files.py files $(RESET_X_DESIGN) signoff/$(TOP).toml)
+RESET_X_RTL := $(shell python3 scripts/design_files.py files design.json signoff/$(TOP).toml)
 RESET_X_SOURCES := tb/fic_plant_pkg.sv $(RESET_X_RTL) $(wildcard rtl/macros/*.v) tests/reset_x/reset_x_tb.sv
 
 $(RESET_X_DIR)/%.vvp: $(RESET_X_SOURCES)

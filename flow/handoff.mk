@@ -61,10 +61,7 @@ HANDOFF_DELAY_SIDE_slow := max
 HANDOFF_DELAY_SIDE_fast := min
 HANDOFF_DELAY_SIDE_typical := max
 
-# The slice views describe the routed slice that the top was built with. A slice ECO points
-# these two at its own database and folder.
 HANDOFF_SLICE_VIEWS := $(HANDOFF_DIR)/slice_views
-HANDOFF_SLICE_LAYOUT := $(TOP_SLICE_SOURCE)/8_final
 HANDOFF_SLICE_LIB = $(HANDOFF_SLICE_VIEWS)/$(SLICE)_$(1).lib
 HANDOFF_SLICE_LIBS_slow = $(STD_LIBS_SLOW) $(call slice_repair_libs,SS) $(SLICE_MACRO_LIBS)
 HANDOFF_SLICE_LIBS_fast = $(STD_LIBS_FAST) $(call slice_repair_libs,FF) $(SLICE_MACRO_LIBS)
@@ -80,7 +77,7 @@ HANDOFF_TOP_ASYNC := rst_n
 # each level at one corner, as flow/handoff/ times it from its routed netlist and parasitics
 handoff_slice_timing = PORT_LEVEL=$(SLICE) PORT_CORNER=$(1) PORT_LIBS="$(HANDOFF_SLICE_LIBS_$(1))" \
   PORT_SDC=constraints/$(SLICE).func.sdc PORT_CLOCK_TRANSITION=$(HANDOFF_SLICE_CLOCK_TRANSITION_$(1)) \
-  PORT_NETLIST=$(HANDOFF_SLICE_LAYOUT).v PORT_SPEF=$(HANDOFF_SLICE_LAYOUT).spef
+  PORT_NETLIST=$(TOP_SLICE_SOURCE)/8_final.v PORT_SPEF=$(TOP_SLICE_SOURCE)/8_final.spef
 handoff_top_timing = PORT_LEVEL=$(TOP) PORT_CORNER=$(1) PORT_LIBS="$(HANDOFF_TOP_LIBS_$(1))" \
   PORT_SDC=constraints/$(TOP).func.sdc PORT_CLOCK_TRANSITION=$(HANDOFF_TOP_CLOCK_TRANSITION) \
   PORT_NETLIST=$(HANDOFF_TOP_V) PORT_SPEF=$(HANDOFF_TOP_SPEF) PORT_ASYNC="$(HANDOFF_TOP_ASYNC)"
@@ -94,15 +91,15 @@ $(HANDOFF_SLICE_VIEWS)/sources.stamp: FORCE
 	@mkdir -p $(@D)
 	@cd $(TOP_SLICE_VIEWS) && md5sum --quiet -c sources.md5 || \
 	  { echo "$(TOP_SLICE_VIEWS) differs from the slice views that the top was built with"; exit 1; }
-	$(call hash_stamp,$@,$(addprefix $(HANDOFF_SLICE_LAYOUT),.odb .v .spef) $(SLICE_SDC) \
+	$(call hash_stamp,$@,$(addprefix $(TOP_SLICE_SOURCE)/,8_final.odb 8_final.v 8_final.spef) $(SLICE_SDC) \
 	  flow/scripts/load.tcl flow/scripts/views.tcl,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_CLOCK_TRANSITION_$(corner))))
 
 # write_timing_model's view first, then its arcs timed again on the routed slice
 $(HANDOFF_SLICE_VIEWS)/raw/$(SLICE)_%.lib: $(HANDOFF_SLICE_VIEWS)/sources.stamp
 	@mkdir -p $(@D)
 	@echo $* timing view of $(SLICE), $(HANDOFF_SLICE_CLOCK_TRANSITION_$*) ps at clk
-	@$(SLICE_ROUTE_ENV) BUILD_DIR=$(@D) CORNERS=$* VIEW_SOURCE=$(HANDOFF_SLICE_LAYOUT).odb \
-	  VIEW_SPEF=$(HANDOFF_SLICE_LAYOUT).spef VIEW=lib VIEW_CLOCK_TRANSITION=$(HANDOFF_SLICE_CLOCK_TRANSITION_$*) \
+	@$(SLICE_ROUTE_ENV) BUILD_DIR=$(@D) CORNERS=$* VIEW_SOURCE=$(TOP_SLICE_SOURCE)/8_final.odb \
+	  VIEW_SPEF=$(TOP_SLICE_SOURCE)/8_final.spef VIEW=lib VIEW_CLOCK_TRANSITION=$(HANDOFF_SLICE_CLOCK_TRANSITION_$*) \
 	  $(OPENROAD_RUN) -log $(@D)/views_$*.log flow/scripts/views.tcl > /dev/null || \
 	  { tail -n 20 $(@D)/views_$*.log; exit 1; }
 	@test -s $@

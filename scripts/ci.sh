@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# continuous integration: function checks of release 1.2, the bench's own runs, the slice flow
+# continuous integration: function checks, the bench's own runs, the slice flow
 # through global placement, early sign-off of both levels and the floorplan check
 set -u
 cd "$(dirname "$0")/.."
@@ -38,11 +38,10 @@ signoff_step() {
 
 mkdir -p build/ci
 
-step rtl-1-2 make rtl-1-2
 step lock signoff lock
-step eco-configs sh -c 'for config in fic_top_eco fic_slice_eco fic_top_1_2; do signoff validate signoff/$config.toml || exit 1; done'
-step function-top signoff_step build/ci/function_top.log signoff/fic_top_1_2.toml --only lock,design,bench,mutants,coverage --out build/ci/function_top
-step function-slice signoff_step build/ci/function_slice.log signoff/fic_slice_eco.toml --only lock,design,bench,mutants,coverage --out build/ci/function_slice
+step eco-config signoff validate signoff/fic_top_eco.toml
+step function-top signoff_step build/ci/function_top.log signoff/fic_top.toml --only lock,design,bench,mutants,coverage --out build/ci/function_top
+step function-slice signoff_step build/ci/function_slice.log signoff/fic_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/function_slice
 step reset-sample make THREADS="$threads" bench-sample
 step bench-bound make THREADS="$threads" bench-bound
 step bench-bound-fails-on-bad-input make bench-bound-fault

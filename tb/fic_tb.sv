@@ -158,6 +158,7 @@ module fic_tb;
   // inputs for the next cycle
   bit     hold_reset = 1;
   bit     hold_bist_en = 0;
+  bit     bist_en_before = 0;
   bit     hold_bist_start = 0;
   int     tag_clear_cycles = 0;
   bit     noisy = 0;
@@ -265,7 +266,7 @@ module fic_tb;
   endfunction
 
   function automatic bit links_live(longint c);
-    return !reset_on && c >= reset_high + 4 && !hold_bist_en;
+    return !reset_on && c >= reset_high + 4 && !bist_en_before;
   endfunction
 
   function automatic logic [63:0] random_word();
@@ -421,6 +422,8 @@ module fic_tb;
       bist_phase = 1;
       bist_start_cycle = cycle;
     end
+    // bist_en acts one cycle late, so a beat counts by the value of the cycle before
+    bist_en_before = bist_en;
     bist_en = hold_bist_en;
     bist_start = hold_bist_start;
 

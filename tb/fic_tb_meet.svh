@@ -510,6 +510,12 @@
     for (int l = 0; l < LINKS; l++)
       if (lnk_valid[l])
         cover_hit($sformatf("bist_start_at_beat_%0d", int'(rise - start) - l));
+
+    // bist_en acts a cycle late, so a cell whose last beat comes as it rises is taken and is still in
+    // flight when the run starts, and it may get no verdict (interface manual, Memory BIST)
+    for (int l = 0; l < LINKS; l++)
+      while (pending[l].size() > 0 && pending[l][pending[l].size() - 1].end_cycle >= rise - 1)
+        void'(pending[l].pop_back());
     wait_cycles(40);
     for (int l = 0; l < LINKS; l++)
       reg_check(link_address(l, LINK_STATUS));

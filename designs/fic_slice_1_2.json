@@ -1,87 +1,0 @@
-{
-  "top": "fic_slice",
-  "files": [
-    "build/rtl_1_2/rtl/fic_crc32_d64.sv",
-    "build/rtl_1_2/rtl/fic_link_rx.sv",
-    "build/rtl_1_2/rtl/fic_desc_queue.sv",
-    "build/rtl_1_2/rtl/fic_slice_merge.sv",
-    "build/rtl_1_2/rtl/fic_mbist.sv",
-    "build/rtl_1_2/rtl/fic_sram_sp256x64.sv",
-    "build/rtl_1_2/rtl/fic_counter_unit.sv",
-    "build/rtl_1_2/rtl/fic_slice_regs.sv",
-    "build/rtl_1_2/rtl/fic_slice.sv"
-  ],
-  "inc": [],
-  "macros": [
-    "fakeram_256x64"
-  ],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "bench": {
-    "top": "fic_tb",
-    "files": [
-      "build/rtl_1_2/rtl/fic_reset_sync.sv",
-      "build/rtl_1_2/rtl/fic_sram_rf128x64.sv",
-      "build/rtl_1_2/rtl/fic_source_update.sv",
-      "build/rtl_1_2/rtl/fic_source_check.sv",
-      "build/rtl_1_2/rtl/fic_top_buffer.sv",
-      "build/rtl_1_2/rtl/fic_top_merge.sv",
-      "build/rtl_1_2/rtl/fic_top_streak.sv",
-      "build/rtl_1_2/rtl/fic_top_regs.sv",
-      "build/rtl_1_2/rtl/fic_top_bist.sv",
-      "build/rtl_1_2/rtl/fic_top.sv",
-      "build/rtl_1_2/rtl/macros/fakeregfile_128x64.v",
-      "tb/fic_plant_pkg.sv",
-      "tb/fic_model_pkg.sv",
-      "tb/fic_tb.sv"
-    ],
-    "inc": [
-      "tb"
-    ],
-    "data": [
-      "tests/cases/model_cases.memh"
-    ],
-    "instance": "dut.u_slice0",
-    "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=bist",
-      "+test=bist_stuck",
-      "+test=malformed",
-      "+test=sequence",
-      "+test=reset +verilator+rand+reset+2 +mem_fill_seed=1 +reset_offsets=3",
-      "+test=registers",
-      "+test=mask",
-      "+test=cases",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "tb/fic_model_pkg.sv",
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/fic_slice.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_throughput_gbps",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
