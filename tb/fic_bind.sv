@@ -208,10 +208,18 @@ module fic_buffer_bound (
     wanted = fic_bind_pkg::storage_wanted("buffer");
   end
 
+  // From a random start the reset registers can read high for a cycle before the pin's reset reaches
+  // them, and the slice leaves reset a cycle after the top, so judging starts two cycles after a reset
+  // of at least four cycles.
+  int low_cycles = 0;
+  int high_cycles = 0;
+
   always @(posedge clk) begin
-    if (!rst_n)
+    low_cycles = rst_n ? 0 : low_cycles + 1;
+    high_cycles = rst_n ? high_cycles + 1 : 0;
+    if (low_cycles >= 4)
       armed = 1;
-    if (armed && rst_n) begin
+    if (armed && rst_n && high_cycles >= 2) begin
       if (dsc_ready && &slot_valid)
         $error("%m: dsc_ready high with both buffer slots taken");
       if (held && (!dsc_valid || dsc_word != held_word))
@@ -221,7 +229,7 @@ module fic_buffer_bound (
       if (&slot_valid && dsc_valid && !dsc_ready)
         held_hits++;
     end
-    held = armed && rst_n && dsc_valid && !dsc_ready;
+    held = armed && rst_n && high_cycles >= 1 && dsc_valid && !dsc_ready;
     held_word = dsc_word;
   end
 
