@@ -832,7 +832,10 @@ top's tree takes from the slice abstract.
 Status
 ------
 
-Both levels and the ECO of release 1.1 are signed off. The release run
+Both levels and the ECO of release 1.1 are signed off, and release 1.2 keeps
+that layout, with a stronger testbench and a corrected interface manual (the
+register and BIST timing it now gives is the behaviour of this layout). The
+release run
 (``make signoff`` from a clean checkout) built both levels and the ECO and
 gave SIGNOFF PASS on slice run 13 (28 checks passed), on the released top,
 top run T18 (29 checks passed), and on its ECO, top run T19 (30 checks
@@ -862,11 +865,9 @@ timing of both levels with the ECO has 17.2 ps of setup slack at the slow
 corner and 9.8 ps of hold slack at the fast corner, and no pin over a
 transition or capacitance limit.
 
-One item stays open in ``signoff/pending``. The mutant ``reg_busy`` of the
-counter unit survives with every seed, so 29 of the 30 mutants of the top
-are killed. A formal proof shows that the flag never decides whether an
-access starts, so no test at the ports can see it, and the flag stays in the
-design.
+One item stays open in ``signoff/pending``. The checkers that the testbench
+binds into the RTL run outside the sign-off command, which refuses a bench
+that binds into the design.
 
 Both macros have a typical view only, so every figure that rests on them is
 an estimate: timing through a macro in the slow and fast views, the power

@@ -341,6 +341,16 @@ means little before the clock tree is built.
      - 0
      - see record
      - `top_11_slice_input_eco.rst`_
+   * - 14
+     - ``fic_slice``
+     - functional ECO of run 13, sign-off of the slice, flat timing (withdrawn)
+     - 43.4
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - see record
+     - `release_1_2.rst`_
 
 Area counts cells, taps and macros, with the utilization of the core in
 parentheses. Runs 1 and 2 used the RTL before the counter unit took a result
@@ -426,6 +436,14 @@ release run of release 1.1, ``make signoff`` from a clean checkout of commit
 ``c307495`` (`release_1_1.rst`_).
 
 .. _release_1_1.rst: release_1_1.rst
+
+Slice run 14 is the ECO of commit ``a106aad`` on the routed database of run
+13, four gates that made the receivers gate their registered beats with
+``bist_en``. Its WNS and hold are those of its own sign-off; flat timing with
+it failed setup by 389.1 ps at SS, and it was withdrawn (`release_1_2.rst`_).
+Release 1.2 keeps the layout of runs 13, T18 and T19.
+
+.. _release_1_2.rst: release_1_2.rst
 
 The reset sweeps of the testbench (``make bench-long``) are recorded in
 `bench_long.rst`_.

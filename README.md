@@ -14,59 +14,55 @@ holds the top level (`fic_top`), with 16 `fakeram_256x64` and 4
 
 ## Status
 
-Release 1.1 is release 1.0 (commit `a5309dc`, slice run 13, top run T18)
-with one post-release ECO on the routed top and hand-off timing views that
-agree with level timing. Release 1.0's flat timing put 24 of the 1,380 slice
-input pins above the 320 ps transition limit at the slow corner (worst
-409.4 ps) and one at the fast corner, which neither level's sign-off sees, and
-its timing views read outputs up to 47 ps early. Since then:
+Release 1.2 is the layout of release 1.1 (slice run 13, top runs T18 and
+T19), unchanged, with a testbench that drives every worst case and meeting of
+the specification and an interface manual corrected where that testbench
+showed it wrong (`runs/release_1_2.rst`). Since release 1.1:
 
-* the flat check judges transition, capacitance and fanout over the whole
-  flat netlist in every mode at both corners, and fails on the released top
-  (`make check-flat-electrical-fault`);
-* `make release-eco` (`eco/`) adds 43 `BUFx4f` repeaters to the released
-  routed top in free sites, moves no released cell, and routes only the 86
-  changed nets (top run T19, `runs/top_11_slice_input_eco.rst`); the router
-  also rewrote the wires of 7 untouched nets, six clock nets among them with
-  the same shapes, so sign-off counts 93. Flat
-  timing then has no pin over any limit (worst transition 267.0 ps on the 24
-  pins, 294.8 ps anywhere), setup 17.2 ps at SS and hold 9.8 ps at FF;
-* every hand-off timing view is written with the clock transition that the
-  chip delivers at `clk` and timed again on its routed level, and `make
-  handoff-compare` finds every arc within 0.2 ps of level timing;
-* `signoff/fic_top_eco.toml` signs the ECO off against the released
-  database (`[frozen]`), with the new slice views, and `make signoff` runs the
-  sign-off command on `fic_slice`, `fic_top` and the ECO and every project
-  check on the ECO database.
+* the specification derives every storage's worst fill from the ports and
+  lists every place where two requests meet, with the outcome that the
+  interface manual gives, and the bench reaches each of them, 173 cover
+  points at the ports and 98 inside the design, and fails a run that misses
+  one;
+* the counter unit's result buffer reaches the worst fill that the ports can
+  bring, 6 of its 7 entries, on all 16 links, with a counter write taking the
+  port just ahead of 11 results back to back, and every counter word read
+  back as the model says. An SBY proof (`tests/proofs/fic_result_fill.sby`)
+  shows that no fill above 6 can be reached, so no update is ever dropped;
+* the macro models fill every word from a seed (`+mem_fill_seed`), and `make
+  bench-long` applies `rst_n` at every cycle of one BIST run and of one
+  cell's transfer (5,129 and 64 trials, 128 of 128 runs pass), with a drawn
+  sample in CI (`make bench-sample`);
+* checkers bound into the RTL fail on any update that a result buffer drops
+  and any descriptor that a queue drops uncounted. The sign-off command
+  refuses a testbench that binds into the design, so they run under `make
+  bench-bound`, outside it, which `signoff/pending` keeps as a `tool:` row;
+* the bench found that `bist_en` acts a cycle later than the interface manual
+  said. A slice ECO that gated the registered beat met the slice's sign-off
+  but failed flat timing by 389 ps at SS, since no gate in the slice can see
+  the pin earlier, and was withdrawn (slice run 14). The manual now gives the
+  released behaviour, which is fully timed. No fault of the design was found,
+  so no layout changed.
 
-The release run (`runs/release_1_1.rst`) is one `make signoff` from a clean
-checkout of commit `c307495`, with four threads: it rebuilt the slice and the
-top exactly as released (netlists and DEF equal to release 1.0's byte for
-byte), made the same ECO as T19, gave `SIGNOFF PASS` on `fic_slice`,
-`fic_top` and `fic_top_eco`, passed every project check on the ECO's
-database, the flat check among them, and exited 0 with "SIGNED OFF" after
-2 h 8 min. In the same checkout, at commit `882f368`, `make handoff` wrote
-every view from the ECO's database in 9 min, every timing arc at the slow,
-fast and typical corners within 0.2 ps of level timing, and `signoff run
-signoff/fic_top_eco.toml --release` gave `SIGNOFF PASS fic_top_eco` (31 passed). CI (`.ci/run`,
-with an empty `HOME`) passed in a fresh clone of commit `65d1275` in 10 min
-(10 passed, 0 failed).
+The release run of release 1.2, one `make signoff` from a clean checkout of
+commit `80808aa`, has not finished; until it does, the sign-off figures below
+are those of release 1.1's release run of commit `c307495`, which built the
+same layout byte for byte, with the bench of release 1.1.
 
-Open, and listed in `signoff/pending`: the mutant `reg_busy` in
-`rtl/fic_counter_unit.sv` survives every draw, and an SBY proof
-(`tests/proofs/fic_slice_counter.sby`) shows that it never decides whether an
-access starts. Timing through the macros rests on their
+Open, and listed in `signoff/pending`: the bound checkers run outside the
+sign-off command (`tool:`). Timing through the macros rests on their
 typical-only views and is an estimate, and so are power and IR drop. The
 timing views give one table per arc, so hold at the slow corner and setup at
 the fast corner on them are optimistic (by up to 27 and 16 ps on release
-1.0), and their checks take an ideal edge at the input. The weaknesses of the
-bench and the views are listed in `runs/release_1_0.rst` and
-`runs/release_1_1.rst`.
+1.0), and their checks take an ideal edge at the input. The counter access
+bound of 70 cycles after a backlog of short cells is derived, not measured.
+The weaknesses of the bench and the views are listed in `runs/release_1_0.rst`,
+`runs/release_1_1.rst` and `runs/release_1_2.rst`.
 
 Figures below come from the release run of commit `c307495` (slice run 13
 and top run T18 rebuilt, and the ECO, top run T19), except where a row names
-run T18 alone, and the hand-off row from `make handoff` of commit `882f368`
-in the same checkout. The RTL is frozen at `cd1f54c` (see
+run T18 alone or a later commit, and the hand-off row from `make handoff` of
+commit `882f368` in the same checkout. The RTL is frozen at `cd1f54c` (see
 `runs/rtl_freeze.rst`).
 
 ## Targets and results
@@ -91,15 +87,18 @@ in the same checkout. The RTL is frozen at `cd1f54c` (see
 | Scan chains | at most 300 flops, none across a slice | 16 chains of 227 in each slice, 8 of 223 to 224 in the top | `make check-scan`, `make check-floorplan` |
 | Slice utilization at the start | 54% | 53% at floorplan, 58.9% at sign-off | slice run 13 |
 | Cells | slice about 22,000, top about 12,000 | slice 22,251 (`DESC_DEPTH` 9), top 10,896 synthesized; 109,379 placed in all, 43 of them the ECO's | synthesis of the frozen RTL, run T19 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 | top 29/30 and 20/20, slice 30/30 and 20/20 (seed 2: top 28/30 and 19/20) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage`, CI of `80808aa` |
+| Mutants | 26 of 30, 14 of 20 | top 30/30 and 20/20, slice 30/30 and 20/20 (seed 2: top 29/30 and 19/20, slice 30/30 and 20/20) | sign-off `mutants`, CI of `80808aa` |
+| Worst cases and meetings | every one of the specification driven, with a cover point | 173 cover points at the ports and 98 inside reached, none missed | the twelve bench runs, `make bench-bound` at `bb87a83` |
+| Result buffer | worst fill from the ports, 6 of 7 entries | 6 on 16 of 16 counter units, 11 results back to back, no update dropped | `+test=malformed` under `make bench-bound` |
+| Resets in every cycle | `rst_n` at 320 cycles at every offset of a BIST run and a cell's transfer | 5,129 BIST offsets and 64 transfer trials, 128 of 128 runs pass | `make bench-long` at `bb87a83` |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` holds the simulation models of the two macros |
-| `tb/` | self-checking testbench of `fic_top` and its reference model |
+| `tb/` | self-checking testbench of `fic_top`, its reference model and the checkers bound into the RTL |
 | `model/` | Murphi models of the per-source protocol (`make model`) |
 | `constraints/` | SDC of each level and mode (`func`, `bist`, `shift`) |
 | `flow/` | Yosys and OpenROAD stage scripts and their make rules |
@@ -123,13 +122,15 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: lock, design, bench, mutants and coverage at both levels, the slice flow through placement with its checks, early sign-off of both levels and the floorplan check |
+| `make ci` | the test command, run by `.ci/run`: lock, design, bench, mutants and coverage at both levels, a drawn sample of the reset sweeps, the bench with its bound checkers, the slice flow through placement with its checks, early sign-off of both levels and the floorplan check |
+| `make bench-bound` | the twelve bench runs with the checkers of `tb/fic_bind.sv` bound into the RTL; `make bench-bound-fault` must fail |
+| `make bench-long`, `make bench-sample` | `rst_n` at every cycle offset of a BIST run and of a cell's transfer (outside CI, about 3 min), or a few offsets from a new seed |
 | `make gds-slice`, `make gds-top` | the flow of one level to GDS |
 | `make signoff` | both levels to GDS, the ECO on the released top, the sign-off command on the slice, the released top and the ECO, and the project's own checks on the ECO database |
 | `make release-eco` | the post-release ECO of the top (`eco/`), from the released routed database to `build/fic_top_eco/9_eco.*` |
 | `make handoff` | the hand-off views in `build/handoff/`, from the slice and the ECO's database, with `make handoff-compare` of every timing view against level timing |
 | `make eco-pin-slews` | the transitions at the slice inputs that broke the limit in release 1.0, before and after the ECO |
-| `tests/proofs/prove.sh` | the SBY proofs of the mutants that no port test can reach, each with a flawed variant that must fail |
+| `tests/proofs/prove.sh` | the SBY proofs: the bound on the result buffers' fill and the mutants that no port test can reach, each with a flawed variant that must fail |
 | `make model` | the Murphi models |
 | `make check-scan`, `make check-reset-x`, `make check-floorplan`, `make check-flat-timing`, `make check-clock`, `make check-slvt`, `make check-ir-sum` | the project's own checks, each with a `-fault` twin that must fail; `make check-flat-electrical-fault` runs the flat check on the released top, which must fail on transition |
 
