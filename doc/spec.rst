@@ -948,7 +948,9 @@ The unit starts one update every two cycles. A register access that took the
 port in the cycle of the first result delays the first update by one cycle, and
 11 results then leave 11 - 5 = 6 waiting. The seventh entry is spare, and a
 full buffer cannot be reached from the ports. Dropping an update would take 14
-results in 14 cycles, three more than the ports can bring.
+results in 14 cycles, three more than the ports can bring. The SBY proof
+``tests/proofs/fic_result_fill.sby`` shows that no fill above 6 can be
+reached, and ``+test=malformed`` reaches 6 on every counter unit.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

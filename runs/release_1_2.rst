@@ -95,7 +95,9 @@ used there, and no sum in that cone is wider than 10 bits. ``reach`` follows a
 fixed traffic schedule, with reset, modes, verdict codes and the register bus
 free, because a free search stalled near step 40. The flawed task breaks the
 one-piece bound and does not exercise the split. With the limit set to 5,
-``prove`` fails at step 25.
+``prove`` fails at step 25. ``tests/proofs/prove.sh`` at commit ``0a4f3cc``
+ran every task of the three proofs in 2 min 8 s, each with the verdict that
+it expects.
 
 The checkers of ``tb/fic_bind.sv`` are bound into the counter units, queues,
 top buffers, per-source pipeline and BIST engines. They fail on any update
