@@ -47,7 +47,9 @@ showed it wrong (`runs/release_1_2.rst`). Since release 1.1:
 The release run of release 1.2, one `make signoff` from a clean checkout of
 commit `80808aa`, has not finished; until it does, the sign-off figures below
 are those of release 1.1's release run of commit `c307495`, which built the
-same layout byte for byte, with the bench of release 1.1.
+same layout byte for byte, with the bench of release 1.1. CI (`.ci/run`, with
+an empty `HOME`) passed in a fresh clone of commit `0a4f3cc` in 13 min (13
+passed, 0 failed).
 
 Open, and listed in `signoff/pending`: the bound checkers run outside the
 sign-off command (`tool:`). Timing through the macros rests on their
