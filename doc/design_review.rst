@@ -311,5 +311,6 @@ recorded in the table of runs.
      - The interface manual gives 70 cycles after a backlog of short cells,
        derived in section Counter unit of the specification. The design is
        unchanged.
-     - derivation only; no bench run measures the longest wait
-     - open
+     - ``+test=malformed`` (``counter_access_after_backlog``, figure
+       ``counter_wait_after_backlog_cycles``)
+     - passes (release 1.2, longest wait 57 cycles)

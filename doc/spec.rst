@@ -1133,8 +1133,9 @@ manual.
      - short cells, ``lnk_sop`` stuck high or on every other beat, beats
        outside cells, queue overflow, and on every link the longest run of
        its results (11) with a counter write taking the port just ahead and
-       a read waiting behind it
-     -
+       a read waiting behind it, and counter reads during the drain of a
+       backlog on all four links of a slice
+     - longest counter wait after a backlog
    * - ``+test=sequence``
      - gaps, late cells, duplicates, stale cells, wrap, merge order between
        links, forwarding at each distance, a CRC or FRAME cell of the source
@@ -1159,7 +1160,8 @@ manual.
    * - ``+test=mask``
      - streaks, thresholds (also lowered below a running streak and written
        at the edge of a bad verdict), restores against clears and verdicts
-       at offsets -2 to +2, ``bist_en`` rising at each beat of a cell
+       at offsets -2 to +2, ``bist_en`` rising and falling at each beat of a
+       cell
      -
    * - ``+test=cases``
      - the files of ``tests/cases``

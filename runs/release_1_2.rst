@@ -151,9 +151,11 @@ Faults found
        traffic and no bound after a backlog of short cells, when results four
        cycles apart keep the counter macro busy. A trial from the ports
        outside the project measured 61 cycles.
-     - no bench run; found by derivation
-     - manual gives 70 cycles after a backlog, derived in section Counter
-       unit of the specification; not measured or proved
+     - found by derivation; ``+test=malformed`` now reads a counter of each
+       slice 0 to 23 cycles into the drain of a backlog on all four links
+     - manual gives 70 cycles after a backlog, derived (67) in section
+       Counter unit of the specification; the bench measured at most 57
+       (``FIGURE counter_wait_after_backlog_cycles 57``)
    * - Several meetings had no outcome in the interface manual: the cycle in
        which a register write takes effect and which count it meets, a
        threshold write at a bad verdict, a ``SNAPSHOT_SOURCE`` write while
@@ -207,9 +209,11 @@ registered in each slice, with new ports at both levels. The released
 behaviour is fully timed. The ECO was withdrawn (``80808aa``), and the
 interface manual now states that ``bist_en`` acts one cycle late: a beat is
 ignored when ``bist_en`` was high in the cycle before it. ``+test=mask``
-raises ``bist_en`` with the sixteen links at beats 0 to 15 of a cell and
-passes on the released RTL. The beat of the cycle in which ``bist_en`` falls
-is not tested.
+raises ``bist_en`` with the sixteen links at beats 0 to 15 of a cell, lowers
+it with each link at another beat or at a ``lnk_sop``
+(``bist_end_at_beat_0`` to ``_15``), and passes on the released RTL. With the
+bench's model taking the beat of the falling cycle instead, it failed on every
+link.
 
 Release run
 -----------
@@ -257,10 +261,10 @@ Weaknesses
 * RTL arrays (queue entries, result buffer entries) still start with one
   random value per array in Verilator; their pointers are reset, so no entry
   is read before it is written. Netlist runs give every flop its own value.
-* The counter access bound of 70 cycles after a backlog is derived, not
-  measured by a bench run or proved.
-* No test drives a beat in the cycle in which ``bist_en`` falls, whose
-  outcome the interface manual now gives.
+* The counter access bound of 70 cycles after a backlog is derived and the
+  bench measured 57, from one link position of each slice; it is not
+  proved. The bench applies 70 to a whole slice for a while after any short
+  cell, so it checks 40 less often than it could.
 * Every offset of the reset sweeps ran on the RTL; the netlist runs take the
   fixed sample of three offsets of each.
 * The remaining weaknesses of release 1.1 stand (`release_1_1.rst`_).

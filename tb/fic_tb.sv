@@ -494,6 +494,8 @@ module fic_tb;
     if (address[15:14] != 2'd1 || !address[11])
       return 8;
     link = 4 * address[13:12] + address[10:9];
+    if (meet_after_backlog(link))
+      return 70;
     return pending[link].size() == 0 && last_update[link] < cycle - 40 ? 10 : 40;
   endfunction
 

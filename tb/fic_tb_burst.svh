@@ -215,3 +215,88 @@
       worst_burst(target);
     end
   endtask
+
+  // The four links of one slice flood short cells while the other slices run at full rate, and then carry
+  // full cells, which keep their queues full. When the other slices stop, the slice merge serves the four
+  // links in turn, so each link brings a result every fourth cycle while its own cells keep ending. A
+  // counter read of one link is issued at an offset from the link's first result after the stop. The
+  // wait jumps by the whole train once the read reaches the unit after the train has started, so the
+  // offsets sweep across that start. The wait counts from the first cycle of reg_req to reg_ack.
+  localparam int BACKLOG_OFFSETS = 24;
+  localparam int BACKLOG_TRAIN = 8;
+
+  task automatic slice_backlog_burst(int slice, int offset, output int wait_seen);
+    int          link;
+    int          source;
+    int          train;
+    longint      start;
+    longint      previous;
+    logic [15:0] members;
+
+    link = 4 * slice + slice;
+    source = $urandom_range(255);
+    members = 16'hF << (4 * slice);
+    wait_seen = -1;
+
+    start_stagger(~members);
+    for (int l = 4 * slice; l < 4 * slice + 4; l++)
+      link_mode[l] = MODE_SOP_STUCK;
+    wait_cycles(80);
+    for (int l = 4 * slice; l < 4 * slice + 4; l++)
+      link_mode[l] = MODE_STAGGER;
+    wait_cycles(150);
+    for (int l = 0; l < LINKS; l++)
+      if (!members[l])
+        link_mode[l] = MODE_IDLE;
+
+    start = cycle;
+    do
+      tick();
+    while (!(vrd_valid && int'(vrd_link) == link && int'(vrd_code) <= CODE_CRC) && cycle - start < 300);
+    if (cycle - start >= 300) begin
+      fail($sformatf("slice %0d: no counted result of link %0d after the other slices stopped", slice, link));
+      drain();
+      return;
+    end
+    wait_cycles(offset);
+    reg_issue_request(0, counter_address(link, source, 0), 0);
+
+    // results of the link that come four cycles apart while the read waits
+    start = cycle;
+    train = 0;
+    previous = -100;
+    while (reg_launch || reg_busy) begin
+      tick();
+      if (cycle - start > 3000)
+        abort($sformatf("register port hung on address %04h", request_addr));
+      if (vrd_valid && int'(vrd_link) == link && int'(vrd_code) <= CODE_CRC) begin
+        if (cycle - previous <= 4)
+          train++;
+        previous = cycle;
+      end
+    end
+    wait_seen = int'(reg_ack_cycle - reg_issue);
+    if (reg_bound == 70 && train >= BACKLOG_TRAIN)
+      cover_hit("counter_access_after_backlog");
+    drain();
+  endtask
+
+  task automatic slice_backlog_bursts();
+    int wait_seen;
+    int slice_longest;
+    int longest;
+    cover_expect("counter_access_after_backlog");
+    longest = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_longest = 0;
+      for (int offset = 0; offset < BACKLOG_OFFSETS; offset++) begin
+        slice_backlog_burst(slice, offset, wait_seen);
+        if (wait_seen > slice_longest)
+          slice_longest = wait_seen;
+      end
+      $display("backlog on slice %0d: longest counter read wait on link %0d %0d cycles", slice, 5 * slice, slice_longest);
+      if (slice_longest > longest)
+        longest = slice_longest;
+    end
+    $display("FIGURE counter_wait_after_backlog_cycles %0d", longest);
+  endtask

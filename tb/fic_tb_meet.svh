@@ -15,10 +15,14 @@
   string  meet_distance_name [5];
   string  meet_spacing_name [5];
   string  meet_beat_name [16];
+  bit     meet_short_backlog [4];
+  longint meet_backlog_end [4];
 
   initial begin
     foreach (meet_writer[s])
       meet_writer[s] = -100;
+    foreach (meet_backlog_end[k])
+      meet_backlog_end[k] = -1000;
     foreach (meet_beat[l])
       meet_beat[l] = -1;
     for (int i = 1; i <= 4; i++) begin
@@ -90,6 +94,30 @@
       cover_hit($sformatf("counter_%s_after_update_%0d", kind, offset));
   endfunction
 
+  // A short cell waiting for its verdict marks its slice as backlogged until every link of the slice is
+  // down to one waiting cell. The merges may then still hold results of the backlog, so the counter
+  // access bound stays at its backlog value for another 64 cycles.
+  function automatic void meet_note_backlog();
+    bit deep;
+    for (int k = 0; k < 4; k++) begin
+      deep = 0;
+      for (int l = 4 * k; l < 4 * k + 4; l++) begin
+        if (pending[l].size() > 0 && pending[l][pending[l].size() - 1].short_cell)
+          meet_short_backlog[k] = 1;
+        if (pending[l].size() > 1)
+          deep = 1;
+      end
+      if (meet_short_backlog[k] && !deep) begin
+        meet_short_backlog[k] = 0;
+        meet_backlog_end[k] = cycle;
+      end
+    end
+  endfunction
+
+  function automatic bit meet_after_backlog(int link);
+    return meet_short_backlog[link / 4] || cycle - meet_backlog_end[link / 4] <= 64;
+  endfunction
+
   function automatic void meet_watch();
     int link;
     int source;
@@ -121,6 +149,7 @@
     end
 
     meet_note_request();
+    meet_note_backlog();
 
     // beat of its cell that each link carries when lnk_tag_clear is high
     running = $countones(lnk_valid);
@@ -472,14 +501,17 @@
   // bist_start against traffic. Without bist_en it is ignored. With bist_en rising in the same cycle, the
   // sixteen links are each at another beat of a cell, and no finished cell waits for its verdict. Beats
   // from that cycle on are ignored (interface manual, section Memory BIST), so none of these cells gets a
-  // verdict, LINK_STATUS shows each link as it stood, and the run ends clean.
+  // verdict, LINK_STATUS shows each link as it stood, and the run ends clean. bist_en then falls with the
+  // links again at sixteen different beats, ahead of the reset that the run requires.
   task automatic meet_bist_start();
     int     source;
     longint start;
     longint rise;
     cover_expect("bist_start_without_bist_en");
-    for (int beat = 0; beat < 16; beat++)
+    for (int beat = 0; beat < 16; beat++) begin
       cover_expect($sformatf("bist_start_at_beat_%0d", beat));
+      cover_expect($sformatf("bist_end_at_beat_%0d", beat));
+    end
 
     drain();
     start_stagger(16'hFFFF);
@@ -522,9 +554,54 @@
     bist_run('0);
     reg_check(ADDR_BIST_FAIL);
     reg_check(ADDR_STATUS);
+    meet_bist_end();
     bist_leave();
 
     start_stagger(16'hFFFF);
     wait_cycles(100);
     drain();
+  endtask
+
+  // bist_en falls with link l at beat (16 - l) % 16 of a cell, link 0 at its lnk_sop. The beats before the
+  // fall and the one in the falling cycle are ignored. Each link but link 0 still holds the 16 - l beats
+  // that it took up to the rise, so the beats from the next cycle on leave it one beat short of a cell,
+  // where a beat taken in the falling cycle would complete it. On link 0 a taken lnk_sop would open a cell.
+  // The macros hold test patterns until the reset, so the cells that follow carry a bad CRC or are
+  // short, and their codes do not depend on the per-source words. Counter words are not read.
+  task automatic meet_bist_end();
+    int     source;
+    int     beat;
+    longint fall;
+    hold_bist_start = 0;
+    fall = cycle + 24;
+    for (int l = 0; l < LINKS; l++) begin
+      beat = (16 - l) % 16;
+      source = $urandom_range(255);
+      push_idle(l, int'(fall - cycle) - beat - 1 - link_beats[l].size());
+      push_cell(l, source, next_sequence[source], 0, NOT_CHECKED, 0);
+    end
+    wait_until(fall - 1);
+    hold_bist_en = 0;
+    tick();
+    for (int l = 0; l < LINKS; l++)
+      if (lnk_valid[l] && bist_en_before && !bist_en)
+        cover_hit($sformatf("bist_end_at_beat_%0d", (16 - l) % 16));
+
+    // framing state once the cut cells have passed
+    wait_cycles(24);
+    for (int l = 0; l < LINKS; l++) begin
+      reg_check(link_address(l, LINK_STATUS));
+      reg_check(link_address(l, DROPPED_BEATS));
+      reg_check(link_address(l, FRAME_ERRORS));
+    end
+
+    // the next lnk_sop closes each open cell as short, and the cell that it starts gets the next tag
+    for (int l = 0; l < LINKS; l++) begin
+      source = $urandom_range(255);
+      push_idle(l, l % 4);
+      push_cell(l, source, next_sequence[source], 1, CODE_CRC, 0);
+    end
+    drain();
+    for (int l = 0; l < LINKS; l++)
+      reg_check(link_address(l, LINK_STATUS));
   endtask

@@ -389,6 +389,7 @@
     flood_saturation();
     backlog_bursts();
     worst_bursts();
+    slice_backlog_bursts();
   endtask
 
   // One link at a time floods short cells while the other fifteen run at full rate, so that it gets one

@@ -57,7 +57,8 @@ typical-only views and is an estimate, and so are power and IR drop. The
 timing views give one table per arc, so hold at the slow corner and setup at
 the fast corner on them are optimistic (by up to 27 and 16 ps on release
 1.0), and their checks take an ideal edge at the input. The counter access
-bound of 70 cycles after a backlog of short cells is derived, not measured.
+bound of 70 cycles after a backlog of short cells is derived (67), and the
+bench measured 57; it is not proved.
 The weaknesses of the bench and the views are listed in `runs/release_1_0.rst`,
 `runs/release_1_1.rst` and `runs/release_1_2.rst`.
 
