@@ -109,8 +109,10 @@ design::
     bench/inside: 2 places where the bench reaches inside the design: tb/fic_bind.sv:152 bind fic_counter_unit, tb/fic_bind.sv:173 bind fic_desc_queue
 
 so ``make bench-bound`` builds the bench with them and runs all twelve runs.
-It passed 12 of 12 with 271 required cover points reached (173 at the ports,
-98 inside), and ``make bench-bound-fault``, which requires a fill of 7, fails
+At commit ``bb87a83`` it passed 12 of 12 with 271 required cover points
+reached (173 at the ports, 98 inside), and at ``ac49105``, in CI, with 288
+(190 at the ports, after the tests of ``bist_en`` falling and of the counter
+wait after a backlog), and ``make bench-bound-fault``, which requires a fill of 7, fails
 as it must::
 
     %Error: fic_bind.sv:135: Assertion failed in fic_tb.dut.u_slice0.g_link[0].u_counters.u_result_bound.unnamedblk3: ... result buffer fill reached 6, 7 required
@@ -224,7 +226,8 @@ started at 13:24:09 UTC; it had not finished when this record was written.
 Mutants and coverage
 --------------------
 
-The function checks of CI on commit ``80808aa`` gave 100% of lines (656 of
+The function checks of CI on commits ``80808aa`` and ``ac49105`` (the final
+bench) each gave 100% of lines (656 of
 656) and branches (321 of 321) at the top and 30 of 30 mutants, 20 of 20 in
 control logic. The mutant ``reg_busy`` of ``rtl/fic_counter_unit.sv`` (the
 value after ``reg_busy <= 1'b1`` inverted), which survived every draw of

@@ -21,7 +21,7 @@ showed it wrong (`runs/release_1_2.rst`). Since release 1.1:
 
 * the specification derives every storage's worst fill from the ports and
   lists every place where two requests meet, with the outcome that the
-  interface manual gives, and the bench reaches each of them, 173 cover
+  interface manual gives, and the bench reaches each of them, 190 cover
   points at the ports and 98 inside the design, and fails a run that misses
   one;
 * the counter unit's result buffer reaches the worst fill that the ports can
@@ -48,7 +48,7 @@ The release run of release 1.2, one `make signoff` from a clean checkout of
 commit `80808aa`, has not finished; until it does, the sign-off figures below
 are those of release 1.1's release run of commit `c307495`, which built the
 same layout byte for byte, with the bench of release 1.1. CI (`.ci/run`, with
-an empty `HOME`) passed in a fresh clone of commit `0a4f3cc` in 13 min (13
+an empty `HOME`) passed in a fresh clone of commit `ac49105` in 14 min (13
 passed, 0 failed).
 
 Open, and listed in `signoff/pending`: the bound checkers run outside the
@@ -90,9 +90,9 @@ commit `882f368` in the same checkout. The RTL is frozen at `cd1f54c` (see
 | Scan chains | at most 300 flops, none across a slice | 16 chains of 227 in each slice, 8 of 223 to 224 in the top | `make check-scan`, `make check-floorplan` |
 | Slice utilization at the start | 54% | 53% at floorplan, 58.9% at sign-off | slice run 13 |
 | Cells | slice about 22,000, top about 12,000 | slice 22,251 (`DESC_DEPTH` 9), top 10,896 synthesized; 109,379 placed in all, 43 of them the ECO's | synthesis of the frozen RTL, run T19 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage`, CI of `80808aa` |
-| Mutants | 26 of 30, 14 of 20 | top 30/30 and 20/20, slice 30/30 and 20/20 (seed 2: top 29/30 and 19/20, slice 30/30 and 20/20) | sign-off `mutants`, CI of `80808aa` |
-| Worst cases and meetings | every one of the specification driven, with a cover point | 173 cover points at the ports and 98 inside reached, none missed | the twelve bench runs, `make bench-bound` at `bb87a83` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage`, CI of `ac49105` |
+| Mutants | 26 of 30, 14 of 20 | top 30/30 and 20/20, slice 30/30 and 20/20 (seed 2 at `0a4f3cc`: top 29/30 and 19/20, slice 30/30 and 20/20) | sign-off `mutants`, CI of `ac49105` |
+| Worst cases and meetings | every one of the specification driven, with a cover point | 190 cover points at the ports and 98 inside reached, none missed | the twelve bench runs and `make bench-bound` in CI of `ac49105` |
 | Result buffer | worst fill from the ports, 6 of 7 entries | 6 on 16 of 16 counter units, 11 results back to back, no update dropped | `+test=malformed` under `make bench-bound` |
 | Resets in every cycle | `rst_n` at 320 cycles at every offset of a BIST run and a cell's transfer | 5,129 BIST offsets and 64 transfer trials, 128 of 128 runs pass | `make bench-long` at `bb87a83` |
 
