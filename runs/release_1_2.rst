@@ -220,8 +220,45 @@ link.
 Release run
 -----------
 
-One ``make signoff THREADS=4`` from a clean checkout of commit ``80808aa``
-started at 13:24:09 UTC; it had not finished when this record was written.
+The release procedure ran in a fresh clone of commit ``80808aa`` with an
+empty ``build/`` and four threads for the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - Start and end (UTC, 2026-12-26)
+     - Result
+   * - ``make signoff THREADS=4``
+     - ``80808aa``
+     - 13:24:09 to 15:34:01 (2 h 9 min 52 s)
+     - exit 0, ``make signoff: SIGNED OFF``. ``SIGNOFF PASS fic_slice`` (28
+       passed), ``SIGNOFF PASS fic_top`` (29 passed), ``SIGNOFF PASS
+       fic_top_eco`` (30 passed), and
+       every project check on the ECO database with its fault twin
+
+It rebuilt ``8_final.v`` and ``8_final.def`` of the slice and the top byte for
+byte equal to those of release 1.1's release run. Since the layout did not
+change, ``make handoff`` and ``signoff run --release`` were not run again;
+the views of release 1.1 stand. The bench of this run is that of ``80808aa``.
+Later commits added the test of the falling ``bist_en``, the counter reads
+after a backlog and the reset fix of the bound buffer checker, and changed
+documents and the proof; their function checks (bench, mutants, coverage at
+both levels) passed in CI of ``ac49105``, and its gate-level runs
+(``--only gatesim`` on the released netlists) passed 24 of 24 at each level.
+
+The last lines of its output::
+
+    pass  check-slvt
+    pass  check-slvt-fault
+    SIGNOFF PASS fic_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    pass  check-ir-sum
+    pass  check-ir-sum-fault
+    make signoff: SIGNED OFF, the slice, the released top and its ECO pass and every check passes
+
+Its ``--record`` left ``runs/signoff.csv`` unchanged, and ``9_eco.v`` and
+``9_eco.def`` of the ECO equal those of run T19.
 
 Mutants and coverage
 --------------------

@@ -44,10 +44,15 @@ showed it wrong (`runs/release_1_2.rst`). Since release 1.1:
   released behaviour, which is fully timed. No fault of the design was found,
   so no layout changed.
 
-The release run of release 1.2, one `make signoff` from a clean checkout of
-commit `80808aa`, has not finished; until it does, the sign-off figures below
-are those of release 1.1's release run of commit `c307495`, which built the
-same layout byte for byte, with the bench of release 1.1. CI (`.ci/run`, with
+The release run of release 1.2 (`runs/release_1_2.rst`) is one `make
+signoff` from a clean checkout of commit `80808aa`, with four threads: it
+rebuilt the slice and the top byte for byte as released, made the same ECO as
+T19, gave `SIGNOFF PASS` on `fic_slice`, `fic_top` and `fic_top_eco` with the
+release 1.2 bench, passed every project check on the ECO's database, and
+exited 0 with "SIGNED OFF" after 2 h 9 min 52 s. The bench grew after that commit (the
+falling `bist_en`, the counter wait after a backlog, and the bound checker's
+reset fix); its function checks passed at the final bench in CI, and its
+gate-level runs passed at both levels. CI (`.ci/run`, with
 an empty `HOME`) passed in a fresh clone of commit `ac49105` in 14 min (13
 passed, 0 failed).
 
@@ -62,9 +67,9 @@ bench measured 57; it is not proved.
 The weaknesses of the bench and the views are listed in `runs/release_1_0.rst`,
 `runs/release_1_1.rst` and `runs/release_1_2.rst`.
 
-Figures below come from the release run of commit `c307495` (slice run 13
-and top run T18 rebuilt, and the ECO, top run T19), except where a row names
-run T18 alone or a later commit, and the hand-off row from `make handoff` of
+Figures below come from the release run of commit `80808aa` (slice run 13
+and top runs T18 and T19 rebuilt), equal to those of release 1.1's release
+run, except where a row names run T18 alone or a later commit, and the hand-off row from `make handoff` of
 commit `882f368` in the same checkout. The RTL is frozen at `cd1f54c` (see
 `runs/rtl_freeze.rst`).
 
