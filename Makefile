@@ -7,6 +7,7 @@ include flow/slice.mk
 -include flow/handoff.mk
 include flow/spares.mk
 include flow/clock_wiring.mk
+-include flow/grade.mk
 -include model/model.mk
 
 all: gds-slice slice-views gds-top
@@ -90,7 +91,8 @@ check-ir-sum-fault:
 # the RTL, built as the sign-off command builds the bench. bench-long runs every
 # offset of both reset sweeps, split over BENCH_SHARES runs because the bench stops at 600,000 cycles.
 # bench-sample runs a few offsets drawn from SEED, or from a new seed when none is given. bench-bound
-# runs every run of the design file with the checkers live.
+# runs every run of the design file with the checkers live. BENCH_PERIOD_NS sets the clock period of
+# these runs (0.8 for the 1.25 GHz grade).
 BENCH_DESIGN ?= design.json
 BENCH_BIND := tb/fic_bind.sv
 BENCH_LONG_DIR ?= build/bench_long
@@ -98,6 +100,7 @@ BENCH_SAMPLE_DIR ?= build/bench_sample
 BENCH_BIN := $(BENCH_LONG_DIR)/obj/bench
 BENCH_SHARES ?= 128
 BENCH_SEED ?= 1
+BENCH_PERIOD_NS ?= 0.941
 BENCH_SOURCES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]["files"]; \
   print(" ".join([f for f in b if f.endswith("_pkg.sv")] + d["files"] + [f for f in b if not f.endswith("_pkg.sv")]))' \
   $(BENCH_DESIGN)) $(BENCH_BIND)
@@ -107,7 +110,7 @@ BENCH_VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-
 
 # one run of +test=reset: log, seed, sweep plusargs
 bench_reset_run = $(BENCH_BIN) +verilator+seed+$(2) +test=reset +verilator+rand+reset+2 +mem_fill_seed=$(2) \
-  +seed=$(2) $(3) +period_ns=0.941 > $(1) 2>&1
+  +seed=$(2) $(3) +period_ns=$(BENCH_PERIOD_NS) > $(1) 2>&1
 
 bench_verdict = for log in $(1); do \
 	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then passed=$$((passed + 1)); \
@@ -165,7 +168,7 @@ bench-bound: $(BENCH_BIN)
 	  case "$$*" in *test=malformed*) extra="+result_fill=$(BENCH_BOUND_FILL) +storage_cover=buffer";; \
 	    *test=workload*) extra=+storage_cover=pipeline;; *test=sequence*) extra=+storage_cover=forward;; \
 	    *test=bist*) extra=+storage_cover=bist;; esac; \
-	  $(BENCH_BIN) +verilator+seed+1 "$$@" $$extra +period_ns=0.941 > $(BENCH_BOUND_DIR)/run_$$number.log 2>&1'
+	  $(BENCH_BIN) +verilator+seed+1 "$$@" $$extra +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BOUND_DIR)/run_$$number.log 2>&1'
 	@passed=0; failed=0; \
 	$(call bench_verdict,$(BENCH_BOUND_DIR)/run_*.log); \
 	for point in result_fill_$(BENCH_BOUND_FILL) access_waits access_ahead; do \
@@ -177,10 +180,32 @@ bench-bound: $(BENCH_BIN)
 # a fill one above the worst that the ports can bring must not be reached
 bench-bound-fault: $(BENCH_BIN)
 	@mkdir -p $(BENCH_BOUND_DIR)
-	@if $(BENCH_BIN) +verilator+seed+1 +test=malformed +result_fill=$$(($(BENCH_BOUND_FILL) + 1)) +period_ns=0.941 \
+	@if $(BENCH_BIN) +verilator+seed+1 +test=malformed +result_fill=$$(($(BENCH_BOUND_FILL) + 1)) +period_ns=$(BENCH_PERIOD_NS) \
 	  > $(BENCH_BOUND_DIR)/fault.log 2>&1 && ! grep -q '%Error' $(BENCH_BOUND_DIR)/fault.log; then \
 	  echo "bench-bound passed a required fill of $$(($(BENCH_BOUND_FILL) + 1))"; exit 1; \
 	else \
 	  grep -m 1 'result buffer fill reached' $(BENCH_BOUND_DIR)/fault.log; \
 	  echo "bench-bound failed a required fill of $$(($(BENCH_BOUND_FILL) + 1)), as it must"; \
+	fi
+
+# The design files of the 1.25 GHz grade are generated from those of the 941 ps grade.
+# check-grade-designs compares the files in GRADE_DESIGNS_FOLDER with the generator's output.
+GRADE_DESIGNS_FOLDER ?= designs
+
+.PHONY: grade-designs check-grade-designs check-grade-designs-fault
+grade-designs:
+	python3 scripts/grade_designs.py
+
+check-grade-designs:
+	python3 scripts/grade_designs.py --check --folder $(GRADE_DESIGNS_FOLDER)
+
+# a copy with the slice clock put back to 941 ps must fail
+check-grade-designs-fault:
+	@rm -rf build/grades/fault; mkdir -p build/grades/fault
+	@python3 scripts/grade_designs.py --folder build/grades/fault > /dev/null
+	@sed -i 's/"period_ns": 0.8,/"period_ns": 0.941,/' build/grades/fault/fic_slice_1g25.json
+	@if python3 scripts/grade_designs.py --check --folder build/grades/fault; then \
+	  echo "check-grade-designs passed a slice clock of 941 ps"; exit 1; \
+	else \
+	  echo "check-grade-designs failed a slice clock of 941 ps, as it must"; \
 	fi

@@ -1,4 +1,6 @@
-set core_period 941
+# core clock period in ps: 941 for the 1.0625 GHz grade, or CORE_PERIOD_PS (800 for the
+# 1.25 GHz grade), which the flow and that grade's sign-off configurations set
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 941}]
 
 # functional mode holds both test enables low
 set_case_analysis 0 [get_ports scan_en]

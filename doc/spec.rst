@@ -816,6 +816,177 @@ hold repair, and its input delay serves that run. In ``shift`` the functional
 ports keep their ``func`` delays, which a 5.0 ns period meets with a wide
 margin.
 
+Speed grades
+------------
+
+The block is released in two speed grades on one layout: 1.0625 GHz (941 ps)
+and 1.25 GHz (800 ps), at which the sixteen links bring one cell a cycle at
+1.28 Tb/s. The flow builds the layout for 800 ps. The same netlists, DEF and
+GDS are signed off at each grade under its own configuration, ``fic_slice``
+and ``fic_top`` at 941 ps, ``fic_slice_1g25`` and ``fic_top_1g25`` at 800 ps.
+Every requirement other than the period holds at both grades as written in
+this specification: the latencies in cycles, the BIST cycle count, scan shift
+at 200 MHz, uncertainty and OCV, insertion delay and skew, the SLVT share, the
+IR shares, the outline, the macro rules and the spare cells. The top's port
+budgets are set by the neighbours' wires and flops and stay in picoseconds.
+The slice's spine budget is half of the period less the setup uncertainty
+(section Slice port budgets), so it is 470 ps at 941 ps and 385 ps at 800 ps.
+The constraints take the grade from ``CORE_PERIOD_PS`` (941 when unset).
+
+Budget of a register-to-register path at the slow corner, with the figures of
+release 2.0's routed slice (derated delays):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - 941 ps
+     - 800 ps
+   * - period less 30 ps of setup uncertainty
+     - 911 ps
+     - 770 ps
+   * - clock OCV past the common path (5% each way, after pessimism removal)
+     - 16 ps
+     - 16 ps
+   * - ``SDFHx1`` setup
+     - 23 to 34 ps
+     - 23 to 34 ps
+   * - ``SDFHx1`` (RVT) clock to output at 5 fF
+     - 115 ps
+     - 115 ps
+   * - left for logic and wire
+     - about 750 ps
+     - about 610 ps
+
+A path that used the whole period at 941 ps therefore needs about 140 ps
+(19%) less logic and wire delay at 800 ps. Moving one cell from RVT to LVT
+saves about 15% of its delay, and from LVT to SLVT another 15 to 20%.
+
+The macro paths keep their margin at 800 ps. The counter macro's read data
+reaches its first register 240 ps after the macro's clock pin (a typical view
+with 10% derate), which leaves 456 ps of slack at 800 ps. Its inputs need
+50 ps of setup and had 415 ps of slack. The register files' paths are shorter
+again. No macro path needs a change, and the rule of buffers only between read
+data and the first register stays.
+
+Paths at 800 ps
+~~~~~~~~~~~~~~~
+
+Release 2.0's routed levels were timed at 800 ps at the slow corner with
+their extracted parasitics, the slice with its 385 ps spine budget and the
+top with release 2.0's slice views (``make grade-paths``, run record of
+release 3.0). The failing endpoints of ``func`` fall into the classes below.
+Depth counts cell levels after the launching register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 11 9 45
+
+   * - Class
+     - Endpoints
+     - Worst
+     - Depth
+     - Fix at the cause
+   * - per-source update and its forwarding (top)
+     - 130
+     - -106.5 ps
+     - 11 to 18
+     - The top's synthesis maps with the slice's delay script, which turns
+       the nine-deep OR3 chain behind the window and state compare into a
+       balanced tree (-158 ps becomes -66 ps before placement). SLVT on
+       the path from the clock tree onwards.
+   * - crossings from the top into the slices
+     - 71
+     - -122.2 ps
+     - 3 to 4
+     - The slice is rebuilt to its 385 ps spine budget, so its views ask
+       less of the top at the spine pins. The top's repair sees the new
+       views.
+   * - register and port paths, top
+     - 122
+     - -94.6 ps
+     - 1 to 11
+     - SLVT and sizing on the address decode of the register port, SLVT
+       output buffers and repeaters on the verdict and spray-mask ports.
+   * - register and port paths, slice
+     - 143
+     - -18.9 ps
+     - 5 to 14
+     - The 385 ps spine budget (from 470 ps) leaves 85 ps more inside the
+       slice. Repair with SLVT takes the rest.
+   * - register file address from the snapshot select (top)
+     - 32
+     - -87.3 ps
+     - 10 to 11
+     - SLVT and sizing. The address pins face the logic already.
+   * - descriptor queues and merges
+     - 42 top, 32 slice
+     - -86.7 ps
+     - 9 to 15
+     - SLVT and sizing by repair from the clock tree onwards.
+   * - slice counter update (read, modify, write with forwarding)
+     - 71
+     - -77.7 ps
+     - 9 to 11
+     - The forwarding select fans out to 57 loads through two RVT buffers.
+       Repair with SLVT buffers and sizing. Stays one cycle.
+   * - CRC and framing
+     - 39
+     - -57.8 ps
+     - 9 to 10
+     - SLVT on the CRC's XOR levels.
+   * - reset distribution (slice)
+     - 6
+     - -52.0 ps
+     - 6 to 9
+     - The local reset register drives the whole slice over 262 um of
+       net. Repair buffers it with SLVT cells.
+   * - BIST paths into the macros
+     - 0
+     -
+     -
+     -
+   * - macro read data to the first register
+     - 0
+     -
+     -
+     -
+
+Flat timing at 800 ps counts 2,001 failing endpoints (worst -119.7 ps), of
+which 1,217 cross between the top and a slice. The rest are the classes
+above, once at the top and four times in the slices.
+
+No class needs a change to the RTL on these figures, so every latency of
+section Pipeline and latency stays. The per-source update, forwarding from
+the cell just ahead included, still finishes in one cycle.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis maps to RVT and LVT, and the flops, tie cells, clock buffers and
+spare cells keep their placement flavours. From the clock tree onwards timing
+repair may also choose SLVT cells, at both levels, where release 2.0 used them
+in the slice alone. SLVT enters only where a path needs it. The share is
+counted over each level's cells, spare cells included, and over the flat
+design, against the 32% limit (``make check-slvt``).
+
+Faster cells shorten the early paths too. Hold is repaired at the fast
+corner with the margins of section Slice boundary and hold margin, and the
+number of hold buffers is reported with each run.
+
+Power and IR at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+Macro power scales with the clock: 2.95 mW for each 256x64 macro and
+4.12 mW for each 128x64 macro at 800 ps (2.5 and 3.5 mW at 941 ps). The
+logic's switching power scales the same way, from an estimated 25 to 35 mW
+to 30 to 41 mW, and SLVT cells add leakage. The IR shares of 1.0% in the
+slice and 2.0% in the top stay. Release 2.0 read 1.62% and 1.52% over both
+levels at 941 ps, which scales to about 1.9% at 800 ps, inside the 3% limit.
+The macro figures rest on typical-only views, so power and drop are
+estimates.
+
 Slice port budgets
 ------------------
 

@@ -11,6 +11,9 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
+# The flow closes the 1.25 GHz grade. The 1.0625 GHz grade is signed off on the same layout.
+FLOW_PERIOD := 800
+
 # threshold flavours, the first one gives the flops and tie cells
 VT_FLAVORS ?= R L
 vt_long = $(patsubst %,%VT,$(1))

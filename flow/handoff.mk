@@ -87,9 +87,9 @@ HANDOFF_SLICE_SIDE_LIB = $(HANDOFF_SLICE_VIEWS)/$(SLICE)_$(1)_$(2).lib
 HANDOFF_SLICE_LIBS_slow = $(STD_LIBS_SLOW) $(call slice_repair_libs,SS) $(SLICE_MACRO_LIBS)
 HANDOFF_SLICE_LIBS_fast = $(STD_LIBS_FAST) $(call slice_repair_libs,FF) $(SLICE_MACRO_LIBS)
 HANDOFF_SLICE_LIBS_typical = $(STD_LIBS_TYPICAL) $(call slice_repair_libs,TT) $(SLICE_MACRO_LIBS)
-HANDOFF_TOP_LIBS_slow = $(STD_LIBS_SLOW) $(TOP_MACRO_LIB)
-HANDOFF_TOP_LIBS_fast = $(STD_LIBS_FAST) $(TOP_MACRO_LIB)
-HANDOFF_TOP_LIBS_typical = $(STD_LIBS_TYPICAL) $(TOP_MACRO_LIB)
+HANDOFF_TOP_LIBS_slow = $(STD_LIBS_SLOW) $(call top_repair_libs,SS) $(TOP_MACRO_LIB)
+HANDOFF_TOP_LIBS_fast = $(STD_LIBS_FAST) $(call top_repair_libs,FF) $(TOP_MACRO_LIB)
+HANDOFF_TOP_LIBS_typical = $(STD_LIBS_TYPICAL) $(call top_repair_libs,TT) $(TOP_MACRO_LIB)
 
 # The top takes rst_n asynchronously and bounds its wire instead of timing it against clk
 # (integration notes, Port budgets), so the top's views give it no arc.
@@ -241,9 +241,9 @@ $(HANDOFF_DIR)/$(SLICE).budget.slow.sdc $(HANDOFF_DIR)/$(SLICE).budget.fast.sdc:
 	@test -f $@
 
 # Each level's clock range must hold what the top delivers with its sign-off constraints.
-HANDOFF_CLOCK_LIBS_slow = $(STD_LIBS_SLOW) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,slow)
-HANDOFF_CLOCK_LIBS_fast = $(STD_LIBS_FAST) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,fast)
-HANDOFF_CLOCK_LIBS_typical = $(STD_LIBS_TYPICAL) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,typical)
+HANDOFF_CLOCK_LIBS_slow = $(STD_LIBS_SLOW) $(call top_repair_libs,SS) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,slow)
+HANDOFF_CLOCK_LIBS_fast = $(STD_LIBS_FAST) $(call top_repair_libs,FF) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,fast)
+HANDOFF_CLOCK_LIBS_typical = $(STD_LIBS_TYPICAL) $(call top_repair_libs,TT) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,typical)
 
 $(HANDOFF_DIR)/clock_transition_%.txt: $(HANDOFF_DIR)/views.stamp $(HANDOFF_SLICE_VIEWS)/sources.stamp \
   flow/handoff/clock_transition.tcl

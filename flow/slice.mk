@@ -11,7 +11,7 @@ SLICE_SDC := constraints/$(SLICE).func.sdc constraints/$(SLICE).bist.sdc \
   constraints/$(SLICE).shift.sdc constraints/$(SLICE).common.sdc
 
 # synthesis
-SLICE_CLOCK_PERIOD := 941
+SLICE_CLOCK_PERIOD := $(FLOW_PERIOD)
 SLICE_PARAMETERS :=
 
 # floorplan
@@ -67,7 +67,7 @@ SLICE_GDS_FILES := $(foreach vt,$(VT_FLAVORS) $(SLICE_REPAIR_FLAVORS),$(PLATFORM
 SLICE_VIEW_SOURCE := $(SLICE_DIR)/8_final.odb
 SLICE_VIEW_SPEF := $(SLICE_DIR)/8_final.spef
 
-SLICE_ENV = LEVEL=$(SLICE) BUILD_DIR=$(SLICE_DIR) \
+SLICE_ENV = LEVEL=$(SLICE) BUILD_DIR=$(SLICE_DIR) CORE_PERIOD_PS=$(FLOW_PERIOD) \
   MACRO_LEFS="$(SLICE_MACRO_LEFS)" MACRO_LIBS="$(SLICE_MACRO_LIBS)" \
   LIBS_SLOW="$(STD_LIBS_SLOW) $(SLICE_MACRO_LIBS)" \
   LIBS_FAST="$(STD_LIBS_FAST) $(SLICE_MACRO_LIBS)" \
@@ -152,7 +152,7 @@ $(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/pdn.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/
 
 # placement with scan flops
 $(SLICE_DIR)/place.stamp: $(SLICE_DIR)/3_pdn.odb FORCE
-	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place.tcl flow/scripts/report.tcl,$(SLICE_PLACE_DENSITY))
+	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place.tcl flow/scripts/report.tcl,$(SLICE_PLACE_DENSITY) $(FLOW_PERIOD))
 
 $(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/place.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/reports
 	@echo placement of $(SLICE)
@@ -184,7 +184,7 @@ $(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/cts.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/
 
 # setup and hold repair on the tree, at the slow and fast corners
 $(SLICE_DIR)/repair.stamp: $(SLICE_DIR)/5_cts.odb FORCE
-	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/cts_repair.tcl,$(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN))
+	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/cts_repair.tcl,$(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(FLOW_PERIOD))
 
 $(SLICE_DIR)/5_1_repair.odb: $(SLICE_DIR)/repair.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/reports
 	@echo timing repair of $(SLICE) on its clock tree
@@ -194,7 +194,7 @@ $(SLICE_DIR)/5_1_repair.odb: $(SLICE_DIR)/repair.stamp | $(SLICE_DIR)/logs $(SLI
 
 # global route
 $(SLICE_DIR)/groute.stamp: $(SLICE_DIR)/5_1_repair.odb FORCE
-	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/groute.tcl,$(SLICE_ROUTING_ADJUSTMENT) $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN))
+	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/groute.tcl,$(SLICE_ROUTING_ADJUSTMENT) $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(FLOW_PERIOD))
 
 $(SLICE_DIR)/6_groute.odb: $(SLICE_DIR)/groute.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/reports
 	@echo global route of $(SLICE)
@@ -215,7 +215,7 @@ $(SLICE_DIR)/7_route.odb: $(SLICE_DIR)/route.stamp | $(SLICE_DIR)/logs $(SLICE_D
 # ECO on the routed database: port and long nets repaired for slew with extracted parasitics,
 # the last hold misses mended with delay cells, and the changed nets routed again
 $(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/7_route.odb FORCE
-	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/eco.tcl,$(SLICE_ECO_HOLD_MARGIN) $(SLICE_ECO_SLEW_MARGIN) $(ECO_HOLD_DELAY_CELLS) $(SLICE_FILL_CELLS))
+	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/eco.tcl,$(SLICE_ECO_HOLD_MARGIN) $(SLICE_ECO_SLEW_MARGIN) $(ECO_HOLD_DELAY_CELLS) $(SLICE_FILL_CELLS) $(FLOW_PERIOD))
 
 $(SLICE_DIR)/7_1_eco.odb: $(SLICE_DIR)/eco.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/reports
 	@echo ECO of $(SLICE)
@@ -226,7 +226,7 @@ $(SLICE_DIR)/7_1_eco.odb: $(SLICE_DIR)/eco.stamp | $(SLICE_DIR)/logs $(SLICE_DIR
 
 # final database, netlist and extracted parasitics
 $(SLICE_DIR)/final.stamp: $(SLICE_DIR)/7_1_eco.odb FORCE
-	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/final.tcl)
+	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/final.tcl,$(FLOW_PERIOD))
 
 $(SLICE_DIR)/8_final.odb: $(SLICE_DIR)/final.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/reports
 	@echo final database of $(SLICE)
@@ -252,7 +252,7 @@ $(SLICE_DIR)/8_final.gds: $(SLICE_DIR)/8_final.def $(SLICE_DIR)/klayout.lyt | $(
 
 # abstract and timing views for the top level, one openroad session per corner
 $(SLICE_DIR)/views.stamp: $(SLICE_VIEW_SOURCE) FORCE
-	$(call hash_stamp,$@,$< $(SLICE_VIEW_SPEF) $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/views.tcl)
+	$(call hash_stamp,$@,$< $(SLICE_VIEW_SPEF) $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/views.tcl,$(FLOW_PERIOD))
 
 $(SLICE_DIR)/$(SLICE).lef: $(SLICE_DIR)/views.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/reports
 	@echo abstract of $(SLICE)

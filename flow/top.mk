@@ -20,7 +20,7 @@ TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/$(SLICE).lef
 TOP_SLICE_LIB = $(TOP_SLICE_VIEWS)/$(SLICE)_$(1).lib
 
 # synthesis
-TOP_CLOCK_PERIOD := 941
+TOP_CLOCK_PERIOD := $(FLOW_PERIOD)
 
 # routing layers; M8 and M9 carry only the power mesh
 TOP_MIN_LAYER := M2
@@ -49,7 +49,11 @@ TOP_CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_R
 TOP_CTS_CLUSTER_SIZE := 16
 TOP_CTS_CLUSTER_DIAMETER := 15
 
-# timing repair after the tree and at global route, in ps
+# timing repair after the tree and at global route, in ps, with the slice's super-low-Vt
+# flavours on the worst paths from the tree onwards
+TOP_REPAIR_FLAVORS := $(SLICE_REPAIR_FLAVORS)
+TOP_REPAIR_LEFS := $(foreach vt,$(TOP_REPAIR_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+top_repair_libs = $(foreach VT_FLAVORS,$(TOP_REPAIR_FLAVORS),$(call stdcell_libs,$(1)))
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 10
 TOP_HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
@@ -63,17 +67,17 @@ TOP_ECO_SLEW_MARGIN := 25
 TOP_ROUTING_ADJUSTMENT := M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1
 
 # fill in each flavour, because each threshold implant needs its own filler
-TOP_FILL_CELLS := $(foreach vt,$(VT_FLAVORS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+TOP_FILL_CELLS := $(foreach vt,$(VT_FLAVORS) $(TOP_REPAIR_FLAVORS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # layout; the register files have none of their own
-TOP_GDS_FILES = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_SLICE_GDS)
+TOP_GDS_FILES = $(foreach vt,$(VT_FLAVORS) $(TOP_REPAIR_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_SLICE_GDS)
 TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/$(SLICE).gds
 
-TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) \
+TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) CORE_PERIOD_PS=$(FLOW_PERIOD) \
   MACRO_LEFS="$(TOP_MACRO_LEF) $(TOP_SLICE_LEF)" MACRO_LIBS="$(TOP_MACRO_LIB)" \
-  LIBS_SLOW="$(STD_LIBS_SLOW) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,slow)" \
-  LIBS_FAST="$(STD_LIBS_FAST) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,fast)" \
-  LIBS_TYPICAL="$(STD_LIBS_TYPICAL) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,typical)" \
+  LIBS_SLOW="$(STD_LIBS_SLOW) $(call top_repair_libs,SS) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,slow)" \
+  LIBS_FAST="$(STD_LIBS_FAST) $(call top_repair_libs,FF) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,fast)" \
+  LIBS_TYPICAL="$(STD_LIBS_TYPICAL) $(call top_repair_libs,TT) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,typical)" \
   FLOW_SDC=constraints/$(TOP).func.sdc FLOW_FREE_PORTS="scan_en bist_en" \
   MIN_ROUTING_LAYER=$(TOP_MIN_LAYER) MIN_CLOCK_LAYER=$(TOP_MIN_CLOCK_LAYER) \
   MAX_ROUTING_LAYER=$(TOP_MAX_LAYER)
@@ -163,7 +167,7 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/pdn.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 
 # placement of the top's own cells, timed against the slices' slow view
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/3_pdn.odb FORCE
-	$(call hash_stamp,$@,$< $(call TOP_SLICE_LIB,slow) $(TOP_SDC) flow/scripts/load.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place.tcl flow/$(TOP)/place_report.tcl,$(TOP_PLACE_DENSITY))
+	$(call hash_stamp,$@,$< $(call TOP_SLICE_LIB,slow) $(TOP_SDC) flow/scripts/load.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place.tcl flow/$(TOP)/place_report.tcl,$(TOP_PLACE_DENSITY) $(FLOW_PERIOD))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/place.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo placement of $(TOP)
@@ -183,11 +187,11 @@ $(TOP_DIR)/4_1_spares.odb: $(TOP_DIR)/spares.stamp | $(TOP_DIR)/logs $(TOP_DIR)/
 
 # clock tree, with the top's registers delayed to the slices' own insertion
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/4_1_spares.odb FORCE
-	$(call hash_stamp,$@,$< $(call TOP_SLICE_LIB,slow) flow/scripts/load.tcl flow/scripts/clock_rule.tcl flow/$(TOP)/cts.tcl,$(TOP_CTS_BUFFERS) $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_DELAY_BUFFER) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_CLUSTER_DIAMETER))
+	$(call hash_stamp,$@,$< $(call TOP_SLICE_LIB,slow) flow/scripts/load.tcl flow/scripts/clock_rule.tcl flow/$(TOP)/cts.tcl,$(TOP_REPAIR_FLAVORS) $(TOP_CTS_BUFFERS) $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_DELAY_BUFFER) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_CLUSTER_DIAMETER))
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/cts.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo clock tree of $(TOP)
-	@$(TOP_ENV) CORNERS=slow CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
+	@$(TOP_ENV) CORNERS=slow REPAIR_LEFS="$(TOP_REPAIR_LEFS)" CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
 	  CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) \
 	  CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) \
 	  $(OPENROAD_RUN) -log $(TOP_DIR)/logs/5_cts.log flow/$(TOP)/cts.tcl
@@ -195,7 +199,7 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/cts.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 
 # setup and hold repair on the tree, at the slow and fast corners
 $(TOP_DIR)/repair.stamp: $(TOP_DIR)/5_cts.odb FORCE
-	$(call hash_stamp,$@,$< $(call TOP_SLICE_LIB,slow) $(call TOP_SLICE_LIB,fast) $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/$(TOP)/cts_repair.tcl,$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_DELAY_CELLS) $(TOP_HOLD_BUFFER_PERCENT))
+	$(call hash_stamp,$@,$< $(call TOP_SLICE_LIB,slow) $(call TOP_SLICE_LIB,fast) $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/$(TOP)/cts_repair.tcl,$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_DELAY_CELLS) $(TOP_HOLD_BUFFER_PERCENT) $(FLOW_PERIOD))
 
 $(TOP_DIR)/5_1_repair.odb: $(TOP_DIR)/repair.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo timing repair of $(TOP) on its clock tree
@@ -206,7 +210,7 @@ $(TOP_DIR)/5_1_repair.odb: $(TOP_DIR)/repair.stamp | $(TOP_DIR)/logs $(TOP_DIR)/
 
 # global route
 $(TOP_DIR)/groute.stamp: $(TOP_DIR)/5_1_repair.odb FORCE
-	$(call hash_stamp,$@,$< $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/groute.tcl,$(TOP_ROUTING_ADJUSTMENT) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+	$(call hash_stamp,$@,$< $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/groute.tcl,$(TOP_ROUTING_ADJUSTMENT) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(FLOW_PERIOD))
 
 $(TOP_DIR)/6_groute.odb: $(TOP_DIR)/groute.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo global route of $(TOP)
@@ -227,7 +231,7 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/route.stamp | $(TOP_DIR)/logs $(TOP_DIR)/repo
 # ECO on the routed database: port and long nets repaired for slew with extracted parasitics,
 # the last hold misses mended with delay cells, and the changed nets routed again
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/7_route.odb FORCE
-	$(call hash_stamp,$@,$< $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/eco.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(ECO_HOLD_DELAY_CELLS) $(TOP_FILL_CELLS))
+	$(call hash_stamp,$@,$< $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/eco.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(ECO_HOLD_DELAY_CELLS) $(TOP_FILL_CELLS) $(FLOW_PERIOD))
 
 $(TOP_DIR)/7_1_eco.odb: $(TOP_DIR)/eco.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo ECO of $(TOP)
@@ -238,7 +242,7 @@ $(TOP_DIR)/7_1_eco.odb: $(TOP_DIR)/eco.stamp | $(TOP_DIR)/logs $(TOP_DIR)/report
 
 # final database, netlist and extracted parasitics
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/7_1_eco.odb FORCE
-	$(call hash_stamp,$@,$< $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/final.tcl)
+	$(call hash_stamp,$@,$< $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/final.tcl,$(FLOW_PERIOD))
 
 $(TOP_DIR)/8_final.odb: $(TOP_DIR)/final.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo final database of $(TOP)
@@ -251,7 +255,7 @@ $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.spef $(TOP_DIR)/8_final.v: $(TOP_DIR)/
 # GDS with the slice layout merged in and the kit's cells kept as instances
 $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(TECH_LEF) $(SC_LEFS) $(TOP_MACRO_LEF) $(TOP_SLICE_LEF) --reference-dir $(TOP_DIR)
+	  --lef-files $(TECH_LEF) $(SC_LEFS) $(TOP_REPAIR_LEFS) $(TOP_MACRO_LEF) $(TOP_SLICE_LEF) --reference-dir $(TOP_DIR)
 
 # The slice's GDS is taken as it stands and never rebuilt from here.
 $(TOP_DIR)/8_final.gds: $(TOP_DIR)/8_final.def $(TOP_DIR)/klayout.lyt | $(TOP_DIR)/logs
@@ -320,6 +324,9 @@ FLAT_LIBS_fast := $(STD_LIBS_FAST) $(call slice_repair_libs,FF) $(FLAT_MACRO_LIB
 FLAT_ENV = FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)" FLAT_SPEF=$(FLAT_SPEF)
 STA_RUN = sta -no_init -no_splash -exit -threads $(THREADS)
 
+# the grade that flat timing judges, 941 ps unless given
+FLAT_PERIOD ?= 941
+
 .PHONY: check-flat-timing check-clock check-slvt check-flat-timing-fault check-clock-fault check-slvt-fault
 .PHONY: check-flat-electrical-fault
 
@@ -332,7 +339,7 @@ check-flat-timing: $(FLAT_SPEF)
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; for mode in $(FLAT_MODES); do for corner in slow fast; do \
 	  libs="$(FLAT_LIBS_slow)"; test $$corner = fast && libs="$(FLAT_LIBS_fast)"; \
-	  $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" \
+	  $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" CORE_PERIOD_PS=$(FLAT_PERIOD) \
 	    $(STA_RUN) flow/$(TOP)/check_flat_timing.tcl > $(FLAT_DIR)/timing_$${mode}_$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(flat |Error)' $(FLAT_DIR)/timing_$${mode}_$$corner.log || \
 	    { echo "flat $$mode $$corner: no result"; failed=1; }; \
@@ -369,7 +376,8 @@ check-clock-fault: $(FLAT_DIR)/$(TOP)_slow_branch.spef
 	fi
 
 # The check also fails on electrical violators, so the slow branch must show in setup or hold.
-check-flat-timing-fault: $(FLAT_DIR)/$(TOP)_slow_branch.spef
+FLAT_FAULT_SPEF ?= $(FLAT_DIR)/$(TOP)_slow_branch.spef
+check-flat-timing-fault: $(FLAT_FAULT_SPEF)
 	@mkdir -p $(FLAT_DIR)/fault
 	@if $(MAKE) -s check-flat-timing FLAT_SPEF=$< FLAT_DIR=$(FLAT_DIR)/fault FLAT_MODES=func \
 	    > $(FLAT_DIR)/fault/timing.log 2>&1; then \
@@ -412,3 +420,11 @@ check-flat-electrical-fault: $(FLAT_DIR)/$(TOP)_slow_input.spef
 	else \
 	  echo "check-flat-timing did not fail the slow net into $(FAULT_SLEW_PIN) on transition ($$log)"; exit 1; \
 	fi
+
+# the same checks at the 1.25 GHz grade, on the same layout and flat parasitics
+.PHONY: check-flat-timing-1g25 check-flat-timing-fault-1g25
+check-flat-timing-1g25: $(FLAT_SPEF)
+	@$(MAKE) -s check-flat-timing FLAT_PERIOD=800 FLAT_DIR=$(FLAT_DIR)/1g25 FLAT_SPEF=$(FLAT_SPEF)
+
+check-flat-timing-fault-1g25: $(FLAT_DIR)/$(TOP)_slow_branch.spef
+	@$(MAKE) -s check-flat-timing-fault FLAT_PERIOD=800 FLAT_DIR=$(FLAT_DIR)/1g25 FLAT_SPEF=$(FLAT_SPEF) FLAT_FAULT_SPEF=$<

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# continuous integration: function checks, the bench's own runs, the slice flow
+# continuous integration: function checks of both speed grades, the bench's own runs, the slice flow
 # through placement and its spare cells, early sign-off of both levels and the floorplan check
 set -u
 cd "$(dirname "$0")/.."
@@ -42,6 +42,11 @@ step lock signoff lock
 step function-top signoff_step build/ci/function_top.log signoff/fic_top.toml --only lock,design,bench,mutants,coverage --out build/ci/function_top
 step function-slice signoff_step build/ci/function_slice.log signoff/fic_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/function_slice
 step reset-sample make THREADS="$threads" bench-sample
+step grade-designs make check-grade-designs
+step grade-designs-fails-on-bad-input make check-grade-designs-fault
+step function-top-1g25 signoff_step build/ci/function_top_1g25.log signoff/fic_top_1g25.toml --only lock,design,bench --out build/ci/function_top_1g25
+step function-slice-1g25 signoff_step build/ci/function_slice_1g25.log signoff/fic_slice_1g25.toml --only lock,design,bench --out build/ci/function_slice_1g25
+step reset-sample-1g25 make THREADS="$threads" BENCH_PERIOD_NS=0.8 BENCH_SAMPLE_DIR=build/ci/reset_sample_1g25 bench-sample
 step bench-bound make THREADS="$threads" bench-bound
 step bench-bound-fails-on-bad-input make bench-bound-fault
 step flow-slice make THREADS="$threads" ci-slice

@@ -3,6 +3,14 @@ source flow/scripts/load.tcl
 load_checkpoint 4_1_spares.odb
 set block [ord::get_db_block]
 
+# Faster flavours for timing repair join the database here, so that flops and the tree keep the
+# flavours of placement.
+foreach lef $::env(REPAIR_LEFS) {
+    if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+        read_lef -library $lef
+    }
+}
+
 # The platform estimates clock wires at M1 to M3 resistance, and trunk and branches run on M4 and up.
 set_wire_rc -clock -layer M5
 

@@ -55,7 +55,14 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_$::env(CELL_SUFFIX)"
 puts $handle "set_load 3.9"
 close $handle
-abc -D $::env(CLOCK_PERIOD) -constr $constraints {*}$liberty {*}$dont_use
+# The stock script leaves wide reductions as chains, nine OR3 deep in the per-source check, so
+# the top takes the slice's delay script, which rebalances them.
+set abc_steps {
+    strash {&get -n} &st &syn2 {&if -g -K 6} &synch2 &nf
+    &st &syn2 {&if -g -K 6} &synch2 &nf {&put}
+    {buffer -c} topo {stime -c} {upsize -c {D}} {dnsize -c {D}}
+}
+abc -script +[join $abc_steps ";"] -D $::env(CLOCK_PERIOD) -constr $constraints {*}$liberty {*}$dont_use
 opt_clean -purge
 
 # netlist clean-up
