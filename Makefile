@@ -12,45 +12,56 @@ include flow/clock_wiring.mk
 
 all: gds-slice slice-views gds-top
 
-.PHONY: all ci signoff handoff
+.PHONY: all ci signoff handoff check-ir-sum check-ir-sum-fault check-ir-sum-1g25 check-ir-sum-fault-1g25
 ci:
 	bash scripts/ci.sh
 
 handoff:
 	$(MAKE) handoff-views
 
-# Both levels to GDS, the sign-off command on each, and the project's own checks on the final
-# databases. Every step runs, and the target fails unless both give SIGNOFF PASS and every
-# check passes.
+# Both levels to GDS, the sign-off command on each level at both speed grades, and the project's
+# own checks on the final databases. Every step runs, and the target fails unless all four
+# configurations give SIGNOFF PASS and every check passes.
 OWN_CHECKS := check-floorplan check-floorplan-fault check-floorplan-top check-floorplan-top-fault \
   check-spares check-spares-fault check-clock-wiring check-clock-wiring-fault \
   check-scan check-scan-fault check-reset-x check-reset-x-fault \
-  check-flat-timing check-flat-timing-fault check-flat-electrical-fault check-clock check-clock-fault check-slvt check-slvt-fault \
-  check-ir-sum check-ir-sum-fault
+  check-flat-timing check-flat-timing-fault check-flat-electrical-fault \
+  check-flat-timing-1g25 check-flat-timing-fault-1g25 \
+  check-clock check-clock-fault check-slvt check-slvt-fault \
+  check-ir-sum check-ir-sum-fault check-ir-sum-1g25 check-ir-sum-fault-1g25
 SIGNOFF_FLAGS ?= --record
+SLICE_SIGNOFFS := fic_slice fic_slice_1g25
+TOP_SIGNOFFS := fic_top fic_top_1g25
 
 define signoff_verdict
 tail -n 1 build/signoff/$(1).log; \
 	tail -n 1 build/signoff/$(1).log | grep -q '^SIGNOFF PASS' || failed="$$failed $(1)"
 endef
 
+# one level's configurations one after the other, because each writes its figures into
+# runs/signoff.csv
+define signoff_runs
+for name in $(1); do \
+	  signoff run signoff/$$name.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/$$name.log 2>&1; \
+	done
+endef
+
 # The slice's sign-off runs beside the top's flow, and the top's beside the project's checks,
-# each of which only reads what the flows built. The two sign-off runs never overlap, because
-# each writes its figures into runs/signoff.csv. The IR sum reads the top's sign-off report, so
-# it runs last.
-LAST_CHECKS := check-ir-sum check-ir-sum-fault
+# each of which only reads what the flows built. The IR sums read the top's sign-off reports, so
+# they run last.
+LAST_CHECKS := check-ir-sum check-ir-sum-fault check-ir-sum-1g25 check-ir-sum-fault-1g25
 
 signoff: gds-slice slice-views
 	@mkdir -p build/signoff
-	@signoff run signoff/fic_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/fic_slice.log 2>&1 & \
-	slice_run=$$!; \
+	@($(call signoff_runs,$(SLICE_SIGNOFFS))) & \
+	slice_runs=$$!; \
 	$(MAKE) gds-top handoff-slice-views > build/signoff/gds-top.log 2>&1; top_flow=$$?; \
-	wait $$slice_run; \
+	wait $$slice_runs; \
 	failed=""; \
-	$(call signoff_verdict,fic_slice); \
+	$(foreach name,$(SLICE_SIGNOFFS),$(call signoff_verdict,$(name));) \
 	if [ $$top_flow -eq 0 ]; then \
-	  signoff run signoff/fic_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/fic_top.log 2>&1 & \
-	  top_run=$$!; \
+	  ($(call signoff_runs,$(TOP_SIGNOFFS))) & \
+	  top_runs=$$!; \
 	else \
 	  echo "the flow of fic_top failed (build/signoff/gds-top.log)"; failed="$$failed gds-top"; \
 	fi; \
@@ -58,15 +69,15 @@ signoff: gds-slice slice-views
 	  if $(MAKE) -s $$check > build/signoff/$$check.log 2>&1; then echo "pass  $$check"; \
 	  else echo "FAIL  $$check (build/signoff/$$check.log)"; failed="$$failed $$check"; fi; \
 	done; \
-	if [ -n "$${top_run:-}" ]; then \
-	  wait $$top_run; \
-	  $(call signoff_verdict,fic_top); \
+	if [ -n "$${top_runs:-}" ]; then \
+	  wait $$top_runs; \
+	  $(foreach name,$(TOP_SIGNOFFS),$(call signoff_verdict,$(name));) \
 	fi; \
 	for check in $(LAST_CHECKS); do \
 	  if $(MAKE) -s $$check > build/signoff/$$check.log 2>&1; then echo "pass  $$check"; \
 	  else echo "FAIL  $$check (build/signoff/$$check.log)"; failed="$$failed $$check"; fi; \
 	done; \
-	if [ -z "$$failed" ]; then echo "make signoff: SIGNED OFF, both levels pass and every check passes"; \
+	if [ -z "$$failed" ]; then echo "make signoff: SIGNED OFF, both levels pass at both grades and every check passes"; \
 	else echo "make signoff: NOT SIGNED OFF, failed:$$failed"; exit 1; fi
 
 # static drop per rail over both levels, from the two sign-off reports
@@ -75,6 +86,15 @@ IR_SLICE_REPORT ?= build/signoff/fic_slice/report.json
 
 check-ir-sum:
 	python3 scripts/check_ir_sum.py $(IR_TOP_REPORT) $(IR_SLICE_REPORT)
+
+# the same at the 1.25 GHz grade, with its own sign-off reports
+check-ir-sum-1g25:
+	@$(MAKE) -s check-ir-sum IR_TOP_REPORT=build/signoff/fic_top_1g25/report.json \
+	  IR_SLICE_REPORT=build/signoff/fic_slice_1g25/report.json
+
+check-ir-sum-fault-1g25:
+	@$(MAKE) -s check-ir-sum-fault IR_TOP_REPORT=build/signoff/fic_top_1g25/report.json \
+	  IR_SLICE_REPORT=build/signoff/fic_slice_1g25/report.json
 
 # a top report whose drop is raised past the sum must fail
 check-ir-sum-fault:

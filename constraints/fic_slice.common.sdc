@@ -33,13 +33,21 @@ set_input_delay {*}$outside -max 420 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 
 # Spine, both ways. Each side of a crossing takes about half of the period less the setup
-# uncertainty: 470 ps at 941 ps and 385 ps at 800 ps. Shift keeps the 941 ps figure.
+# uncertainty: 470 ps at 941 ps and 385 ps at 800 ps. At 800 ps the register port's requests
+# take 340 ps, because the slice decodes their address into every counter in the cycle that
+# they arrive, while the top drives them from its registers over one buffered net. Shift
+# keeps the 941 ps figures.
 set spine_budget 470
+set request_budget 470
 if {[info exists core_period]} {
     set spine_budget [dict get {941 470 800 385} $core_period]
+    set request_budget [dict get {941 470 800 340} $core_period]
 }
-set spine_inputs [get_ports {rst_n tag_clear dsc_ready res_* sreg_req sreg_we sreg_addr[*] sreg_wdata[*] bist_en bist_start}]
+set request_inputs [get_ports {sreg_req sreg_we sreg_addr[*] sreg_wdata[*]}]
+set spine_inputs [get_ports {rst_n tag_clear dsc_ready res_* bist_en bist_start}]
 set spine_outputs [get_ports {dsc_valid dsc_link[*] dsc_tag[*] dsc_src[*] dsc_seq[*] dsc_stat[*] sreg_ack sreg_rdata[*] bist_done bist_fail[*]}]
+set_input_delay {*}$outside -max $request_budget $request_inputs
+set_input_delay {*}$outside -min 0 $request_inputs
 set_input_delay {*}$outside -max $spine_budget $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max $spine_budget $spine_outputs

@@ -12,7 +12,11 @@ the meeting requests of the specification were derived, and rows 25 and 26
 what the closed holes found in the interface manual of release 1.1. Rows 27
 to 35 are faults that a review of the plan of release 2.0 (spare cells and
 the early and late timing views) showed with concrete cases, before its
-first layout run, by a reviewer who had no part in that plan. Every fix to the
+first layout run, by a reviewer who had no part in that plan. Rows 36 to 40
+are faults that a review of the plan of release 3.0 (the 800 ps grade on the
+same layout) showed with concrete cases on release 2.0's layout. That review
+came while the first 800 ps slice run was under way, and its fixes went into
+the second. Every fix to the
 design is part of the specification or the interface manual. The status gives the outcome of the named bench runs and of the layout runs
 recorded in the table of runs.
 
@@ -421,3 +425,58 @@ recorded in the table of runs.
        pair.
      - reading of the integration notes
      - fixed
+   * - 36
+     - The plan counted the 85 ps of the 385 ps spine budget twice. The slice's
+       register port paths were already timed at 385 ps, and with every cell
+       on them SLVT they still miss by 12.6 ps at 800 ps (``sreg_addr[11]``
+       to ``sreg_rdata[3]``: 313.5 ps from the pin, 37.5 ps of setup, the
+       flop clocked 29.4 ps before the mean arrival). The tool's repair with
+       SLVT ended at -26.5 ps.
+     - blocks closure
+     - The register port's requests take a 340 ps budget at 800 ps, so the
+       slice's own part is 430 ps (specification, section Speed grades).
+     - ``fic_slice_1g25`` sign-off and ``make check-flat-timing-1g25``
+     - see the release 3.0 record
+   * - 37
+     - The crossing from ``u_regs.addr_q[3]`` to ``u_slice1/sreg_addr[3]``
+       spends 474 ps in the top, one net of RVT buffers with a ``BUFx2`` at
+       199 ps of slew, so the fix lies in the top and not in the slice's
+       budget. The plan's rule of half the period also gives 455.5 ps at
+       941 ps, not 470 ps.
+     - weakens a claim
+     - The top's repair uses SLVT from the clock tree onwards, which brings
+       the crossing to about 272 ps after the mean arrival. The 941 ps grade
+       keeps release 2.0's 470 ps, stated as such.
+     - ``fic_top_1g25`` sign-off and ``make check-flat-timing-1g25``
+     - see the release 3.0 record
+   * - 38
+     - With 141 ps less slack on every path at 800 ps, endpoints too tight for
+       one spare gate (30 ps and 1.8 ps a um) rise from 119 to 878 of 7,560
+       in each slice and from 234 to 920 of 4,035 in the top.
+     - weakens a claim
+     - The specification states the shorter reach (section Spare cells at
+       800 ps). More clusters would break the 2% share.
+     - ``make spare-reach`` at both grades
+     - stated
+   * - 39
+     - The plan's logic power at 800 ps (30 to 41 mW) is below release 2.0's
+       own sign-off figure scaled to 800 ps: 9.44 mW a slice and 5.15 mW in
+       the top make 42.9 mW at 941 ps and about 50.5 mW at 800 ps.
+     - weakens a claim
+     - The specification uses the measured figures. IR still fits (about
+       1.42% in the top and 0.49% in the slice at 800 ps).
+     - sign-off of ``fic_top_1g25`` and ``fic_slice_1g25``, ``make
+       check-ir-sum-1g25``
+     - see the release 3.0 record
+   * - 40
+     - The top's register and port class has 18 ``scan_out`` and 2
+       ``scan_in`` endpoints (worst -47.8 ps) that the stated fix left out,
+       the plan said that no macro path needed a change while 32 register
+       file read addresses failed, and it put the top's link path at 40 ps
+       where a 105 ps hold cell makes it 146 ps.
+     - weakens a claim
+     - The specification names the scan ports and the register file
+       addresses in the classes and their fixes, and gives the link path as
+       measured (it passes with 56.7 ps to spare).
+     - ``fic_top_1g25`` sign-off
+     - see the release 3.0 record

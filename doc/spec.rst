@@ -829,8 +829,15 @@ this specification: the latencies in cycles, the BIST cycle count, scan shift
 at 200 MHz, uncertainty and OCV, insertion delay and skew, the SLVT share, the
 IR shares, the outline, the macro rules and the spare cells. The top's port
 budgets are set by the neighbours' wires and flops and stay in picoseconds.
-The slice's spine budget is half of the period less the setup uncertainty
-(section Slice port budgets), so it is 470 ps at 941 ps and 385 ps at 800 ps.
+The slice's spine budget stays at release 2.0's 470 ps at 941 ps, a little
+over half of what the setup uncertainty leaves (455.5 ps). At 800 ps each side
+gets half, 385 ps, except the register port's requests (``sreg_req``,
+``sreg_we``, ``sreg_addr``, ``sreg_wdata``), which the slice decodes into
+every counter in the cycle that they arrive. Their path from the pin to the
+counters needs about 398 ps at 800 ps with every cell SLVT, while the top
+drives them from its ``u_regs`` registers over one buffered net, which SLVT
+repeaters bring to about 272 ps. They take 340 ps at 800 ps, so the slice's
+own part is 430 ps. Flat timing judges the whole crossing at both grades.
 The constraints take the grade from ``CORE_PERIOD_PS`` (941 when unset).
 
 Budget of a register-to-register path at the slow corner, with the figures of
@@ -863,12 +870,13 @@ A path that used the whole period at 941 ps therefore needs about 140 ps
 (19%) less logic and wire delay at 800 ps. Moving one cell from RVT to LVT
 saves about 15% of its delay, and from LVT to SLVT another 15 to 20%.
 
-The macro paths keep their margin at 800 ps. The counter macro's read data
-reaches its first register 240 ps after the macro's clock pin (a typical view
-with 10% derate), which leaves 456 ps of slack at 800 ps. Its inputs need
-50 ps of setup and had 415 ps of slack. The register files' paths are shorter
-again. No macro path needs a change, and the rule of buffers only between read
-data and the first register stays.
+The macros' own paths keep their margin at 800 ps. The counter macro's read
+data reaches its first register 240 ps after the macro's clock pin (a typical
+view with 10% derate), which leaves 456 ps of slack at 800 ps, and the
+register files' read data 450 ps. The counter macro's inputs need 50 ps of
+setup and had 415 ps of slack. The register files' read addresses from the
+snapshot select fail (below). The rule of buffers only between read data and
+the first register stays.
 
 Paths at 800 ps
 ~~~~~~~~~~~~~~~
@@ -900,26 +908,32 @@ Depth counts cell levels after the launching register.
      - 71
      - -122.2 ps
      - 3 to 4
-     - The slice is rebuilt to its 385 ps spine budget, so its views ask
-       less of the top at the spine pins. The top's repair sees the new
-       views.
+     - The top's part is 474 ps from its register's clock pin on one net of
+       RVT buffers (a ``BUFx2`` at 199 ps of slew). The top's repair with
+       SLVT and upsizing brings it to about 272 ps after the mean arrival,
+       inside the requests' 340 ps (design review).
    * - register and port paths, top
      - 122
      - -94.6 ps
      - 1 to 11
      - SLVT and sizing on the address decode of the register port, SLVT
-       output buffers and repeaters on the verdict and spray-mask ports.
+       output buffers and repeaters on the verdict, spray-mask and
+       ``scan_out`` ports (18 ``scan_out`` and 2 ``scan_in`` endpoints,
+       whose budget is 40% of the period).
    * - register and port paths, slice
      - 143
      - -18.9 ps
      - 5 to 14
-     - The 385 ps spine budget (from 470 ps) leaves 85 ps more inside the
-       slice. Repair with SLVT takes the rest.
-   * - register file address from the snapshot select (top)
+     - Already timed at the 385 ps budget, and still -12.6 ps with every
+       cell on these paths SLVT (design review), because the address decode
+       spends 313 ps from the pin and the capturing flops sit 29 ps before
+       the mean arrival. The requests take a 340 ps budget (above).
+   * - register file read address from the snapshot select (top)
      - 32
      - -87.3 ps
      - 10 to 11
-     - SLVT and sizing. The address pins face the logic already.
+     - SLVT and sizing, which gives +150 ps on 22 cells. The address pins
+       face the logic already.
    * - descriptor queues and merges
      - 42 top, 32 slice
      - -86.7 ps
@@ -961,6 +975,11 @@ No class needs a change to the RTL on these figures, so every latency of
 section Pipeline and latency stays. The per-source update, forwarding from
 the cell just ahead included, still finishes in one cycle.
 
+The link inputs keep the slice's 420 ps (the top's 380 ps and 40 ps for its
+buffer and wire). In release 2.0 the top's link path takes 146 ps, since each
+link input carries a 105 ps hold cell, and it still passes at 800 ps with
+56.7 ps to spare, because the slice's own link paths are short.
+
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
@@ -979,13 +998,27 @@ Power and IR at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Macro power scales with the clock: 2.95 mW for each 256x64 macro and
-4.12 mW for each 128x64 macro at 800 ps (2.5 and 3.5 mW at 941 ps). The
-logic's switching power scales the same way, from an estimated 25 to 35 mW
-to 30 to 41 mW, and SLVT cells add leakage. The IR shares of 1.0% in the
+4.12 mW for each 128x64 macro at 800 ps (2.5 and 3.5 mW at 941 ps), 63.7 mW
+in all. Release 2.0's sign-off gave the cells 9.44 mW in each slice and
+5.15 mW in the top, 42.9 mW at 941 ps, which scales to about 50.5 mW at
+800 ps. SLVT cells add leakage, about 0.2 mW at the share that the plan
+expects. The IR shares of 1.0% in the
 slice and 2.0% in the top stay. Release 2.0 read 1.62% and 1.52% over both
 levels at 941 ps, which scales to about 1.9% at 800 ps, inside the 3% limit.
 The macro figures rest on typical-only views, so power and drop are
 estimates.
+
+Spare cells at 800 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare clusters stay as section Spare cells places them, about 2% of each
+level. A fix with one spare gate costs about 30 ps and 1.8 ps for each um to
+the nearest cluster, and every path of the shared layout has 141 ps less
+slack at 800 ps than at 941 ps. A fix that fits at 941 ps can therefore miss
+at 800 ps. More clusters would shorten the distance only by breaking the 2%,
+so the plan accepts the shorter reach, and ``make spare-reach`` counts the
+endpoints too tight for one spare gate at each grade on the final layout
+(run record of release 3.0).
 
 Slice port budgets
 ------------------

@@ -215,6 +215,15 @@ $(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_DIR)/sources.stamp flow/$(TOP)/handoff_sd
 	  { tail -n 20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
 	@test -s $@
 
+# the 1.25 GHz grade's constraints of func and bist; shift is the same at both grades
+$(HANDOFF_DIR)/$(TOP)_1g25.%.sdc: $(HANDOFF_DIR)/sources.stamp flow/$(TOP)/handoff_sdc.tcl $(TOP_SDC)
+	@echo $* constraints of $(TOP) at 800 ps
+	@$(TOP_ENV) CORE_PERIOD_PS=800 CORNERS=slow HANDOFF_SOURCE=$(HANDOFF_TOP_ODB) HANDOFF_SPEF=$(HANDOFF_TOP_SPEF) \
+	  HANDOFF_MODE=$* HANDOFF_SDC=$@ \
+	  $(OPENROAD_RUN) -log $(HANDOFF_DIR)/sdc_1g25_$*.log flow/$(TOP)/handoff_sdc.tcl > /dev/null || \
+	  { tail -n 20 $(HANDOFF_DIR)/sdc_1g25_$*.log; exit 1; }
+	@test -s $@
+
 # Slice budgets from the flat design, one sta session per corner. The flat SPEF is taken as
 # check-flat-timing left it, and must be newer than both levels' parasitics.
 BUDGET_DIR = $(HANDOFF_DIR)/budget
@@ -238,6 +247,26 @@ $(HANDOFF_DIR)/$(SLICE).budget.sdc: $(BUDGET_DIR)/$(SLICE)_slow.txt $(BUDGET_DIR
 	cp $(BUDGET_DIR)/$(SLICE).budget.sdc $@
 
 $(HANDOFF_DIR)/$(SLICE).budget.slow.sdc $(HANDOFF_DIR)/$(SLICE).budget.fast.sdc: $(HANDOFF_DIR)/$(SLICE).budget.sdc
+
+# the same at 800 ps, where the outputs' required times move with the period
+$(BUDGET_DIR)/1g25/$(SLICE)_%.txt: $(HANDOFF_DIR)/sources.stamp flow/handoff/slice_budget.tcl flow/$(TOP)/flat_load.tcl \
+  constraints/$(TOP).func.sdc constraints/$(TOP).common.sdc
+	@mkdir -p $(@D)
+	@test $(FLAT_SPEF) -nt $(FLAT_TOP_SPEF) -a $(FLAT_SPEF) -nt $(FLAT_SLICE_SPEF) || \
+	  { echo "$(FLAT_SPEF) is older than the routed levels; make check-flat-timing merges it"; exit 1; }
+	@echo slice budget at the $* corner at 800 ps
+	@$(FLAT_ENV) CORE_PERIOD_PS=800 FLAT_CORNER=$* FLAT_MODE=func FLAT_LIBS="$(FLAT_LIBS_$*)" \
+	  BUDGET_TOP_SPEF=$(FLAT_TOP_SPEF) BUDGET_OUTPUT=$@.tmp \
+	  $(STA_RUN) flow/handoff/slice_budget.tcl > $(BUDGET_DIR)/1g25/$*.log 2>&1 || { tail -n 20 $(BUDGET_DIR)/1g25/$*.log; exit 1; }
+	@tail -n 1 $(BUDGET_DIR)/1g25/$*.log
+	@mv $@.tmp $@
+
+$(HANDOFF_DIR)/$(SLICE)_1g25.budget.sdc: $(BUDGET_DIR)/1g25/$(SLICE)_slow.txt $(BUDGET_DIR)/1g25/$(SLICE)_fast.txt flow/handoff/budget_sdc.tcl
+	tclsh flow/handoff/budget_sdc.tcl $(BUDGET_DIR)/1g25/$(SLICE)_slow.txt $(BUDGET_DIR)/1g25/$(SLICE)_fast.txt $(BUDGET_DIR)/1g25/$(SLICE)_1g25.budget
+	cp $(addprefix $(BUDGET_DIR)/1g25/$(SLICE)_1g25.budget,.slow.sdc .fast.sdc .txt) $(HANDOFF_DIR)/
+	cp $(BUDGET_DIR)/1g25/$(SLICE)_1g25.budget.sdc $@
+
+$(HANDOFF_DIR)/$(SLICE)_1g25.budget.slow.sdc $(HANDOFF_DIR)/$(SLICE)_1g25.budget.fast.sdc: $(HANDOFF_DIR)/$(SLICE)_1g25.budget.sdc
 	@test -f $@
 
 # Each level's clock range must hold what the top delivers with its sign-off constraints.
@@ -337,9 +366,11 @@ HANDOFF_VIEWS := $(foreach level,$(TOP) $(SLICE),$(addprefix $(HANDOFF_DIR)/$(le
     $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,$(HANDOFF_SIDES),$(HANDOFF_DIR)/$(level)_$(corner)_$(side).lib))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(SLICE)_$(corner).lib) \
   $(foreach mode,func bist shift,$(HANDOFF_DIR)/$(TOP).$(mode).sdc) \
-  $(foreach budget,budget budget.slow budget.fast,$(HANDOFF_DIR)/$(SLICE).$(budget).sdc)
+  $(foreach budget,budget budget.slow budget.fast,$(HANDOFF_DIR)/$(SLICE).$(budget).sdc) \
+  $(foreach mode,func bist,$(HANDOFF_DIR)/$(TOP)_1g25.$(mode).sdc) \
+  $(foreach budget,budget budget.slow budget.fast,$(HANDOFF_DIR)/$(SLICE)_1g25.$(budget).sdc)
 
 # the chain description comes from the scan flow
 handoff-views: $(HANDOFF_VIEWS) handoff-chains handoff-compare
 	@test -s $(HANDOFF_DIR)/$(TOP).chains || { echo "no chain description at $(HANDOFF_DIR)/$(TOP).chains"; exit 1; }
-	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS)) $(SLICE).budget.txt $(TOP).chains
+	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS)) $(SLICE).budget.txt $(SLICE)_1g25.budget.txt $(TOP).chains

@@ -53,6 +53,7 @@ SLICE_SETUP_MARGIN := 30
 SLICE_HOLD_MARGIN := 15
 
 # ECO after routing, in ps
+SLICE_ECO_SETUP_MARGIN := 10
 SLICE_ECO_HOLD_MARGIN := 10
 SLICE_ECO_SLEW_MARGIN := 10
 
@@ -215,11 +216,11 @@ $(SLICE_DIR)/7_route.odb: $(SLICE_DIR)/route.stamp | $(SLICE_DIR)/logs $(SLICE_D
 # ECO on the routed database: port and long nets repaired for slew with extracted parasitics,
 # the last hold misses mended with delay cells, and the changed nets routed again
 $(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/7_route.odb FORCE
-	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/eco.tcl,$(SLICE_ECO_HOLD_MARGIN) $(SLICE_ECO_SLEW_MARGIN) $(ECO_HOLD_DELAY_CELLS) $(SLICE_FILL_CELLS) $(FLOW_PERIOD))
+	$(call hash_stamp,$@,$< $(SLICE_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/eco.tcl,$(SLICE_ECO_SETUP_MARGIN) $(SLICE_ECO_HOLD_MARGIN) $(SLICE_ECO_SLEW_MARGIN) $(ECO_HOLD_DELAY_CELLS) $(SLICE_FILL_CELLS) $(FLOW_PERIOD))
 
 $(SLICE_DIR)/7_1_eco.odb: $(SLICE_DIR)/eco.stamp | $(SLICE_DIR)/logs $(SLICE_DIR)/reports
 	@echo ECO of $(SLICE)
-	@$(SLICE_ROUTE_ENV) CORNERS="slow fast" ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
+	@$(SLICE_ROUTE_ENV) CORNERS="slow fast" ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
 	  HOLD_DELAY_CELLS="$(ECO_HOLD_DELAY_CELLS)" FILL_CELLS="$(SLICE_FILL_CELLS)" \
 	  $(OPENROAD_RUN) -log $(SLICE_DIR)/logs/7_1_eco.log flow/scripts/eco.tcl
 	@grep -E '^(7_1_eco_before (slow|fast):|eco:)' $(SLICE_DIR)/logs/7_1_eco.log

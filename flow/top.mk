@@ -60,6 +60,7 @@ TOP_HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75
 TOP_HOLD_BUFFER_PERCENT := 60
 
 # ECO after routing, in ps
+TOP_ECO_SETUP_MARGIN := 10
 TOP_ECO_HOLD_MARGIN := 15
 TOP_ECO_SLEW_MARGIN := 25
 
@@ -231,11 +232,11 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/route.stamp | $(TOP_DIR)/logs $(TOP_DIR)/repo
 # ECO on the routed database: port and long nets repaired for slew with extracted parasitics,
 # the last hold misses mended with delay cells, and the changed nets routed again
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/7_route.odb FORCE
-	$(call hash_stamp,$@,$< $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/eco.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(ECO_HOLD_DELAY_CELLS) $(TOP_FILL_CELLS) $(FLOW_PERIOD))
+	$(call hash_stamp,$@,$< $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/eco.tcl,$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(ECO_HOLD_DELAY_CELLS) $(TOP_FILL_CELLS) $(FLOW_PERIOD))
 
 $(TOP_DIR)/7_1_eco.odb: $(TOP_DIR)/eco.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo ECO of $(TOP)
-	@$(TOP_ENV) CORNERS="slow fast" ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	@$(TOP_ENV) CORNERS="slow fast" ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 	  HOLD_DELAY_CELLS="$(ECO_HOLD_DELAY_CELLS)" FILL_CELLS="$(TOP_FILL_CELLS)" \
 	  $(OPENROAD_RUN) -log $(TOP_DIR)/logs/7_1_eco.log flow/scripts/eco.tcl
 	@grep -E '^(7_1_eco_before (slow|fast):|eco:)' $(TOP_DIR)/logs/7_1_eco.log

@@ -15,6 +15,15 @@ input_ns = [0.0, 0.420]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
+# The register port's requests take 340 ps: the slice decodes their address into every counter
+# in the cycle that they arrive, and the top drives them from its registers over one net.
+[[timing.port]]
+name = ["sreg_req", "sreg_we", "sreg_addr*", "sreg_wdata*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.340]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
 # Each side of a spine crossing takes half of what the 30 ps setup uncertainty leaves of the
 # period, (800 - 30) / 2 = 385 ps, where the 941 ps grade gives 470 ps.
 [[timing.port]]

@@ -41,10 +41,13 @@ foreach net [$block getNets] {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# slew and capacitance of the routed nets, the port nets among them, then hold with the
-# delay cells that synthesis may not use
+# slew and capacitance of the routed nets, the port nets among them, setup on the extracted
+# parasitics, then hold with the delay cells that synthesis may not use
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+# Setup is mended by sizing and threshold alone. New buffers would need trees from the
+# global routes, which the routed nets no longer match (RSZ-0074).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_flow_dont_use
