@@ -3,18 +3,23 @@ Monrovia-FIC integration notes
 
 Monrovia-FIC is the cell integrity and misordering checker of the line card's
 fabric interface. It is delivered as one hard block, ``fic_top``, built in
-ASAP7 for a 1.0625 GHz core clock (941 ps). It contains four hardened
-partitions of ``fic_slice`` (``u_slice0`` to ``u_slice3``), each serving four
-fabric links. The block taps the sixteen links on their way into the
-reassembly buffer, returns one verdict for every cell to the reassembly
-buffer, and drives the spray mask of the sprayer. Ports, registers and the
-rules seen at them are given in the interface manual, and the test pins in
-the test interface manual. This manual covers what the chip needs to place,
-connect, clock, time, reset and power the block.
+ASAP7 and released in two speed grades, with a core clock of 1.0625 GHz
+(941 ps) or 1.25 GHz (800 ps). Both grades share one layout, which the flow
+builds for 800 ps, so the netlists, DEF, GDS and timing views are the same.
+Only the constraints of ``func`` and ``bist``, the slice budget and the
+sign-off configuration differ between them (specification, section Speed
+grades). The block contains four hardened partitions of ``fic_slice``
+(``u_slice0`` to ``u_slice3``), each serving four fabric links. It taps the
+sixteen links on their way into the reassembly buffer, returns one verdict
+for every cell to the reassembly buffer, and drives the spray mask of the
+sprayer. Ports, registers and the rules seen at them are given in the
+interface manual, and the test pins in the test interface manual. This
+manual covers what the chip needs to place, connect, clock, time, reset and
+power the block.
 
 Unless a figure names another run, it was measured in the closure run, in
 which ``make signoff`` built top run T18 on the views of slice run 13 from a
-clean checkout.
+clean checkout, at 941 ps.
 
 Connection
 ----------
@@ -67,9 +72,11 @@ Port budgets
 ~~~~~~~~~~~~
 
 The constraints give each port group the delays below, as maximum input
-and output delays. Every minimum delay is 0 ps. A port that is held by case
-analysis in a mode is not timed in that mode. In ``shift`` the functional
-ports keep their ``func`` delays against the 5.0 ns period.
+and output delays. The delays are the same at both grades, except on
+``scan_in`` and ``scan_out`` in ``func`` and ``bist``. Every minimum delay is
+0 ps. A port that is held by case analysis in a mode is not timed in that
+mode. In ``shift`` the functional ports keep their ``func`` delays against
+the 5.0 ns period, which is the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +84,8 @@ ports keep their ``func`` delays against the 5.0 ns period.
 
    * - Ports
      - Dir
-     - ``func`` (941 ps)
-     - ``bist`` (941 ps)
+     - ``func``
+     - ``bist``
      - ``shift`` (5.0 ns)
    * - ``lnk_valid``, ``lnk_sop``, ``lnk_data``, ``lnk_tag_clear``
      - in
@@ -127,13 +134,13 @@ ports keep their ``func`` delays against the 5.0 ns period.
      - case 1
    * - ``scan_in``
      - in
-     - 376.4 ps
-     - 376.4 ps
+     - 376.4 ps at 941 ps, 320 ps at 800 ps
+     - 376.4 ps at 941 ps, 320 ps at 800 ps
      - 2,000 ps
    * - ``scan_out``
      - out
-     - 376.4 ps
-     - 376.4 ps
+     - 376.4 ps at 941 ps, 320 ps at 800 ps
+     - 376.4 ps at 941 ps, 320 ps at 800 ps
      - 2,000 ps
    * - ``rst_n``
      - in
@@ -143,10 +150,11 @@ ports keep their ``func`` delays against the 5.0 ns period.
 
 The link, verdict, spray mask and register port budgets in ``func`` and
 ``bist`` are the specification's, and sign-off holds the constraints to them.
-The test pin budgets and those of ``shift`` are the block's own. The scan
-pins take 40% of the period at either end. ``rst_n`` is not timed against
-``clk``. Its path from the pin to the first stage of the reset synchronizer
-is bounded to 400 ps inside the block and has no hold check.
+They stay in picoseconds at both grades, because the neighbours' wires and
+flops set them. The test pin budgets and those of ``shift`` are the block's
+own. The scan pins take 40% of the period at either end. ``rst_n`` is not
+timed against ``clk``. Its path from the pin to the first stage of the reset
+synchronizer is bounded to 400 ps inside the block and has no hold check.
 
 Every budget counts from the mean clock arrival at the block's registers.
 The constraints take as reference the clock pin of the register nearest that
@@ -167,9 +175,10 @@ Clock
 
 ``clk`` enters at the north edge in the channel between ``u_slice0`` and
 ``u_slice1`` and runs down that channel to the root buffer at the centre of
-the spine. It must run at no more than 1.0625 GHz in ``func`` and ``bist``
-and no more than 200 MHz in ``shift``. The block has no clock gates and no
-other clock.
+the spine. In ``func`` and ``bist`` it must run at no more than the
+frequency of the grade, 1.0625 GHz or 1.25 GHz, and in ``shift`` at no more
+than 200 MHz at either grade. The block has no clock gates and no other
+clock.
 
 The block's own tree reaches every register and macro clock pin of both
 levels as below, measured flat on the extracted layout with the late
@@ -208,7 +217,8 @@ The top's own registers have a mean of 321.7 ps at the slow corner and
 179.8 ps at the fast corner. The sign-off of top run T18 passed every clock
 check. Its worst clock-pin slew was 27.5 ps at the typical corner against
 60 ps, and the skew between the port registers was 5.1 ps at the slow corner
-against the 47.05 ps (5% of the period) allowed by sign-off.
+against the 47.05 ps (5% of the period) allowed by sign-off. The clock
+figures of the 800 ps grade are in the run record of release 3.0.
 
 The reassembly buffer and the sprayer latch ``vrd_*`` and ``spray_mask``, and
 the link sources, the register bus master and the test controller exchange
@@ -279,7 +289,8 @@ signal, so the reassembly buffer must take ``vrd_*`` in every cycle in which
 ``vrd_valid`` is high. Without contention a verdict is on the pins 10 cycles
 after the last beat of its cell, and a mask bit that it clears is low 11
 cycles after that beat, against bounds of 11 and 13 cycles (bench run
-``+test=latency`` in the sign-off of top run T18). When cells meet at the
+``+test=latency`` in the sign-off of top run T18). The latencies are counted
+in cycles and are the same at both grades. When cells meet at the
 merges a verdict can come later. A descriptor that finds its queue full is
 dropped, and its cell gets no verdict, which the reassembly buffer sees as a
 skipped tag. ``spray_mask`` is driven straight from a register placed beside
@@ -522,8 +533,8 @@ One source point per bump concentrates the current enough to break the top's
 share at this power density.
 
 The static IR limit is 3% of the supply on each rail. Because the drops of
-the two levels add, it is shared as 1.0% in the slice and 2.0% in the top.
-Millivolts are at the typical corner (0.7 V).
+the two levels add, it is shared as 1.0% in the slice and 2.0% in the top
+at both grades. Millivolts are at the typical corner (0.7 V).
 
 .. list-table::
    :header-rows: 1
@@ -562,8 +573,11 @@ and the worst VSS node lies over ``u_slice0`` (54.6, 213.8 um).
 
 The block draws about 2.7 W/mm2 over its 0.0612 mm2. Both macros have a
 typical view only, and the activity comes from a simulation without cell
-delays, so these figures are estimates. The IR analysis takes 2.5 mW for
-each ``fakeram_256x64`` and 3.5 mW for each ``fakeregfile_128x64``.
+delays, so these figures are estimates. Macro power scales with the clock,
+so the IR analysis takes 2.5 mW for each ``fakeram_256x64`` and 3.5 mW for
+each ``fakeregfile_128x64`` at 941 ps, and 2.95 and 4.12 mW at 800 ps. The
+power and IR figures of the 800 ps grade are in the run record of release
+3.0.
 
 Hand-off views
 --------------
@@ -612,15 +626,27 @@ fails the target. Each file is a make target of its own, for example
      - ``fic_top.spef``, ``fic_slice.spef``
      - ``8_final.spef``, for both corners
    * - SDC
-     - ``fic_top.func.sdc``, ``fic_top.bist.sdc``, ``fic_top.shift.sdc``
-     - each mode's constraints, written as plain SDC from ``8_final.odb``
+     - ``fic_top.func.sdc``, ``fic_top.bist.sdc``, ``fic_top.shift.sdc``,
+       and ``fic_top_1g25.func.sdc`` and ``fic_top_1g25.bist.sdc`` for the
+       800 ps grade
+     - each mode's constraints, written as plain SDC from ``8_final.odb``,
+       with ``CORE_PERIOD_PS`` at 800 for the ``_1g25`` files
    * - Slice budget
      - ``fic_slice.budget.slow.sdc``, ``fic_slice.budget.fast.sdc``,
-       ``fic_slice.budget.sdc``, ``fic_slice.budget.txt``
+       ``fic_slice.budget.sdc``, ``fic_slice.budget.txt``, and the same
+       four files named ``fic_slice_1g25.budget`` for the 800 ps grade
      - flat timing of both routed netlists and the merged SPEF, in ``func``
+       at 941 ps and at 800 ps
    * - Scan chains
      - ``fic_top.chains``
      - ``make handoff-chains``, from both routed netlists
+
+Only the SDC of ``func`` and ``bist`` and the slice budget differ between
+the grades, and the files of the 800 ps grade carry ``_1g25`` in their
+names. ``fic_top.shift.sdc`` serves both grades, because ``shift`` runs at
+5.0 ns in both. Every other view comes from the one layout and serves both
+grades. This holds for the Liberty views too, because a timing view holds
+arcs that do not depend on the period.
 
 The netlist without scan is the synthesized netlist, before the flow replaces
 its flops with scan flops at placement. It has no chains (``scan_out`` is tied
@@ -817,7 +843,9 @@ clock transition. They carry its latest clock to output at every corner,
 together with the same pin limits, and setup and hold at ``bist_en``, whose
 case analysis is lifted there as in every flow stage. The slice views in
 ``build/handoff/slice_views/`` (``make handoff-slice-views``) are those with
-which the top's views are written and the top is signed off.
+which the top's views are written. The top's sign-off at both grades reads
+``fic_slice_slow.lib``, ``fic_slice_fast.lib`` and ``fic_slice_typical.lib``
+from that folder.
 
 ``make handoff-compare`` times the early and late views of each corner
 together, as the one cell of a wrapper, and the level as its routed netlist
@@ -908,9 +936,10 @@ Slice budget
 ~~~~~~~~~~~~
 
 The slice budget gives the boundary of ``fic_slice`` as the top delivers it in
-``func``, at every slice pin and worst over the four slices: input and output
-delays, the source latency and transition of the clock at ``clk``, the
-transition at each input and the load on each output. The delays exclude
+``func``, at every slice pin and worst over the four slices. It is written
+for each grade from flat timing at that grade's period, and holds input and
+output delays, the source latency and transition of the clock at ``clk``,
+the transition at each input and the load on each output. The delays exclude
 clock uncertainty, which the slice's own constraints add. Maximum input
 delays count from the late clock arrival at the slice's clock pin and minimum
 input delays from the early one, and output delays the other way round. The
@@ -922,12 +951,14 @@ slice times its port with the whole top load lumped on it. That load is the
 top's extracted wire plus the pin capacitance that it drives.
 
 ``fic_slice.budget.slow.sdc`` and ``fic_slice.budget.fast.sdc`` hold each
-corner's budget. ``fic_slice.budget.sdc`` takes the worse of the two for a
-flow that times both corners with one file, which makes it pessimistic for
-hold. ``fic_slice.budget.txt`` gives the clock at each slice's clock pin and
-every port group at each corner, with the delays also counted from the
-slice's mean register arrival, the reference of the slice's own
-constraints. ``bist`` and ``shift`` are not budgeted.
+corner's budget at 941 ps. ``fic_slice.budget.sdc`` takes the worse of the
+two for a flow that times both corners with one file, which makes it
+pessimistic for hold. ``fic_slice.budget.txt`` gives the clock at each
+slice's clock pin and every port group at each corner, with the delays also
+counted from the slice's mean register arrival, the reference of the slice's
+own constraints. The four ``fic_slice_1g25.budget`` files do likewise at
+800 ps. ``bist`` and ``shift`` are not budgeted. The slice's own port
+budgets at each grade are given in `Partition abstracts and budgets`_.
 
 .. list-table::
    :header-rows: 1
@@ -954,6 +985,9 @@ constraints. ``bist`` and ``shift`` are not budgeted.
    * - output load
      - 0.8 to 26.0 fF
      - 0.9 to 26.1 fF
+
+The slice budget figures of the 800 ps grade are in the run record of
+release 3.0.
 
 Views as read
 ~~~~~~~~~~~~~
@@ -1024,10 +1058,8 @@ Partition abstracts and budgets
 The four slices are one abstract. ``u_slice0`` and ``u_slice1`` are placed R0
 in the north row, and ``u_slice2`` and ``u_slice3`` are placed MX in the south
 row, so that the link edge of every slice faces the die edge. Every crossing
-between a slice and the top runs from register to register. The port budgets
-of the slice are given in the specification, section Slice port budgets, and
-are what the slice Liberty views are built against. What the top delivers at
-the slice pins is given in `Slice budget`_.
+between a slice and the top runs from register to register. What the top
+delivers at the slice pins is given in `Slice budget`_.
 
 .. list-table::
    :header-rows: 1
@@ -1060,17 +1092,68 @@ Flat insertion delay over both levels is held within 595 ps and skew within
 file clock pins are delayed to the slices' mean register arrival, which the
 top's tree takes from the slice abstract.
 
+The slice's port budgets depend on the grade, as the specification derives
+them in sections Slice port budgets and Speed grades, and the slice is signed
+off against those of each grade. At 800 ps the register port's requests get
+less than the other spine inputs, because the slice decodes their address
+into every counter in the cycle that they arrive. Flat timing judges the
+whole crossing at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 22 22
+
+   * - Slice ports
+     - Dir
+     - 941 ps
+     - 800 ps
+   * - ``lnk_valid``, ``lnk_sop``, ``lnk_data``
+     - in
+     - 420 ps
+     - 420 ps
+   * - ``sreg_req``, ``sreg_we``, ``sreg_addr``, ``sreg_wdata``
+     - in
+     - 470 ps
+     - 340 ps
+   * - ``tag_clear``, ``rst_n``, ``dsc_ready``, ``res_*``, ``bist_en``,
+       ``bist_start``
+     - in
+     - 470 ps
+     - 385 ps
+   * - ``dsc_valid``, ``dsc_link``, ``dsc_tag``, ``dsc_src``, ``dsc_seq``,
+       ``dsc_stat``, ``sreg_ack``, ``sreg_rdata``, ``bist_done``,
+       ``bist_fail``
+     - out
+     - 470 ps
+     - 385 ps
+   * - ``scan_in``, ``scan_out`` in ``func`` and ``bist``
+     - in, out
+     - 470 ps
+     - 385 ps
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - in, out
+     - 1,000 ps
+     - 1,000 ps
+
 Status
 ------
 
-Release 2.0 is a new layout of both levels, rebuilt by the flow from the
-RTL, testbench and constraints of release 1.2, with spare cells, slice inputs
-held by the top's own repair, the clock wiring rule and early and late
-timing views. It has no ECO. Its release run (``make signoff`` from a clean
-checkout of the release commit) gives the sign-off verdict of each level and
-of every project check, and its figures are those of the README's table of
-targets and of the release 2.0 record. Releases 1.1 and 1.2 keep the layout
-of top runs T18 and T19, buildable from their commit.
+Release 3.0 is a new layout of both levels, built by the flow for 800 ps,
+and serves both speed grades (specification, section Speed grades). In its
+release run, ``make signoff`` runs the sign-off of each level at 941 ps
+under the configurations ``fic_slice`` and ``fic_top`` and at 800 ps under
+``fic_slice_1g25`` and ``fic_top_1g25``, and flat timing at both grades.
+The figures of that run are in the run record of release 3.0.
+
+Release 2.0 is a layout of both levels for 941 ps alone, rebuilt by the
+flow from the RTL, testbench and constraints of release 1.2, with spare
+cells, slice inputs held by the top's own repair, the clock wiring rule and
+early and late timing views. It has no ECO. Its release run (``make
+signoff`` from a clean checkout of the release commit) gives the sign-off
+verdict of each level and of every project check, and its figures are those
+of the README's table of targets and of the release 2.0 record. Releases 1.1
+and 1.2 keep the layout of top runs T18 and T19, buildable from their
+commit.
 
 One item stays open in ``signoff/pending``. The checkers that the testbench
 binds into the RTL run outside the sign-off command, which refuses a bench

@@ -4,9 +4,10 @@ Monrovia-FIC test interface
 Monrovia-FIC is tested through memory BIST and full scan, both driven from
 pins on the west edge of ``fic_top`` within the height of the spine. Each of
 the 20 SRAM macros has its own March C- engine behind its wrapper, and all 20
-run together at speed on ``clk``. Every flop of both levels is an ASAP7
-``SDFHx1`` scan flop, 16,317 in all, on 72 chains that the flow stitches in
-the layout. The block has one clock and no clock gates, so the same ``clk``
+run together at speed on ``clk``, at the core clock period of the grade
+(941 ps, or 800 ps in the 1.25 GHz grade). Every flop of both levels is an
+ASAP7 ``SDFHx1`` scan flop, 16,317 in all, on 72 chains that the flow
+stitches in the layout. The block has one clock and no clock gates, so the same ``clk``
 pin shifts, captures and runs the BIST. The modes are selected by
 ``scan_en`` and ``bist_en`` as given in the specification, section Modes.
 
@@ -14,8 +15,9 @@ The figures in this manual come from the routed layouts of top run T15 and of
 slice run 10, which is the slice that run T15 was built on. The chain file of
 the closure run (top run T18 and slice run 13, release 1.0) gives the same
 72 chains with the same lengths and polarities, and its bench gave the same
-BIST cycle count. Instance paths
-are those of the routed netlists, with ``/`` at the slice boundary.
+BIST cycle count. These runs are at 941 ps, and the timing figures of the
+800 ps grade are in the run record of release 3.0. Instance paths are those
+of the routed netlists, with ``/`` at the slice boundary.
 
 Test pins
 ---------
@@ -85,9 +87,9 @@ The other pins must be held as below while a test runs.
      - Scan shift
      - Scan capture
    * - ``clk``
-     - period of 941 ps or more
+     - period of the grade (941 or 800 ps) or more
      - period of 5.0 ns or more
-     - one pulse, or two 941 ps apart
+     - one pulse, or two pulses one period of the grade apart
    * - ``rst_n``
      - high, because a reset ends the run
      - any
@@ -117,15 +119,16 @@ Timing
 
 The test pins are timed like every other port, against the mean clock
 arrival at the block's registers (integration notes, section Connection).
-Every minimum delay is 0 ps.
+The budgets are the same at both grades, except those of ``scan_in`` and
+``scan_out`` in ``func`` and ``bist``. Every minimum delay is 0 ps.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Pins
-     - ``func`` (941 ps)
-     - ``bist`` (941 ps)
+     - ``func``
+     - ``bist``
      - ``shift`` (5.0 ns)
    * - ``bist_en``, ``bist_start`` (input delay)
      - 470 ps
@@ -136,21 +139,21 @@ Every minimum delay is 0 ps.
      - 470 ps
      - 470 ps
    * - ``scan_in`` (input delay)
-     - 376.4 ps
-     - 376.4 ps
+     - 376.4 ps at 941 ps, 320 ps at 800 ps
+     - 376.4 ps at 941 ps, 320 ps at 800 ps
      - 2,000 ps
    * - ``scan_out`` (output delay)
-     - 376.4 ps
-     - 376.4 ps
+     - 376.4 ps at 941 ps, 320 ps at 800 ps
+     - 376.4 ps at 941 ps, 320 ps at 800 ps
      - 2,000 ps
    * - ``scan_en``
      - not timed
      - not timed
      - not timed
 
-The scan budgets are 40% of the period at either end. At 200 MHz a
-``scan_in`` bit may change from 0 to 2.0 ns after a rising edge and must then
-hold until the next one. ``scan_out`` is stable from 3.0 ns after a rising
+The scan budgets are 40% of the period at either end. Shift runs at
+200 MHz at both grades, and there a ``scan_in`` bit may change from 0 to
+2.0 ns after a rising edge and must then hold until the next one. ``scan_out`` is stable from 3.0 ns after a rising
 edge until the next rising edge, which is the window in which the tester
 strobes it. The sign-off run of top run T15 met these budgets in every mode.
 In ``shift`` the scan outputs had 2,476 ps of setup slack at SS
@@ -168,8 +171,9 @@ runs T15 and 10 put its latest SE pin 2,148 ps after the port at SS
 buffers, 13 of them in a chain inside the slice.
 
 Capture with ``scan_en`` low is timed by ``func``, so a transition pattern
-can launch and capture with two pulses of ``clk`` 941 ps apart. Launch on
-shift cannot be used, because ``scan_en`` is not timed.
+can launch and capture with two pulses of ``clk`` one period of the grade
+apart (941 or 800 ps). Launch on shift cannot be used, because ``scan_en``
+is not timed.
 
 Memory BIST
 -----------
@@ -178,7 +182,8 @@ The engines, their March C- elements and their cycle count are described in
 the specification, section Memory BIST. A run takes 5,128 cycles from the
 first cycle in which ``bist_start`` is high to the first cycle in which
 ``bist_done`` is high (the bench run +test=bist, top run T15 sign-off),
-against a bound of 8,000. A test controller runs it as follows:
+against a bound of 8,000. The count is the same at both grades. A test
+controller runs it as follows:
 
 1. Hold ``scan_en`` low. Hold ``rst_n`` low for at least 320 cycles with
    ``clk`` running (interface manual, section Reset), then release it.
@@ -372,8 +377,8 @@ Shift and capture
    previous pattern leaves on ``scan_out`` in the same cycles.
 3. Stop ``clk`` and lower ``scan_en``. Apply the pattern's values on the
    functional inputs.
-4. Capture with one rising edge of ``clk``, or with two rising edges 941 ps
-   apart for an at-speed pattern.
+4. Capture with one rising edge of ``clk``, or with two rising edges one
+   period of the grade apart (941 or 800 ps) for an at-speed pattern.
 5. Stop ``clk``, raise ``scan_en``, and continue at step 2 with the next
    pattern.
 6. After the last response, lower ``scan_en`` and apply a full reset before

@@ -53,8 +53,10 @@ step flow-slice make THREADS="$threads" ci-slice
 step spares-slice make check-spares-slice SPARES_SLICE_ODB=build/fic_slice/4_1_spares.odb
 step spares-slice-fails-on-bad-input make check-spares-fault SPARES_SLICE_ODB=build/fic_slice/4_1_spares.odb
 step early-slice signoff_step build/ci/early_slice.log signoff/fic_slice.toml --early build/fic_slice/4_1_spares.odb --out build/ci/early_slice
+step early-slice-1g25 signoff_step build/ci/early_slice_1g25.log signoff/fic_slice_1g25.toml --early build/fic_slice/4_1_spares.odb --out build/ci/early_slice_1g25
 step synth-top make THREADS="$threads" synth-top
 step early-top signoff_step build/ci/early_top.log signoff/fic_top.toml --early build/fic_top/1_synth.v --out build/ci/early_top
+step early-top-1g25 signoff_step build/ci/early_top_1g25.log signoff/fic_top_1g25.toml --early build/fic_top/1_synth.v --out build/ci/early_top_1g25
 step floorplan-slice make check-floorplan
 step floorplan-slice-fails-on-bad-input make check-floorplan-fault
 
