@@ -242,7 +242,7 @@ $(SLICE_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(SC_LEFS) $(SLICE_REPAIR_LEFS) $(SLICE_MACRO_LEFS) --reference-dir $(SLICE_DIR)
 
-$(SLICE_DIR)/8_final.gds: $(SLICE_DIR)/8_final.def $(SLICE_DIR)/klayout.lyt | $(SLICE_DIR)/logs
+$(SLICE_DIR)/8_final.gds: $(SLICE_DIR)/8_final.def $(SLICE_DIR)/8_final.odb $(SLICE_DIR)/klayout.lyt | $(SLICE_DIR)/logs
 	@echo GDS of $(SLICE)
 	@GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=$(SLICE) -rd in_def=$< \
 	  -rd in_files="$(SLICE_GDS_FILES)" -rd seal_file= -rd out_file=$(@:.gds=.tmp.gds) \

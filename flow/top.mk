@@ -259,7 +259,7 @@ $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	  --lef-files $(TECH_LEF) $(SC_LEFS) $(TOP_REPAIR_LEFS) $(TOP_MACRO_LEF) $(TOP_SLICE_LEF) --reference-dir $(TOP_DIR)
 
 # The slice's GDS is taken as it stands and never rebuilt from here.
-$(TOP_DIR)/8_final.gds: $(TOP_DIR)/8_final.def $(TOP_DIR)/klayout.lyt | $(TOP_DIR)/logs
+$(TOP_DIR)/8_final.gds: $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.odb $(TOP_DIR)/klayout.lyt | $(TOP_DIR)/logs
 	@echo GDS of $(TOP)
 	@test -f $(TOP_SLICE_GDS) || { echo "no slice layout at $(TOP_SLICE_GDS)"; exit 1; }
 	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$< \
