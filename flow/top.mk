@@ -54,13 +54,15 @@ TOP_CTS_CLUSTER_DIAMETER := 15
 TOP_REPAIR_FLAVORS := $(SLICE_REPAIR_FLAVORS)
 TOP_REPAIR_LEFS := $(foreach vt,$(TOP_REPAIR_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 top_repair_libs = $(foreach VT_FLAVORS,$(TOP_REPAIR_FLAVORS),$(call stdcell_libs,$(1)))
-TOP_SETUP_MARGIN := 10
+# Flat timing reads the crossings into the slices 5 to 10 ps worse than the top's own timing
+# through the slice views (top run T23: +4.9 ps flat at 800 ps), so setup is repaired to 20 ps.
+TOP_SETUP_MARGIN := 20
 TOP_HOLD_MARGIN := 10
 TOP_HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 TOP_HOLD_BUFFER_PERCENT := 60
 
 # ECO after routing, in ps
-TOP_ECO_SETUP_MARGIN := 10
+TOP_ECO_SETUP_MARGIN := 20
 TOP_ECO_HOLD_MARGIN := 15
 TOP_ECO_SLEW_MARGIN := 25
 
