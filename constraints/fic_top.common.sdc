@@ -54,9 +54,10 @@ set_input_delay {*}$outside -min 0 $bist_inputs
 set_output_delay {*}$outside -max 470 $bist_outputs
 set_output_delay {*}$outside -min 0 $bist_outputs
 
-# Scan pins take 40% of the 941 ps period at either end in func and bist at both grades, because
-# the test controller's flops and wires do not change with the grade, and 2 ns at shift speed.
-set scan_budget [expr {$core_period == 5000 ? 2000 : 376.4}]
+# Scan pins take 30% of the period at either end in func and bist, in whole ps, where scan_en
+# holds shifting off and the chain ends carry no data that the test controller takes, and 2 ns
+# at shift speed.
+set scan_budget [expr {$core_period == 5000 ? 2000 : int(0.3 * $core_period)}]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

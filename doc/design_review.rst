@@ -477,8 +477,9 @@ recorded in the table of runs.
      - weakens a claim
      - The specification names the scan ports and the register file
        addresses in the classes and their fixes, and gives the link path as
-       measured (it passes with 56.7 ps to spare). The scan ports keep
-       376.4 ps in ``func`` and ``bist`` at 800 ps, after flat timing of top
-       run T23 missed ``scan_out[63]`` by 5.5 ps at 320 ps.
+       measured (it passes with 56.7 ps to spare). The scan ports take 30%
+       of the period in ``func`` and ``bist`` (282 ps and 240 ps) in place of
+       40%, after flat timing of top run T23 missed ``scan_out[63]`` by
+       5.5 ps at 320 ps.
      - ``fic_top_1g25`` sign-off
      - see the release 3.0 record

@@ -134,13 +134,13 @@ the 5.0 ns period, which is the same at both grades.
      - case 1
    * - ``scan_in``
      - in
-     - 376.4 ps at both grades
-     - 376.4 ps at both grades
+     - 282 ps at 941 ps, 240 ps at 800 ps
+     - 282 ps at 941 ps, 240 ps at 800 ps
      - 2,000 ps
    * - ``scan_out``
      - out
-     - 376.4 ps at both grades
-     - 376.4 ps at both grades
+     - 282 ps at 941 ps, 240 ps at 800 ps
+     - 282 ps at 941 ps, 240 ps at 800 ps
      - 2,000 ps
    * - ``rst_n``
      - in
@@ -152,9 +152,10 @@ The link, verdict, spray mask and register port budgets in ``func`` and
 ``bist`` are the specification's, and sign-off holds the constraints to them.
 They stay in picoseconds at both grades, because the neighbours' wires and
 flops set them. The test pin budgets and those of ``shift`` are the block's
-own. The scan pins take 376.4 ps at either end in ``func`` and ``bist`` at
-both grades (40% of 941 ps), because the test controller's flops and wires
-do not change with the grade. ``rst_n`` is not timed against ``clk``. Its path from the pin to the first stage of the reset
+own. The scan pins take 30% of the period at either end in ``func`` and
+``bist`` (282 ps at 941 ps, 240 ps at 800 ps), where ``scan_en`` holds
+shifting off and the chain ends carry no data that the test controller
+takes. ``rst_n`` is not timed against ``clk``. Its path from the pin to the first stage of the reset
 synchronizer is bounded to 400 ps inside the block and has no hold check.
 
 Every budget counts from the mean clock arrival at the block's registers.

@@ -803,8 +803,8 @@ Timing targets
    * - ``bist_en``, ``bist_start``, ``bist_done``, ``bist_fail``
      - 470 ps both ways, as for the register port
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 376.4 ps both ways in ``func`` and ``bist`` at both grades (40% of
-       941 ps), 2,000 ps in ``shift``
+     - 30% of the period both ways in ``func`` and ``bist`` (282 ps at
+       941 ps, 240 ps at 800 ps), 2,000 ps in ``shift``
    * - ``rst_n``
      - asynchronous, bounded by 400 ps to the first synchronizer flop, no
        hold check
@@ -920,10 +920,12 @@ Depth counts cell levels after the launching register.
      - SLVT and sizing on the address decode of the register port, SLVT
        output buffers and repeaters on the verdict, spray-mask and
        ``scan_out`` ports (18 ``scan_out`` and 2 ``scan_in`` endpoints).
-       The scan ports keep 376.4 ps in ``func`` and ``bist`` at 800 ps,
-       since the test controller does not change with the grade. At 40% of
-       800 ps, flat timing of top run T23 missed ``scan_out[63]`` by
-       5.5 ps, where the chain end crosses 190 um of the top.
+       The scan ports take 30% of the period in ``func`` and ``bist``,
+       where their chain ends carry no data that the test controller
+       takes. At 40% of 800 ps, flat timing of top run T23 missed
+       ``scan_out[63]`` by 5.5 ps, where the chain end crosses 190 um of
+       the top, and its own sign-off by 13.6 ps on the slice's late
+       view.
    * - register and port paths, slice
      - 143
      - -18.9 ps

@@ -139,20 +139,20 @@ The budgets are the same at both grades, except those of ``scan_in`` and
      - 470 ps
      - 470 ps
    * - ``scan_in`` (input delay)
-     - 376.4 ps at both grades
-     - 376.4 ps at both grades
+     - 282 ps at 941 ps, 240 ps at 800 ps
+     - 282 ps at 941 ps, 240 ps at 800 ps
      - 2,000 ps
    * - ``scan_out`` (output delay)
-     - 376.4 ps at both grades
-     - 376.4 ps at both grades
+     - 282 ps at 941 ps, 240 ps at 800 ps
+     - 282 ps at 941 ps, 240 ps at 800 ps
      - 2,000 ps
    * - ``scan_en``
      - not timed
      - not timed
      - not timed
 
-The scan budgets are 376.4 ps at either end in ``func`` and ``bist`` at both
-grades (40% of 941 ps) and 2,000 ps in ``shift``. Shift runs at
+The scan budgets are 30% of the period at either end in ``func`` and
+``bist`` (282 ps at 941 ps, 240 ps at 800 ps) and 2,000 ps in ``shift``. Shift runs at
 200 MHz at both grades, and there a ``scan_in`` bit may change from 0 to
 2.0 ns after a rising edge and must then hold until the next one. ``scan_out`` is stable from 3.0 ns after a rising
 edge until the next rising edge, which is the window in which the tester

@@ -116,8 +116,8 @@ output_ns = [0.0, 0.470]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.3764]
-output_ns = [0.0, 0.3764]
+input_ns = [0.0, 0.282]
+output_ns = [0.0, 0.282]
 
 [[timing.port]]
 name = ["scan_*"]

@@ -117,13 +117,12 @@ name = ["bist_*"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
-# scan ports keep the 941 ps grade's 376.4 ps in func and bist, since the test controller's
-# flops and wires do not change with the grade
+# scan ports take 30% of the period in func and bist
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.3764]
-output_ns = [0.0, 0.3764]
+input_ns = [0.0, 0.240]
+output_ns = [0.0, 0.240]
 
 [[timing.port]]
 name = ["scan_*"]
