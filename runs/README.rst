@@ -381,6 +381,56 @@ means little before the clock tree is built.
      - 0
      - see record
      - `release_2_0.rst`_
+   * - 16
+     - ``fic_slice``
+     - GDS at 800 ps, first plan (flow timing)
+     - -9.4
+     - -100.9
+     - 9.7
+     - 0
+     - not run
+     - not recorded
+     - `release_3_0.rst`_
+   * - T22
+     - ``fic_top``
+     - detailed route at 800 ps, on run 16's views (flow timing)
+     - 7.4
+     - 0
+     - 2.2
+     - 0
+     - not run
+     - 49,301 (81%)
+     - `release_3_0.rst`_
+   * - 17
+     - ``fic_slice``
+     - GDS, sign-off PASS at 800 and 941 ps
+     - 25.5 (800 ps), 36.5 (941 ps)
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - 6,335 (60.0%), 55 of it spares
+     - `release_3_0.rst`_
+   * - T23
+     - ``fic_top``
+     - GDS at 800 ps, flat setup -5.5 ps on ``scan_out`` (flow timing)
+     - 4.6
+     - 0
+     - 14.4
+     - 0
+     - not run
+     - 49,391 (81%)
+     - `release_3_0.rst`_
+   * - T24
+     - ``fic_top``
+     - GDS, sign-off PASS at 941 ps, FAIL at 800 ps (release run of release 3.0)
+     - 108.9 (941 ps), -5.9 (800 ps)
+     - -7.5 (800 ps)
+     - 7.4
+     - 0
+     - 0
+     - 49,387 (81%)
+     - `release_3_0.rst`_
 
 Area counts cells, taps and macros, with the utilization of the core in
 parentheses. Runs 1 and 2 used the RTL before the counter unit took a result
@@ -449,8 +499,8 @@ their utilization is taken over a larger core.
 
 T14 gives its figures from the final database with extracted parasitics, read
 in one session for both corners, and its DRC count is that of the router.
-The pictures ``fic_top_route.png`` and ``fic_slice_route.png`` show runs T21
-and 15 (``make top-route-image``, ``make slice-route-image``), and
+The pictures ``fic_top_route.png`` and ``fic_slice_route.png`` show runs T24
+and 17 (``make top-route-image``, ``make slice-route-image``), and
 ``fic_top_spares.png`` and ``fic_slice_spares.png`` their spare clusters,
 numbered (``make top-spares-image``, ``make slice-spares-image``).
 
@@ -488,6 +538,17 @@ runs are those of sign-off, and the area of run 15 that of its final
 database, spare cells included.
 
 .. _release_2_0.rst: release_2_0.rst
+
+Slice runs 16 and 17 and top runs T22 to T24 are the layout of release 3.0,
+built for 800 ps and signed off at 800 and 941 ps (`release_3_0.rst`_). Run
+16 and T22 followed the first plan. Run 17 and T23 carry the register port's
+340 ps budget, the top's SLVT repair and the ECO stage's setup repair. T23
+missed on the top's scan ports at 800 ps. T24 is the top of the release run,
+``make signoff`` from a clean checkout, which rebuilt run 17 byte for byte.
+WNS, TNS and hold of runs 16, T22 and T23 are the flow's own timing at
+800 ps, and those of 17 and T24 sign-off's.
+
+.. _release_3_0.rst: release_3_0.rst
 
 The reset sweeps of the testbench (``make bench-long``) are recorded in
 `bench_long.rst`_.
