@@ -436,7 +436,7 @@ recorded in the table of runs.
      - The register port's requests take a 340 ps budget at 800 ps, so the
        slice's own part is 430 ps (specification, section Speed grades).
      - ``fic_slice_1g25`` sign-off and ``make check-flat-timing-1g25``
-     - see the release 3.0 record
+     - passes, setup +25.5 ps at 800 ps (slice run 17)
    * - 37
      - The crossing from ``u_regs.addr_q[3]`` to ``u_slice1/sreg_addr[3]``
        spends 474 ps in the top, one net of RVT buffers with a ``BUFx2`` at
@@ -448,7 +448,9 @@ recorded in the table of runs.
        the crossing to about 272 ps after the mean arrival. The 941 ps grade
        keeps release 2.0's 470 ps, stated as such.
      - ``fic_top_1g25`` sign-off and ``make check-flat-timing-1g25``
-     - see the release 3.0 record
+     - open: flat passes at +10.5 ps, but the top's sign-off through the
+       slice's late view misses by 5.9 ps on two ``sreg_wdata`` crossings
+       (top run T24, ``signoff/pending``)
    * - 38
      - With 141 ps less slack on every path at 800 ps, endpoints too tight for
        one spare gate (30 ps and 1.8 ps a um) rise from 119 to 878 of 7,560
@@ -457,7 +459,8 @@ recorded in the table of runs.
      - The specification states the shorter reach (section Spare cells at
        800 ps). More clusters would break the 2% share.
      - ``make spare-reach`` at both grades
-     - stated
+     - stated; 169 of 7,745 slice and 1,285 of 5,443 top endpoints at
+       800 ps (39 and 0 at 941 ps) on runs 17 and T24
    * - 39
      - The plan's logic power at 800 ps (30 to 41 mW) is below release 2.0's
        own sign-off figure scaled to 800 ps: 9.44 mW a slice and 5.15 mW in
@@ -467,7 +470,7 @@ recorded in the table of runs.
        1.42% in the top and 0.49% in the slice at 800 ps).
      - sign-off of ``fic_top_1g25`` and ``fic_slice_1g25``, ``make
        check-ir-sum-1g25``
-     - see the release 3.0 record
+     - passes, 1.81% and 1.78% at 800 ps (runs 17 and T24)
    * - 40
      - The top's register and port class has 18 ``scan_out`` and 2
        ``scan_in`` endpoints (worst -47.8 ps) that the stated fix left out,
@@ -482,4 +485,4 @@ recorded in the table of runs.
        40%, after flat timing of top run T23 missed ``scan_out[63]`` by
        5.5 ps at 320 ps.
      - ``fic_top_1g25`` sign-off
-     - see the release 3.0 record
+     - passes on every port (top run T24)
