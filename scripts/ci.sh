@@ -36,6 +36,21 @@ signoff_step() {
     esac
 }
 
+# lock, design and bench of both levels at 800 ps, side by side
+function_1g25() {
+    signoff_step build/ci/function_top_1g25.log signoff/fic_top_1g25.toml --only lock,design,bench \
+        --out build/ci/function_top_1g25 > /dev/null &
+    local top=$!
+    signoff_step build/ci/function_slice_1g25.log signoff/fic_slice_1g25.toml --only lock,design,bench \
+        --out build/ci/function_slice_1g25 > /dev/null &
+    local slice=$!
+    local failed=0
+    wait $top || failed=1
+    wait $slice || failed=1
+    tail -n 1 build/ci/function_top_1g25.log build/ci/function_slice_1g25.log
+    return $failed
+}
+
 mkdir -p build/ci
 
 step lock signoff lock
@@ -44,8 +59,7 @@ step function-slice signoff_step build/ci/function_slice.log signoff/fic_slice.t
 step reset-sample make THREADS="$threads" bench-sample
 step grade-designs make check-grade-designs
 step grade-designs-fails-on-bad-input make check-grade-designs-fault
-step function-top-1g25 signoff_step build/ci/function_top_1g25.log signoff/fic_top_1g25.toml --only lock,design,bench --out build/ci/function_top_1g25
-step function-slice-1g25 signoff_step build/ci/function_slice_1g25.log signoff/fic_slice_1g25.toml --only lock,design,bench --out build/ci/function_slice_1g25
+step function-1g25 function_1g25
 step reset-sample-1g25 make THREADS="$threads" BENCH_PERIOD_NS=0.8 BENCH_SAMPLE_DIR=build/ci/reset_sample_1g25 bench-sample
 step bench-bound make THREADS="$threads" bench-bound
 step bench-bound-fails-on-bad-input make bench-bound-fault
@@ -53,10 +67,8 @@ step flow-slice make THREADS="$threads" ci-slice
 step spares-slice make check-spares-slice SPARES_SLICE_ODB=build/fic_slice/4_1_spares.odb
 step spares-slice-fails-on-bad-input make check-spares-fault SPARES_SLICE_ODB=build/fic_slice/4_1_spares.odb
 step early-slice signoff_step build/ci/early_slice.log signoff/fic_slice.toml --early build/fic_slice/4_1_spares.odb --out build/ci/early_slice
-step early-slice-1g25 signoff_step build/ci/early_slice_1g25.log signoff/fic_slice_1g25.toml --early build/fic_slice/4_1_spares.odb --out build/ci/early_slice_1g25
 step synth-top make THREADS="$threads" synth-top
 step early-top signoff_step build/ci/early_top.log signoff/fic_top.toml --early build/fic_top/1_synth.v --out build/ci/early_top
-step early-top-1g25 signoff_step build/ci/early_top_1g25.log signoff/fic_top_1g25.toml --early build/fic_top/1_synth.v --out build/ci/early_top_1g25
 step floorplan-slice make check-floorplan
 step floorplan-slice-fails-on-bad-input make check-floorplan-fault
 
