@@ -315,7 +315,21 @@ share, and the IR sums at both grades. Three earlier release runs, of
 ``221b081``, ``569d35e`` and ``37474b6``, were stopped within their first
 minutes when the top's scan budget and setup margin changed (above).
 
-RELEASE_TAIL
+In the same checkout, ``make handoff`` passed from 04:17:58 to 04:43:10 UTC
+(25 min 12 s). ``make handoff-compare`` found no arc optimistic by more than
+5 ps, and the worst by 1.0 ps (``fic_top`` slow setup at ``scan_in[8]``).
+The hand-off holds the constraints of both grades (``fic_top.*.sdc`` and
+``fic_top_1g25.func.sdc``, ``fic_top_1g25.bist.sdc``) and the slice budgets
+of both (``fic_slice.budget*.sdc``, ``fic_slice_1g25.budget*.sdc``).
+``signoff run --release`` then gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS fic_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fic_slice_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The three ran side by side with three threads each.
 
 What failed or went unchecked
 -----------------------------
@@ -328,9 +342,13 @@ What failed or went unchecked
 * ``make handoff`` ran after ``make signoff`` in the same checkout, and
   ``signoff run --release`` on the three passing configurations. It was not
   run on ``fic_top_1g25``, which cannot pass it with an open miss.
-* CI of ``206c1af`` passed in a fresh clone with an empty ``HOME`` (21 passed,
-  0 failed), but took 21 min 9 s while the release run used the same cores.
-  Its time alone was not measured.
+* CI passed in fresh clones with an empty ``HOME``: ``206c1af`` (21 passed,
+  0 failed, 21 min 9 s beside the release run), ``48bff3a`` (21 passed,
+  23 min 25 s beside the ``--release`` runs) and ``5d687de``, which runs the
+  two 800 ps bench checks side by side and drops the early checks of the
+  800 ps configurations (18 passed, 0 failed, 21 min 21 s alone on the
+  machine). That is over the 20-minute aim. The mutants and coverage of both
+  levels take 11.5 min of it.
 * Power and IR rest on typical-only macro views and are estimates. Hold
   after the faster cells is +7.8 ps in the slice and +7.4 ps in the top at
   the fast corner, against release 2.0's +10.1 and +7.7 ps.
