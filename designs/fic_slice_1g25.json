@@ -55,13 +55,13 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,tag_clear_retire",
       "+test=bist",
       "+test=bist_stuck",
       "+test=malformed",
       "+test=sequence",
       "+test=reset +verilator+rand+reset+2 +mem_fill_seed=1 +reset_offsets=3",
-      "+test=registers",
+      "+test=registers,snapshot_busy",
       "+test=mask",
       "+test=cases",
       "+test=random +seed=1",

@@ -159,9 +159,9 @@ ignored, also inside a cell. Each link is framed on its own.
   beats ends that cell as a short cell, and starts a new cell.
 * A beat with ``lnk_sop`` low while no cell is open is dropped and counted in
   the link's ``DROPPED_BEATS`` register.
-* A short cell gets verdict FRAME. Its source and sequence number are taken as
-  carried in its first beat, if at all, and are not checked. Its descriptor
-  carries ``dsc_stat`` = 2'b10, with the CRC bit low.
+* A short cell gets verdict FRAME. Its descriptor carries the source and
+  sequence number of its ``lnk_sop`` beat, which are not checked, and
+  ``dsc_stat`` = 2'b10, with the CRC bit low.
 
 Cell tags
 ---------
@@ -175,6 +175,19 @@ ended. The reassembly buffer numbers its cells by the same rule. It raises
 ``lnk_tag_clear`` for at least one cycle after each reset of either block,
 and can raise it at any time to realign the two counts.
 
+A clear also retires every cell whose ``lnk_sop`` beat came before it, so that
+no tag is given twice in one count. If ``lnk_tag_clear`` is high in cycle *t*,
+such a cell has its verdict on ``vrd_*`` by cycle *t* + 1 or never gets one.
+The block empties its descriptor queues, merges and per-source pipeline in
+cycle *t* + 1, and a cell that is still open on its link at the clear gives no
+descriptor when it ends. From cycle *t* + 2 on, every verdict names a cell
+whose ``lnk_sop`` beat came in cycle *t* or later, and the reassembly buffer
+takes every earlier cell without a verdict as lost. A retired cell changes no
+per-source word, counter or streak. The link counters count as usual:
+``FRAME_ERRORS`` counts a cell that the ``lnk_sop`` beat of the clear cuts
+short, and ``OVERFLOW`` counts a descriptor that meets a full queue in cycle
+*t* + 1, but never one that the clear empties from a queue.
+
 A descriptor that finds its queue full is dropped with its tag, even when the
 queue's head leaves in the same cycle. Its cell gets
 no verdict, so the reassembly buffer sees a tag skipped.
@@ -182,7 +195,8 @@ no verdict, so the reassembly buffer sees a tag skipped.
 Verdicts
 --------
 
-Every cell that is not dropped gets one verdict on ``vrd_*``, with
+Every cell that is neither dropped nor retired by a clear (section
+`Cell tags`_) gets one verdict on ``vrd_*``, with
 ``vrd_link`` and ``vrd_tag`` naming the cell. Verdicts of one link come out in
 the order of their cells. Verdicts of different links come out in the order
 in which their descriptors win the slice and top merges, so a later cell can
@@ -242,8 +256,8 @@ number from -32768 to 32767.
      - ``next`` = *q* + 1, ``win`` = ``(win << 1) | 1``
    * - *d* > 0
      - GAP
-     - ``next`` = *q* + 1, ``win`` = ``(win << (d+1)) | 1``, zero when *d* + 1
-       is 64 or more
+     - ``next`` = *q* + 1, ``win`` = ``(win << (d+1)) | 1``, where the shift
+       gives zero when *d* + 1 is 64 or more, so ``win`` = 1
    * - -64 <= *d* <= -1, bit -*d*-1 clear
      - LATE
      - bit -*d*-1 of ``win`` set
@@ -256,7 +270,8 @@ number from -32768 to 32767.
 
 Each source also has three saturating counters in the top level: ``ok_count``
 (16 bits, OK verdicts), ``late_count`` (16 bits, LATE verdicts) and
-``stale_count`` (15 bits, STALE verdicts). A CRC or FRAME cell changes no
+``stale_count`` (15 bits, STALE verdicts). Only a reset clears them. A
+snapshot reads them without clearing. A CRC or FRAME cell changes no
 per-source state.
 
 Latency
@@ -265,9 +280,19 @@ Latency
 Without contention at the merges, the verdict of a cell whose last beat is on
 ``lnk_*`` in cycle 0 is on ``vrd_*`` in cycle 10, and a mask bit that its
 verdict clears is low on ``spray_mask`` in cycle 11. The bounds are 11 and 13
-cycles. The top level never stalls after its merge. A descriptor that is held in the
+cycles. For a short cell, cycle 0 is the cycle of the ``lnk_sop`` beat that
+ends it. Until that beat arrives, the cell has no verdict.
+
+The top level never stalls after its merge. A descriptor that is held in the
 top's issue register in cycle *t* has its verdict on ``vrd_*`` in cycle
-*t* + 4.
+*t* + 4, unless a clear retires it. With contention a verdict comes at most
+25 cycles after the last beat when only full cells arrive, which is the last
+of sixteen full cells ending in one cycle, and at most 163 cycles when it
+waits behind a full descriptor queue of its link (specification, section
+Storage and worst cases). A snapshot can take one issue slot from the merge
+(section `Snapshots`_). At full rate the merge cannot make up a taken slot,
+so the delay carries over to later cells, and both bounds grow by the number
+of slots taken since the merge last had a cycle with nothing to issue.
 
 Streaks and the spray mask
 --------------------------
@@ -299,7 +324,7 @@ cycles after it first sees the request, and ``reg_req`` must be low in the
 cycle after ``reg_ack``. Requests are served one at a time. While reset is
 applied, no request is acknowledged.
 Counted from the first cycle in which ``reg_req`` is high, top-level
-registers answer within 4 cycles and slice registers within 8 cycles.
+registers answer within 4 cycles and per-link slice registers within 8 cycles.
 A write to a top-level register takes effect at the edge that raises
 ``reg_ack``, and a read returns the value that the register held in the cycle
 before ``reg_ack`` is high. A write to a per-link slice register takes effect
@@ -312,7 +337,9 @@ macro busy until the backlog has drained, and an access to that macro then
 answers within 70 cycles.
 
 Addresses are word addresses. An address that no register uses reads 0,
-ignores writes and is acknowledged.
+ignores writes and is acknowledged within the bound of its level (4 cycles
+when ``reg_addr[15:14]`` is not 1, 8 cycles in a slice). Bits that a register
+does not define read 0 and ignore writes.
 
 .. list-table:: Top-level registers (``reg_addr[15:14]`` = 0)
    :header-rows: 1
@@ -377,16 +404,45 @@ Snapshots
 The top's per-source words are read only through a snapshot, so that the
 register port never waits on traffic. A write to ``SNAPSHOT_SOURCE`` is
 acknowledged at once. It sets the snapshot pending and clears done. The
-snapshot reads the source's window and state words in the first cycle in
-which the read port of their half is not used by a cell and no update of that
-source is in flight. It then clears pending and sets done. The snapshot gives
-the words as they stand after every cell whose verdict is on ``vrd_*`` up to
-5 cycles after the ``reg_ack`` of the write, and possibly some later ones. A new write
-to ``SNAPSHOT_SOURCE`` while pending restarts it. The new source is read back
-from the edge that raises ``reg_ack``, and the snapshot starts one edge later,
-so a pending snapshot that would complete at that edge is restarted. The
-snapshot registers hold their value until the next snapshot completes. Reset
-clears ``SNAPSHOT_SOURCE``, pending, done and the snapshot registers.
+snapshot takes the source's window and state words in one of three ways,
+whichever comes first:
+
+* It reads them in a cycle in which the read port of their half is not used by
+  a good cell (CRC and FRAME cells need no words) and no update of that
+  source is in flight.
+* It takes the new words of a good cell of that source as the cell's verdict
+  is formed, from the fourth cycle after the ``reg_ack`` on.
+* When neither has happened by the 17th cycle after the ``reg_ack``, and no
+  good cell of the source is between the issue register and the write, it
+  takes one issue slot: the top merge issues nothing for one cycle, and the
+  snapshot reads the words in the next.
+
+It then clears pending and sets done. If the ``reg_ack`` of the write is in
+cycle *a*, done is set in cycle *a* + 4 when the port is free, and by cycle
+*a* + 22 under any traffic. A clear in cycle *c* while the snapshot is
+pending can drop the cell whose words it waits for, and done is then set by
+cycle *c* + 5 if that is later. The snapshot gives the words as they stand after
+every cell whose verdict is on ``vrd_*`` up to cycle *a* + 5, and possibly
+some later ones.
+
+A snapshot takes at most one issue slot per write, and only when the half's
+port has been busy with good cells in each of 16 cycles, which needs a cell
+issued in each of them. The cells waiting at the merges then wait one cycle
+more. While the sixteen links stay at full rate the merge has no idle cycle
+in which to make that up, so each such snapshot adds one cycle to the delay of
+every later verdict until the links pause. A link's descriptor queue covers
+about 9 cell times of that delay. In ``+test=snapshot_busy``, 145 such
+snapshots back to back under sustained full rate raised the verdict latency
+by 0.98 cycles each before the first full cell was dropped and counted in
+``OVERFLOW``. Software that takes snapshots without pause at sustained full
+rate must therefore let the links idle now and then.
+
+A new write to ``SNAPSHOT_SOURCE`` while pending restarts it. The new source
+is read back from the edge that raises ``reg_ack``, and the snapshot starts
+one edge later, so a pending snapshot that would complete at that edge is
+restarted. The snapshot registers hold their value until the next snapshot
+completes. Reset clears ``SNAPSHOT_SOURCE``, pending, done and the snapshot
+registers.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -418,7 +474,8 @@ links 4\ *k* to 4\ *k*\ +3. The low 12 bits are the slice's own address.
    * - 4\ *j* + 3
      - ``LINK_STATUS``
      - RO
-     - [7:0] tag of the next cell, [8] cell open
+     - [7:0] tag of the next cell, [8] cell open. A beat or
+       ``lnk_tag_clear`` in cycle *c* shows from cycle *c* + 2.
 
 A write to one of the first three replaces the value. When a write and a
 count fall in the same cycle the write wins. Counted from the cycle in which
@@ -451,7 +508,11 @@ A counter update is a read-modify-write of the word. A register access to a
 counter macro waits until no read-modify-write is open on that macro and no
 update waits in its result buffer. A register write therefore lands after
 every update whose read has started and before any later one, and a register read returns the word with every such
-update applied. A write replaces the addressed half and keeps the other half.
+update applied. At the ports, an update whose ``res_*`` comes before the
+request's first cycle is applied before the access, and one whose ``res_*``
+comes in or after the cycle of ``reg_ack`` is applied after it. Between them
+the order is free. A write replaces the addressed half and keeps the other
+half.
 
 Memory BIST
 -----------
@@ -485,16 +546,21 @@ Reset
 
 ``rst_n`` must be held low for at least 320 cycles of ``clk``, with the clock
 running. The synchronizer and the distribution registers take up to 5 cycles
-to act, so a verdict or a ``reg_ack`` can still appear in the first 4 cycles
-after ``rst_n`` falls. The block synchronizes it in two stages and distributes it by
+to act, so a verdict, a ``reg_ack`` or an earlier value of ``spray_mask``,
+``bist_done`` and ``bist_fail`` can still appear in the first 4 cycles after
+``rst_n`` falls. The block synchronizes it in two stages and distributes it by
 register. The memory walks run only while reset is held, and their addresses
 wrap, so any 256 cycles of reset clear every word whatever state the block
-starts in. A reset shorter than the minimum can leave words uncleared. While it is applied, and for at most 4 cycles after it is released,
-``vrd_valid`` and ``reg_ack`` are low, ``spray_mask`` is all ones,
+starts in. A reset shorter than the minimum can leave words uncleared.
+
+From the fifth cycle after ``rst_n`` falls until up to 4 cycles after it is
+released, ``vrd_valid`` and ``reg_ack`` are low, ``spray_mask`` is all ones,
 ``bist_done`` and ``bist_fail`` are low, link beats are ignored and every
 memory is cleared by an address walk, whose last writes can fall in those
-4 cycles. A cell whose ``lnk_sop`` beat arrives
-in the first cycle after that is framed and checked. A cell that was open when
+4 cycles. If edge *n* is the first rising edge of ``clk`` at which ``rst_n``
+is high, register requests and ``bist_start`` are taken from cycle *n* + 2
+and link beats from cycle *n* + 3. A request raised earlier counts from cycle
+*n* + 2 for the bounds of section `Register port`_. A cell that was open when
 reset was applied gets no verdict.
 
 Scan
@@ -530,7 +596,9 @@ queue. Link ports face the outer edge. All others face the spine.
    * - ``tag_clear``
      - in
      - ``lnk_tag_clear`` registered once in the top, so it is aligned with
-       the slice's link input register
+       the slice's link input register. In a cycle in which it is high the
+       slice empties its queues and ``dsc_*`` register, and the top takes no
+       descriptor.
    * - ``dsc_valid``, ``dsc_ready``
      - out, in
      - Descriptor handshake. A descriptor moves on an edge where both are
@@ -549,7 +617,9 @@ queue. Link ports face the outer edge. All others face the spine.
      - Slice register request, held until ``sreg_ack``, as at the top
    * - ``sreg_ack``, ``sreg_rdata[31:0]``
      - out
-     - One-cycle acknowledge and read data
+     - One-cycle acknowledge and read data. A write to a per-link register
+       takes effect at the edge that raises ``sreg_ack``, and a read returns
+       its value of the cycle before.
    * - ``bist_en``, ``bist_start``
      - in
      - From top-level registers

@@ -66,6 +66,15 @@ registers ``lnk_tag_clear`` once and feeds it to every slice as
 ``tag_clear``, so that it arrives together with the beat of the same cycle at
 the slice's link input register.
 
+A clear retires every cell numbered before it (interface manual, section Cell
+tags), so that no two cells in flight share a link and tag. In the cycle in
+which ``tag_clear`` is high, every descriptor queue, the slice merge's output
+register, the top's input buffers and the top merge issue nothing and are
+emptied, the per-source pipeline drops its cells with their writes and
+verdicts, and the framer writes no descriptor for a cell that ends in that
+cycle or that was open then. Cells reach the queues at least three cycles
+after their ``lnk_sop`` beat, so no cell numbered after the clear is lost.
+
 Descriptor
 ----------
 
@@ -392,20 +401,38 @@ each slice's ``sreg_*`` bus, a held request with a one-cycle acknowledge like
 the top port. The slice answers counter accesses through the counter unit's
 interlock and all other registers from flops.
 
-The top never stalls its pipeline for software. At full rate all sixteen
-links bring one cell per cycle. A stall would never be paid back, and a
+The top does not stall its pipeline for register reads. At full rate all
+sixteen links bring one cell per cycle, so a stall is never paid back, and a
 register read of a per-source word could wait forever. Per-source words are
 therefore read only through a snapshot. A write to ``SNAPSHOT_SOURCE`` is
-acknowledged at once. The snapshot engine in ``u_source_check`` then reads
-the two words through the half's read port in the first cycle in which the
-issue register does not use that half and no cell of that source stands
-between the read address and the write, and holds them until the next
-snapshot completes. The snapshot reads the macros without forwarding, which
-is why it waits for the source's writes. A good cell of the source in the
-result register counts as in flight, because its write lands on the edge of
-the snapshot's read. A new request drops a read already under way. The
-snapshot then holds every cell whose read address was captured before its own
-read, which includes every cell issued before the request.
+acknowledged at once, and the snapshot engine in ``u_source_check`` takes the
+two words in one of three ways:
+
+* A read through the half's read port in a cycle in which the issue register
+  holds no good cell of that half and no good cell of that source stands
+  between the read address and the write. CRC and FRAME cells take no words,
+  so their cycle serves the snapshot. The snapshot reads the macros without
+  forwarding, which is why it waits for the source's writes. A good cell of
+  the source in the result register counts as in flight, because its write
+  lands on the edge of the snapshot's read.
+* The new words of a good cell of the source in the result register, which
+  are the words that its write will store. They hold every cell of the source
+  issued up to three cycles earlier, so they are taken only once the snapshot
+  has been pending for three cycles.
+* After 16 pending cycles with neither, and with no good cell of the source
+  from the issue register to the result register, one cycle in which the top
+  merge issues nothing. The port is free in the next cycle and the source has
+  no write in flight, so the read follows. A cell of the source that the merge
+  issued in the same cycle as the decision reaches the result register
+  instead.
+
+Every good cell of a half needs the half's read port, so traffic of good cells
+of other sources of the half, one in every cycle, leaves no free cycle at all.
+Only a taken slot or larger macros can serve that case, and the slot is the
+cheaper. The bound is given in the interface manual (section Snapshots), with
+the cost of the slot. A new request drops a read already under way and clears
+the wait. The snapshot holds every cell issued up to the cycle after its
+request.
 
 Reset
 -----
@@ -1269,9 +1296,12 @@ bring at most the one descriptor a cycle that the top takes.
      - ``+test=registers``
    * - snapshot
      - 1 request
-     - 1 pending
-     - A new write to ``SNAPSHOT_SOURCE`` restarts it.
-     - ``+test=registers`` (``snapshot_restart_while_pending``)
+     - 1 pending, at most 22 cycles after the ``reg_ack`` of the write or 5
+       after a clear
+     - A new write to ``SNAPSHOT_SOURCE`` restarts it. A read port busy in
+       every cycle costs one issue slot after 16 cycles.
+     - ``+test=registers`` (``snapshot_restart_while_pending``),
+       ``+test=snapshot_busy`` (``snapshot_done_by_issue_slot``)
    * - streak counter, each link
      - 8 bits
      - 255, saturating
@@ -1485,10 +1515,18 @@ manual.
      - all sixteen links at full rate, every verdict and counter; gives the
        activity for power
      - throughput, at least 1,085 Gb/s
-   * - ``+test=latency``
+   * - ``+test=latency,tag_clear_retire``
      - isolated cells, the four links of one slice ending cells in
        consecutive cycles, cells of two links and of two slices ending in one
-       cycle, ``lnk_tag_clear`` at each beat of a cell
+       cycle, ``lnk_tag_clear`` at each beat of a cell. Then, after a reset,
+       sixteen full cells that end together just before a clear carried by a
+       one-beat cell on link 15, and a clear one to four cycles after the
+       tags wrap with one-beat cells on every link from reset. A model of the
+       reassembly buffer that numbers cells from the pins requires every
+       verdict to name exactly one cell that it holds, and none after cycle
+       *t* + 1 to name a cell whose ``lnk_sop`` beat came before the clear.
+       Counters, streaks, per-source words and ``OVERFLOW`` show that retired
+       cells and flushed descriptors are not counted.
      - verdict latency, mask latency
    * - ``+test=bist``, ``+test=bist_stuck``
      - BIST on clean macros, and with a stuck bit in one macro reported in
@@ -1516,12 +1554,19 @@ manual.
        ``lnk_tag_clear`` alignment, sources above 32,768, and three offsets
        of each reset sweep below
      -
-   * - ``+test=registers``
+   * - ``+test=registers,snapshot_busy``
      - every register, counter writes at each offset of an update, two
        updates of one word one to four results apart, counter accesses behind
        an open update and a waiting result, snapshots under full traffic in
-       one half and restarted while pending
-     -
+       one half and restarted while pending. Then, after a reset, all sixteen
+       links send good full cells back to back, one ending in every cycle, so
+       that the read port of half 0 is never free. Snapshots of a source of
+       the other half, of a busy source and of an idle source of the half
+       must be done in cycle *a* + 4, by *a* + 22 and in *a* + 22, with the
+       reference model's words, and back-to-back snapshots of the idle source
+       must take one issue slot each until a queue drops a full cell.
+     - snapshot completion cycles, latency growth a snapshot, snapshots until
+       the first ``OVERFLOW`` count
    * - ``+test=mask``
      - streaks, thresholds (also lowered below a running streak and written
        at the edge of a bad verdict), restores against clears and verdicts

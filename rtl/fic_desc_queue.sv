@@ -9,6 +9,7 @@ module fic_desc_queue #(
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data,
   input  logic             read_pop,
+  input  logic             flush,
   input  logic             overflow_we,
   input  logic [16:0]      reg_wdata,
   output logic [15:0]      overflow_count,
@@ -29,7 +30,9 @@ module fic_desc_queue #(
   logic                    pop;
   logic                    dropped;
 
-  // a descriptor that meets a full queue is dropped even if the head leaves in the same cycle
+  // A descriptor that meets a full queue is dropped even if the head leaves in the same cycle.
+  // A flush empties the queue and overrides a write or a pop of its cycle, so it needs no
+  // gate on either path.
   assign full = fill == FULL_COUNT;
   assign push = write_valid && !full;
   assign dropped = write_valid && full;
@@ -48,6 +51,9 @@ module fic_desc_queue #(
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      fill <= '0;
+    end else if (flush) begin
+      read_pointer <= write_pointer;
       fill <= '0;
     end else begin
       if (push)

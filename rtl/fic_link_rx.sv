@@ -40,6 +40,7 @@ module fic_link_rx (
   logic [31:0] crc_next;
   logic [31:0] crc_state;
   logic        end_short;
+  logic        cell_stale;
 
   // link input register
   always_ff @(posedge clk) begin
@@ -61,6 +62,18 @@ module fic_link_rx (
   assign full_end = cell_beat && (beat_count == 4'd15);
   assign beat_dropped = beat_valid && !beat_sop && !cell_open;
   assign start_tag = tag_clear ? 8'd0 : next_tag;
+
+  // A clear retires the cells whose lnk_sop beat came before it. The open cell
+  // is marked and gives no descriptor when it ends, nor does a cell that ends
+  // with the clear. The queue's flush drops the descriptor already here.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      cell_stale <= 1'b0;
+    else if (cell_start)
+      cell_stale <= 1'b0;
+    else if (tag_clear && cell_open)
+      cell_stale <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,7 +123,7 @@ module fic_link_rx (
     if (!rst_n)
       desc_valid <= 1'b0;
     else
-      desc_valid <= short_end || full_end;
+      desc_valid <= (short_end || full_end) && !cell_stale && !tag_clear;
   end
 
   always_ff @(posedge clk) begin

@@ -119,6 +119,7 @@ module fic_slice #(
       .read_valid    (queue_valid[j]),
       .read_data     (queue_data[j]),
       .read_pop      (queue_pop[j]),
+      .flush         (tag_clear),
       .overflow_we   (overflow_we[j]),
       .reg_wdata     (sreg_wdata[16:0]),
       .overflow_count(overflow_count[j]),
@@ -181,6 +182,7 @@ module fic_slice #(
   fic_slice_merge u_merge (
     .clk        (clk),
     .rst_n      (local_rst_n),
+    .flush      (tag_clear),
     .queue_valid(queue_valid),
     .queue_data (queue_data),
     .queue_pop  (queue_pop),

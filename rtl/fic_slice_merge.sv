@@ -1,6 +1,7 @@
 module fic_slice_merge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        flush,
   input  logic [3:0]  queue_valid,
   input  logic [33:0] queue_data [4],
   output logic [3:0]  queue_pop,
@@ -38,11 +39,14 @@ module fic_slice_merge (
       queue_pop[grant] = 1'b1;
   end
 
-  // output register, held while the top is not ready
+  // output register, held while the top is not ready and emptied by a flush,
+  // which also discards the queue's pop of that cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dsc_valid <= 1'b0;
       last_grant <= 2'd3;
+    end else if (flush) begin
+      dsc_valid <= 1'b0;
     end else if (load) begin
       dsc_valid <= any_valid;
       if (any_valid)

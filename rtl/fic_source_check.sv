@@ -13,6 +13,7 @@ module fic_source_check (
   input  logic [7:0]  iss_src,
   input  logic [15:0] iss_seq,
   input  logic [1:0]  iss_stat,
+  input  logic        tag_clear,
 
   output logic        rsl_valid,
   output logic [3:0]  rsl_link,
@@ -24,6 +25,7 @@ module fic_source_check (
   input  logic [7:0]  snap_src,
   output logic        snap_pending,
   output logic        snap_done,
+  output logic        snap_hold,
   output logic [63:0] snap_window,
   output logic [63:0] snap_state
 );
@@ -40,7 +42,7 @@ module fic_source_check (
     if (!rst_n)
       s1_valid <= 1'b0;
     else
-      s1_valid <= iss_valid & ~bist_en;
+      s1_valid <= iss_valid & ~bist_en & ~tag_clear;
   end
 
   always_ff @(posedge clk) begin
@@ -110,8 +112,8 @@ module fic_source_check (
       s2_valid <= 1'b0;
       s2_write <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
-      s2_write <= s1_valid & ~|s1_stat;
+      s2_valid <= s1_valid & ~tag_clear;
+      s2_write <= s1_valid & ~|s1_stat & ~tag_clear;
     end
   end
 
@@ -168,11 +170,11 @@ module fic_source_check (
       s3_write_hi <= 1'b0;
       h1_write <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
-      s3_write <= s2_write;
-      s3_write_lo <= s2_write & ~s2_src[7];
-      s3_write_hi <= s2_write & s2_src[7];
-      h1_write <= s3_write;
+      s3_valid <= s2_valid & ~tag_clear;
+      s3_write <= s2_write & ~tag_clear;
+      s3_write_lo <= s2_write & ~s2_src[7] & ~tag_clear;
+      s3_write_hi <= s2_write & s2_src[7] & ~tag_clear;
+      h1_write <= s3_write & ~tag_clear;
     end
   end
 
@@ -190,18 +192,35 @@ module fic_source_check (
     h2_state <= h1_state;
   end
 
-  assign rsl_valid = s3_valid;
+  // a tag clear voids every cell in the pipeline: no verdict, no write
+  assign rsl_valid = s3_valid & ~tag_clear;
   assign rsl_link = s3_link;
   assign rsl_tag = s3_tag;
   assign rsl_src = s3_src;
   assign rsl_code = s3_code;
 
   // snapshot
+  //
+  // The snapshot takes its words in one of three ways, each of which holds
+  // every cell issued up to the cycle after the request. It reads the half's
+  // port in a cycle in which the issue register holds no good cell of that
+  // half and no good cell of the source is in flight. It takes the new words
+  // of a good cell of the source in the result register once it has been
+  // pending for three cycles. After SNAP_WAIT cycles with neither, it holds
+  // the top merge for one cycle, which frees the port in the next.
+  localparam int SNAP_WAIT = 16;
+
   logic [7:0] snap_source;
   logic       snap_request;
   logic       snap_read;
   logic       snap_busy;
   logic       snap_hazard;
+  logic       snap_port_busy;
+  logic       snap_in_flight;
+  logic       snap_forward;
+  logic       snap_steal;
+  logic       snap_stolen;
+  logic [4:0] snap_wait;
   logic       snap_stage1;
   logic       snap_stage2;
   logic       snap_capture;
@@ -215,13 +234,24 @@ module fic_source_check (
                      | (s2_write & (s2_src == snap_source))
                      | (s3_write & (s3_src == snap_source));
 
+  // CRC and FRAME cells need no words, so their read cycle is free
+  assign snap_port_busy = iss_valid & ~|iss_stat & (iss_src[7] == snap_source[7]);
+
+  assign snap_in_flight = snap_hazard | (iss_valid & ~|iss_stat & (iss_src == snap_source));
+
   assign snap_read = snap_pending & ~snap_busy & ~snap_request & ~snap_hazard
-                   & ~(iss_valid & (iss_src[7] == snap_source[7]));
+                   & ~snap_port_busy;
+
+  assign snap_forward = snap_pending & ~snap_busy & ~snap_request & ~tag_clear
+                      & (snap_wait >= 5'd3) & s3_write & (s3_src == snap_source);
+
+  assign snap_steal = snap_pending & ~snap_busy & ~snap_request & ~snap_read
+                    & ~snap_stolen & (snap_wait == 5'(SNAP_WAIT)) & ~snap_in_flight;
 
   assign snap_read_half[0] = snap_read & ~snap_source[7];
   assign snap_read_half[1] = snap_read & snap_source[7];
 
-  assign snap_capture = snap_stage2 & ~snap_request;
+  assign snap_capture = (snap_stage2 & ~snap_request) | snap_forward;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,15 +259,28 @@ module fic_source_check (
       snap_done <= 1'b0;
       snap_stage1 <= 1'b0;
       snap_stage2 <= 1'b0;
+      snap_hold <= 1'b0;
+      snap_stolen <= 1'b0;
+      snap_wait <= '0;
     end else begin
       snap_stage1 <= snap_read;
       snap_stage2 <= snap_stage1 & ~snap_request;
+      snap_hold <= snap_steal;
       if (snap_request) begin
         snap_pending <= 1'b1;
         snap_done <= 1'b0;
       end else if (snap_capture) begin
         snap_pending <= 1'b0;
         snap_done <= 1'b1;
+      end
+      if (snap_request) begin
+        snap_stolen <= 1'b0;
+        snap_wait <= '0;
+      end else begin
+        if (snap_steal)
+          snap_stolen <= 1'b1;
+        if (snap_pending & ~snap_busy & (snap_wait != 5'(SNAP_WAIT)))
+          snap_wait <= snap_wait + 5'd1;
       end
     end
   end
@@ -251,6 +294,9 @@ module fic_source_check (
     if (!rst_n) begin
       snap_window <= '0;
       snap_state <= '0;
+    end else if (snap_forward) begin
+      snap_window <= s3_window;
+      snap_state <= s3_state;
     end else if (snap_capture) begin
       snap_window <= rd_window[snap_source[7]];
       snap_state <= rd_state[snap_source[7]];
@@ -313,7 +359,7 @@ module fic_source_check (
     logic [63:0] write_data;
 
     assign read_enable = iss_valid & (iss_src[7] == HALF);
-    assign write_enable = HALF ? s3_write_hi : s3_write_lo;
+    assign write_enable = (HALF ? s3_write_hi : s3_write_lo) & ~tag_clear;
     assign write_data = (m < 2) ? s3_window : s3_state;
 
     // scan_en takes the aux leg with its enables low

@@ -89,6 +89,7 @@ module fic_top (
   logic [7:0]       snap_src;
   logic             snap_pending;
   logic             snap_done;
+  logic             snap_hold;
   logic [63:0]      snap_window;
   logic [63:0]      snap_state;
 
@@ -249,6 +250,7 @@ module fic_top (
     fic_top_buffer u_buffer (
       .clk        (clk),
       .rst_n      (top_rst_n),
+      .flush      (tag_clear),
       .dsc_valid  (dsc_valid[k]),
       .dsc_ready  (dsc_ready[k]),
       .dsc_word   ({dsc_link[k], dsc_tag[k], dsc_src[k], dsc_seq[k], dsc_stat[k]}),
@@ -258,10 +260,11 @@ module fic_top (
     );
   end
 
+  // the snapshot takes one issue slot when its half's read port stays busy
   fic_top_merge u_merge (
     .clk        (clk),
     .rst_n      (top_rst_n),
-    .head_valid (head_valid),
+    .head_valid (head_valid & {4{~snap_hold}}),
     .head_word  (head_word),
     .pop        (pop),
     .iss_valid  (iss_valid),
@@ -287,6 +290,7 @@ module fic_top (
     .iss_src      (iss_src),
     .iss_seq      (iss_seq),
     .iss_stat     (iss_stat),
+    .tag_clear    (tag_clear),
     .rsl_valid    (rsl_valid),
     .rsl_link     (rsl_link),
     .rsl_tag      (rsl_tag),
@@ -296,6 +300,7 @@ module fic_top (
     .snap_src     (snap_src),
     .snap_pending (snap_pending),
     .snap_done    (snap_done),
+    .snap_hold    (snap_hold),
     .snap_window  (snap_window),
     .snap_state   (snap_state)
   );

@@ -3,6 +3,7 @@ module fic_top_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             flush,
 
   input  logic             dsc_valid,
   output logic             dsc_ready,
@@ -21,8 +22,11 @@ module fic_top_buffer #(
   logic             read_ptr;
   logic             push;
 
+  // A flush empties both slots and overrides a push of its cycle, because the
+  // slice empties its output register at the same edge. The head is hidden so
+  // that the merge issues nothing.
   assign push = dsc_valid && dsc_ready;
-  assign head_valid = slot_valid[read_ptr];
+  assign head_valid = slot_valid[read_ptr] && !flush;
   assign head_word = read_ptr ? slot1_word : slot0_word;
 
   // slot occupancy
@@ -48,6 +52,11 @@ module fic_top_buffer #(
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;
       dsc_ready <= 1'b0;
+    end else if (flush) begin
+      slot_valid <= 2'b00;
+      write_ptr <= 1'b0;
+      read_ptr <= 1'b0;
+      dsc_ready <= 1'b1;
     end else begin
       slot_valid <= valid_next;
       if (push)

@@ -144,12 +144,18 @@ endmodule
 
 // A descriptor that meets a full queue is counted in OVERFLOW (+1 unless saturated, bit 16 set). A
 // register write of OVERFLOW in the same cycle wins, so the register then takes the written value.
+// A tag clear flushes the queue on purpose and uncounted, while a descriptor that meets the full queue in
+// the cycle of the flush is still counted. A fill that falls by more than the descriptors read, other than
+// by a flush, is a descriptor lost without a count.
 module fic_queue_bound #(
   parameter int DEPTH = 9
 ) (
   input logic                         clk,
   input logic                         rst_n,
   input logic                         write_valid,
+  input logic                         read_valid,
+  input logic                         read_pop,
+  input logic                         flush,
   input logic [$clog2(DEPTH + 1)-1:0] fill,
   input logic                         overflow_we,
   input logic [16:0]                  reg_wdata,
@@ -159,6 +165,8 @@ module fic_queue_bound #(
 
   bit          armed = 0;
   bit          judge = 0;
+  bit          follow = 0;
+  int          fill_expected;
   logic [15:0] count_expected;
   logic        seen_expected;
 
@@ -182,6 +190,18 @@ module fic_queue_bound #(
     end
   end
 
+  // The flush comes from a register of the top, so the fill is judged in mid-cycle, where the queue's inputs
+  // have settled, rather than at the edge.
+  always @(negedge clk) begin
+    if (follow && rst_n && int'(fill) < fill_expected)
+      $error("%m: %0d descriptors left the queue without a read, a count or a flush", fill_expected - int'(fill));
+    follow = armed && rst_n;
+    if (flush)
+      fill_expected = 0;
+    else
+      fill_expected = int'(fill) + int'(write_valid && int'(fill) != DEPTH) - int'(read_pop && read_valid);
+  end
+
 endmodule
 
 // The top's input buffer of a slice takes a descriptor only with a slot free, and the slice holds its dsc_*
@@ -189,6 +209,7 @@ endmodule
 module fic_buffer_bound (
   input logic        clk,
   input logic        rst_n,
+  input logic        flush,
   input logic        dsc_valid,
   input logic        dsc_ready,
   input logic [35:0] dsc_word,
@@ -214,6 +235,12 @@ module fic_buffer_bound (
   int low_cycles = 0;
   int high_cycles = 0;
 
+  // The flush comes from a register of the top, so it is sampled in mid-cycle and read at the next edge.
+  bit flush_cycle = 0;
+
+  always @(negedge clk)
+    flush_cycle = flush;
+
   always @(posedge clk) begin
     low_cycles = rst_n ? 0 : low_cycles + 1;
     high_cycles = rst_n ? high_cycles + 1 : 0;
@@ -229,7 +256,8 @@ module fic_buffer_bound (
       if (&slot_valid && dsc_valid && !dsc_ready)
         held_hits++;
     end
-    held = armed && rst_n && high_cycles >= 1 && dsc_valid && !dsc_ready;
+    // a flush empties the slice's dsc_* register on purpose
+    held = armed && rst_n && high_cycles >= 1 && dsc_valid && !dsc_ready && !flush_cycle;
     held_word = dsc_word;
   end
 
@@ -361,6 +389,9 @@ bind fic_desc_queue fic_queue_bound #(
   .clk           (clk),
   .rst_n         (rst_n),
   .write_valid   (write_valid),
+  .read_valid    (read_valid),
+  .read_pop      (read_pop),
+  .flush         (flush),
   .fill          (fill),
   .overflow_we   (overflow_we),
   .reg_wdata     (reg_wdata),
@@ -371,6 +402,7 @@ bind fic_desc_queue fic_queue_bound #(
 bind fic_top_buffer fic_buffer_bound u_buffer_bound (
   .clk       (clk),
   .rst_n     (rst_n),
+  .flush     (flush),
   .dsc_valid (dsc_valid),
   .dsc_ready (dsc_ready),
   .dsc_word  (dsc_word),

@@ -33,6 +33,9 @@ package fic_model_pkg;
     int     expected;
     bit     strict;
     int     older;
+    longint sop_cycle;
+    bit     retired;
+    longint retire_cycle;
   } cell_t;
 
   // per-source state of the top
@@ -131,8 +134,14 @@ package fic_model_pkg;
     bit done;
     done = 0;
     ended = '{default: 0};
-    if (tag_clear)
+    // a clear retires the cell that is open on the link, which then ends without a descriptor
+    if (tag_clear) begin
       next_tag[link] = 0;
+      if (cell_open[link]) begin
+        open_cell[link].retired = 1;
+        open_cell[link].retire_cycle = cycle;
+      end
+    end
     if (!beat.valid)
       return 0;
 
@@ -146,7 +155,8 @@ package fic_model_pkg;
       end
       open_cell[link] = '{link: link, tag: next_tag[link], source: int'(beat.data[63:56]),
                           number: int'(beat.data[55:40]), crc_bad: 0, short_cell: 0, end_cycle: 0,
-                          expected: beat.expected, strict: beat.strict, older: 0};
+                          expected: beat.expected, strict: beat.strict, older: 0, sop_cycle: cycle, retired: 0,
+                          retire_cycle: -1};
       next_tag[link] = (next_tag[link] + 1) % 256;
       cell_open[link] = 1;
       cell_beats[link][0] = beat.data;

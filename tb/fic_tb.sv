@@ -6,6 +6,9 @@ module fic_tb;
   localparam int     FAIL_LIMIT = 8;
   localparam longint CYCLE_LIMIT = 600000;
   localparam int     VERDICT_LATENCY = 10;
+  localparam int     VERDICT_CONTENDED = 25;
+  localparam int     SNAPSHOT_FREE_DONE = 4;
+  localparam int     SNAPSHOT_SLOT_DONE = 22;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0001;
@@ -34,6 +37,7 @@ module fic_tb;
   localparam int FILL_ANY = 0;
   localparam int FILL_HALF0 = 1;
   localparam int FILL_LOW = 2;
+  localparam int FILL_POOL = 3;
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
@@ -164,6 +168,7 @@ module fic_tb;
   bit     noisy = 0;
   beat_t  link_beats [LINKS][$];
   int     link_mode [LINKS];
+  int     driven_expected [LINKS];
 
   // reset timing
   bit     reset_on = 1;
@@ -174,9 +179,15 @@ module fic_tb;
   cell_t  pending [LINKS][$];
   bit     drops_allowed = 0;
   int     drops [LINKS];
+  int     overflow_unsure [LINKS];
+  longint purge_cycle [LINKS];
+  longint purge_before [LINKS];
+  longint first_drop_cell = -1;
   int     verdict_count = 0;
   int     worst_strict_latency = 0;
   int     worst_latency = 0;
+  longint latency_total = 0;
+  int     latency_verdicts = 0;
   int     worst_mask_latency = 0;
   longint window_start = -1;
   longint window_end = -1;
@@ -230,6 +241,19 @@ module fic_tb;
   int          snap_source = 0;
   longint      snap_ack = 0;
   snapshot_t   snap_history [$];
+
+  // snapshot engine as the cover model rebuilds it, and the issue slots that it takes
+  longint      snap_model_seen = -1;
+  longint      snap_model_request = -1;
+  longint      snap_model_done = -1;
+  string       snap_model_way = "";
+  longint      issue_slot_last = -1;
+  longint      issue_idle_last = -1;
+  int          issue_slots_taken = 0;
+  int          issue_slots_busy = 0;
+  longint      issue_slot_history [$];
+  int          verdict_latency_last = 0;
+  longint      verdict_end_last = 0;
 
   // BIST
   int          bist_phase = 0;
@@ -322,6 +346,7 @@ module fic_tb;
     case (filler_mode)
       FILL_HALF0: entry.source = $urandom_range(127);
       FILL_LOW:   entry.source = $urandom_range(191) % 96 + ($urandom_range(1) ? 128 : 0);
+      FILL_POOL:  entry.source = pool[$urandom_range(pool.size() - 1)];
       default:    entry.source = $urandom_range(255);
     endcase
     entry.crc_bad = crc_rate > 0 && $urandom_range(crc_rate - 1) == 0;
@@ -433,6 +458,8 @@ module fic_tb;
     lnk_tag_clear = tag_clear;
 
     live = links_live(cycle);
+    if (live && tag_clear)
+      retire_pending(cycle);
     for (int l = 0; l < LINKS; l++) begin
       if (link_beats[l].size() == 0)
         refill(l);
@@ -442,6 +469,7 @@ module fic_tb;
         beat = '{valid: 0, sop: 0, data: '0, expected: 0, strict: 0};
       valid[l] = beat.valid;
       sop[l] = beat.sop;
+      driven_expected[l] = beat.expected;
       data[64 * l +: 64] = beat.data;
       if (beat.valid || tag_clear)
         last_link_activity[l] = cycle;
@@ -450,7 +478,7 @@ module fic_tb;
         int dropped;
         frames = frame_errors[l];
         dropped = dropped_beats[l];
-        if (frame_beat(l, beat, tag_clear, cycle, ended)) begin
+        if (frame_beat(l, beat, tag_clear, cycle, ended) && !ended.retired) begin
           ended.older = pending[l].size();
           pending[l].push_back(ended);
         end
@@ -517,6 +545,33 @@ module fic_tb;
     end
   endfunction
 
+  // A clear in cycle t retires every cell whose lnk_sop beat came before t. Such a cell can still get its verdict
+  // up to cycle t + 1 and never later. A retired cell whose descriptor met its queue up to cycle t + 1 may also
+  // have been dropped there and counted in OVERFLOW, which the verdicts cannot tell from a flush, so its link's
+  // count is then known only to a range.
+  function automatic void retire_pending(longint t);
+    for (int l = 0; l < LINKS; l++)
+      foreach (pending[l][i])
+        if (!pending[l][i].retired) begin
+          pending[l][i].retired = 1;
+          pending[l][i].retire_cycle = t;
+        end
+  endfunction
+
+  // from cycle t + 2 on no verdict names a retired cell
+  function automatic void purge_retired(longint o);
+    cell_t gone;
+    for (int l = 0; l < LINKS; l++) begin
+      while (pending[l].size() > 0 && pending[l][0].retired && o >= pending[l][0].retire_cycle + 2) begin
+        gone = pending[l].pop_front();
+        purge_cycle[l] = o;
+        purge_before[l] = gone.retire_cycle;
+        if (drops_allowed && gone.older >= 4 && gone.end_cycle <= gone.retire_cycle - 1)
+          overflow_unsure[l]++;
+      end
+    end
+  endfunction
+
   // outputs of this cycle
   task automatic observe();
     longint o;
@@ -532,6 +587,7 @@ module fic_tb;
 
     if (judged)
       check_mask(o);
+    purge_retired(o);
     if (vrd_valid)
       take_verdict(o);
     watch_register_port(o, judged);
@@ -544,6 +600,7 @@ module fic_tb;
     for (int l = 0; l < LINKS; l++) begin
       pending[l].delete();
       drops[l] = 0;
+      overflow_unsure[l] = 0;
       last_verdict[l] = -100;
       last_update[l] = -100;
       last_frame_event[l] = -100;
@@ -554,6 +611,7 @@ module fic_tb;
     end
     model_reset();
     update_log.delete();
+    first_drop_cell = -1;
     mask_seen = 16'hFFFF;
     mask_unsure = '0;
     snap_register = 0;
@@ -614,6 +672,8 @@ module fic_tb;
       if (drops_allowed && pending[link][0].older >= 4 && found > 0) begin
         count_overflow(link);
         drops[link]++;
+        if (first_drop_cell < 0)
+          first_drop_cell = pending[link][0].end_cycle;
         void'(pending[link].pop_front());
         continue;
       end
@@ -635,10 +695,22 @@ module fic_tb;
                      link, tag, expected, code, arrived.source, arrived.number, arrived.end_cycle));
 
     latency = int'(o - arrived.end_cycle);
+    verdict_latency_last = latency;
+    verdict_end_last = arrived.end_cycle;
     if (!arrived.short_cell) begin
+      latency_total += latency;
+      latency_verdicts++;
       if (latency > worst_latency)
         worst_latency = latency;
-      if (arrived.strict) begin
+      // An issue slot that a snapshot took delays every cell that waits at the merges until the top next
+      // finds nothing to issue, so such a cell is contended. It is held to the bound of full cells that
+      // contend, one cycle later for each slot taken since the top last found nothing to issue.
+      if (arrived.strict && issue_slot_last > issue_idle_last) begin
+        if (latency < VERDICT_LATENCY || latency > VERDICT_CONTENDED + issue_slots_busy)
+          fail($sformatf("link %0d tag %0d: verdict %0d cycles after the last beat, behind %0d taken issue slots, %0d to %0d expected",
+                         link, tag, latency, issue_slots_busy, VERDICT_LATENCY, VERDICT_CONTENDED + issue_slots_busy));
+        cover_hit("strict_cell_behind_issue_slot");
+      end else if (arrived.strict) begin
         if (latency != VERDICT_LATENCY)
           fail($sformatf("link %0d tag %0d: verdict %0d cycles after the last beat, expected %0d without contention",
                          link, tag, latency, VERDICT_LATENCY));
@@ -675,6 +747,8 @@ module fic_tb;
         if (drops_allowed && pending[l][0].older >= 4) begin
           count_overflow(l);
           drops[l]++;
+          if (first_drop_cell < 0)
+            first_drop_cell = pending[l][0].end_cycle;
         end else begin
           fail($sformatf("link %0d tag %0d: no verdict, arrived ended in cycle %0d", l, pending[l][0].tag,
                          pending[l][0].end_cycle));
@@ -796,6 +870,7 @@ module fic_tb;
       OVERFLOW: begin
         overflow_count[link] = int'(data[15:0]);
         overflow_flag[link] = data[16];
+        overflow_unsure[link] = 0;
       end
       default: ;
     endcase
@@ -870,9 +945,18 @@ module fic_tb;
         else
           expect_field($sformatf("DROPPED_BEATS of link %0d", link), int'(got), request_counts[1] - 8, dropped_beats[link]);
       OVERFLOW:
-        if (!drops_allowed || pending[link].size() == 0)
+        if ((!drops_allowed || pending[link].size() == 0) && overflow_unsure[link] == 0)
           expect_value($sformatf("OVERFLOW of link %0d", link), got, {15'h0, overflow_flag[link], 16'(overflow_count[link])});
-        else
+        else if (pending[link].size() == 0) begin
+          // retired cells that may have been dropped leave a range, and the count is known again once read
+          expect_field($sformatf("OVERFLOW count of link %0d", link), int'(got[15:0]), overflow_count[link],
+                       saturate(overflow_count[link] + overflow_unsure[link], 16'hFFFF));
+          if (got[31:17] != 0 || got[16] != (overflow_flag[link] || int'(got[15:0]) != overflow_count[link]))
+            fail($sformatf("OVERFLOW of link %0d reads %08h, flag or upper bits wrong for a count of %0d", link, got, overflow_count[link]));
+          overflow_count[link] = int'(got[15:0]);
+          overflow_flag[link] = got[16];
+          overflow_unsure[link] = 0;
+        end else
           expect_field($sformatf("OVERFLOW count of link %0d", link), int'(got[15:0]), request_counts[2], 65535);
       default:
         if (last_link_activity[link] < reg_issue - 8)
@@ -1097,6 +1181,20 @@ module fic_tb;
     if (!matched)
       fail($sformatf("snapshot of source %0d: window %08h%08h state %08h%08h, expected window %016h state %016h",
                      snap_source, word[1], word[0], word[3], word[2], snap_history[last].window, snap_history[last].state));
+
+    // Where the engine was followed, the words are exactly those after every verdict of the source up to the
+    // cycle in which done was set: the cell whose words were taken has its verdict in that cycle, and a read
+    // of the port leaves no cell of the source between the read and done.
+    if (snap_model_request == snap_ack && snap_model_done >= 0 && snap_model_seen >= done_cycle) begin
+      last = 0;
+      foreach (snap_history[i])
+        if (snap_history[i].cycle <= snap_model_done)
+          last = i;
+      if ({word[1], word[0]} != snap_history[last].window || {word[3], word[2]} != snap_history[last].state)
+        fail($sformatf("snapshot of source %0d done in cycle %0d (%s): window %08h%08h state %08h%08h, expected window %016h state %016h",
+                       snap_source, snap_model_done, snap_model_way, word[1], word[0], word[3], word[2],
+                       snap_history[last].window, snap_history[last].state));
+    end
   endtask
 
   task automatic check_source(int source);
@@ -1142,9 +1240,32 @@ module fic_tb;
   `include "fic_tb_reset.svh"
   `include "fic_tb_burst.svh"
   `include "fic_tb_cover.svh"
+  `include "fic_tb_snapshot.svh"
+  `include "fic_tb_retire.svh"
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "bist": test_bist();
+      "bist_stuck": test_bist_stuck();
+      "malformed": test_malformed();
+      "sequence": test_sequence();
+      "reset": test_reset();
+      "registers": test_registers();
+      "mask": test_mask();
+      "cases": test_cases();
+      "random": test_random();
+      "snapshot_busy": test_snapshot_busy();
+      "tag_clear_retire": test_tag_clear_retire();
+      default: abort($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
 
   initial begin
     int unsigned seed;
+    string       names [$];
+    int          first;
     seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -1161,22 +1282,26 @@ module fic_tb;
     for (int s = 0; s < SOURCES; s++)
       next_sequence[s] = $urandom_range(65535);
 
+    // +test=A,B runs A and then B, each ended by the final checks, with a reset between them
+    names = {};
+    first = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        names.push_back(test.substr(first, i - 1));
+        first = i + 1;
+      end
+
     apply_reset();
-    case (test)
-      "workload": test_workload();
-      "latency": test_latency();
-      "bist": test_bist();
-      "bist_stuck": test_bist_stuck();
-      "malformed": test_malformed();
-      "sequence": test_sequence();
-      "reset": test_reset();
-      "registers": test_registers();
-      "mask": test_mask();
-      "cases": test_cases();
-      "random": test_random();
-      default: abort($sformatf("unknown test '%s'", test));
-    endcase
-    final_checks();
+    foreach (names[i]) begin
+      if (i > 0) begin
+        drops_allowed = 0;
+        noisy = 0;
+        apply_reset();
+      end
+      $display("test %s from cycle %0d", names[i], cycle);
+      run_test(names[i]);
+      final_checks();
+    end
     cover_report();
 
     $display("verdicts %0d, worst latency %0d cycles", verdict_count, worst_latency);

@@ -14,6 +14,7 @@
     longint end_cycle;
     int     snapshot_write;
     int     status_bits;
+    bit     clear;
   } cover_cycle_t;
 
   cover_cycle_t cover_history [COVER_HISTORY];
@@ -38,12 +39,18 @@
   bit           cover_snap_done = 0;
   bit           cover_snap_stage1 = 0;
   bit           cover_snap_stage2 = 0;
+  bit           cover_snap_stolen = 0;
+  bit           cover_snap_late = 0;
+  int           cover_snap_wait = 0;
   int           cover_snap_source = 0;
+  string        cover_snap_way = "";
+  longint       cover_snap_request = -1;
+  longint       cover_snap_slot = -1;
 
   initial begin
     foreach (cover_history[i])
       cover_history[i] = '{cycle: -1, verdict: 0, link: -1, source: -1, code: -1, end_cycle: -1, snapshot_write: -1,
-                           status_bits: -1};
+                           status_bits: -1, clear: 0};
     foreach (cover_last_tag[l]) begin
       cover_last_tag[l] = -1;
       cover_last_tag_cycle[l] = -1;
@@ -70,7 +77,8 @@
     cover_cycle_t empty;
     if (cover_known(c))
       return cover_history[c % COVER_HISTORY];
-    empty = '{cycle: c, verdict: 0, link: -1, source: -1, code: -1, end_cycle: -1, snapshot_write: -1, status_bits: -1};
+    empty = '{cycle: c, verdict: 0, link: -1, source: -1, code: -1, end_cycle: -1, snapshot_write: -1, status_bits: -1,
+              clear: 0};
     return empty;
   endfunction
 
@@ -79,7 +87,8 @@
     cover_cycle_t now;
     int           index;
     o = cycle;
-    now = '{cycle: o, verdict: 0, link: -1, source: -1, code: -1, end_cycle: -1, snapshot_write: -1, status_bits: -1};
+    now = '{cycle: o, verdict: 0, link: -1, source: -1, code: -1, end_cycle: -1, snapshot_write: -1, status_bits: -1,
+            clear: lnk_tag_clear};
 
     if (!rst_n || lnk_tag_clear)
       cover_last_clear = o;
@@ -222,7 +231,7 @@
               && pending[l][pending[l].size() - 1].end_cycle == cover_mirror[l][cover_mirror[l].size() - 1].end_cycle)))
         continue;
 
-      // cells that left without a verdict were dropped, unless the reset flushed them
+      // cells that left without a verdict were dropped, unless the reset flushed them or a clear retired them
       position = cover_mirror[l].size();
       if (pending[l].size() > 0)
         for (int i = 0; i < cover_mirror[l].size() && position == cover_mirror[l].size(); i++)
@@ -230,7 +239,8 @@
             position = i;
       if (drops_allowed && o != reset_low + 5)
         for (int i = 0; i < position; i++)
-          if (!(vrd_valid && int'(vrd_link) == l && int'(vrd_tag) == cover_mirror[l][i].tag))
+          if (!(vrd_valid && int'(vrd_link) == l && int'(vrd_tag) == cover_mirror[l][i].tag)
+              && !(purge_cycle[l] == o && cover_mirror[l][i].sop_cycle < purge_before[l]))
             cover_dropped(o, l, cover_mirror[l][i]);
       cover_mirror[l] = pending[l];
     end
@@ -289,16 +299,23 @@
     end
   endfunction
 
-  // One cycle of the snapshot control, judged once the verdicts of the cells that were in the issue, read and
-  // data stages in that cycle are known. A STATUS read returns the bits of the cycle before its acknowledge.
+  // One cycle of the snapshot control, judged once the verdicts of the cells that were in the issue, read, data
+  // and result stages in that cycle are known. A STATUS read returns the bits of the cycle before its
+  // acknowledge. The model also tracks the issue slots that the snapshot takes, which the strict latency check
+  // and the snapshot measurements read.
   function automatic void cover_snapshot(longint c);
     cover_cycle_t now;
     cover_cycle_t later;
+    cover_cycle_t result;
     bit           request;
     bit           busy;
     bit           port;
     bit           hazard;
+    bit           in_flight;
+    bit           flush;
     bit           read;
+    bit           forward;
+    bit           steal;
     bit           capture;
     now = cover_at(c);
 
@@ -308,7 +325,10 @@
       cover_snap_done = 0;
       cover_snap_stage1 = 0;
       cover_snap_stage2 = 0;
+      cover_snap_stolen = 0;
+      cover_snap_wait = 0;
       cover_snap_source = 0;
+      cover_snap_slot = -1;
       return;
     end
     if (reset_settling(c)) begin
@@ -316,23 +336,63 @@
       return;
     end
 
+    request = now.snapshot_write >= 0;
+    busy = cover_snap_stage1 || cover_snap_stage2;
+
     later = cover_at(c + 1);
     if (cover_snap_known && later.status_bits >= 0 && later.status_bits != 2 * int'(cover_snap_done) + int'(cover_snap_pending))
       fail($sformatf("STATUS snapshot bits %b in cycle %0d, while the cells on the read port give done %0d pending %0d",
                      2'(later.status_bits), c, cover_snap_done, cover_snap_pending));
 
-    request = now.snapshot_write >= 0;
+    // done is due by cycle a + 22, a being the cycle of the write's reg_ack
+    if (cover_snap_known && cover_snap_pending && !request && !cover_snap_late && c >= cover_snap_request + SNAPSHOT_SLOT_DONE) begin
+      cover_snap_late = 1;
+      fail($sformatf("snapshot of source %0d still pending in cycle %0d, %0d cycles after the reg_ack of its write in cycle %0d",
+                     cover_snap_source, c, c - cover_snap_request, cover_snap_request));
+    end
+
+    // A clear empties the pipeline in the cycle after its pin cycle, and the cells that it drops leave no verdict
+    // to rebuild the read port from, so a snapshot under way across that cycle is no longer followed.
+    flush = cover_at(c - 1).clear;
+    for (longint p = c - 1; p <= c + 2; p++)
+      if (cover_at(p).clear && (cover_snap_pending || busy) && !request)
+        cover_snap_known = 0;
+
+    // CRC and FRAME cells take no words, so only good cells hold the read port or count as in flight
     later = cover_at(c + 4);
-    port = later.verdict && (later.source < 0 || later.source / 128 == cover_snap_source / 128);
     if (later.verdict && later.source < 0)
       cover_snap_known = 0;
+    port = later.verdict && later.code <= CODE_STALE && later.source / 128 == cover_snap_source / 128;
+    in_flight = later.verdict && later.code <= CODE_STALE && later.source == cover_snap_source;
     hazard = 0;
     for (int d = 1; d <= 3; d++) begin
-      later = cover_at(c + d);
-      if (later.verdict && later.code <= CODE_STALE && (later.source < 0 || later.source == cover_snap_source))
+      result = cover_at(c + d);
+      if (result.verdict && result.code <= CODE_STALE && (result.source < 0 || result.source == cover_snap_source))
         hazard = 1;
     end
-    busy = cover_snap_stage1 || cover_snap_stage2;
+    in_flight = in_flight || hazard;
+    result = cover_at(c + 1);
+
+    // the issue cycle that a snapshot took stays empty
+    if (!later.verdict) begin
+      if (c == cover_snap_slot) begin
+        issue_slot_last = c;
+        issue_slots_taken++;
+        issue_slots_busy++;
+        issue_slot_history.push_back(c);
+        while (issue_slot_history.size() > 512)
+          void'(issue_slot_history.pop_front());
+      end else if (!cover_snap_known && snap_phase == 1) begin
+        issue_slot_last = c;
+        issue_slots_busy++;
+      end else begin
+        issue_idle_last = c;
+        issue_slots_busy = 0;
+      end
+    end else if (c == cover_snap_slot && cover_snap_known) begin
+      fail($sformatf("the top merge issued a cell of link %0d in cycle %0d, the issue slot that the snapshot of source %0d took",
+                     later.link, c, cover_snap_source));
+    end
 
     if (request && cover_snap_pending)
       cover_hit("snapshot_restart_while_pending");
@@ -342,17 +402,47 @@
       cover_hit("snapshot_waits_update");
 
     read = cover_snap_pending && !busy && !request && !hazard && !port;
-    capture = cover_snap_stage2 && !request;
+    forward = cover_snap_pending && !busy && !request && !flush && cover_snap_wait >= 3
+              && result.verdict && result.code <= CODE_STALE && result.source == cover_snap_source;
+    steal = cover_snap_pending && !busy && !request && !read && !cover_snap_stolen && cover_snap_wait == 16 && !in_flight;
+    capture = (cover_snap_stage2 && !request) || forward;
+
+    if (read)
+      cover_snap_way = cover_snap_stolen ? "snapshot_done_by_issue_slot" : "snapshot_done_by_read";
+    if (forward)
+      cover_snap_way = "snapshot_done_by_cell_words";
+    if (capture && cover_snap_known) begin
+      cover_hit(cover_snap_way);
+      snap_model_request = cover_snap_request;
+      snap_model_done = c + 1;
+      snap_model_way = cover_snap_way;
+    end
+    if (steal && cover_snap_known)
+      cover_snap_slot = c + 2;
+
     cover_snap_stage2 = cover_snap_stage1 && !request;
     cover_snap_stage1 = read;
     if (request) begin
+      // a write leaves the engine in one known state, whatever it was doing
+      cover_snap_known = 1;
       cover_snap_pending = 1;
       cover_snap_done = 0;
+      cover_snap_stolen = 0;
+      cover_snap_late = 0;
+      cover_snap_wait = 0;
       cover_snap_source = now.snapshot_write;
-    end else if (capture) begin
-      cover_snap_pending = 0;
-      cover_snap_done = 1;
+      cover_snap_request = c;
+    end else begin
+      if (cover_snap_pending && !busy && cover_snap_wait != 16)
+        cover_snap_wait++;
+      if (steal)
+        cover_snap_stolen = 1;
+      if (capture) begin
+        cover_snap_pending = 0;
+        cover_snap_done = 1;
+      end
     end
+    snap_model_seen = c;
   endfunction
 
   // pushes a cell on a link so that its last beat is on the link in cycle last

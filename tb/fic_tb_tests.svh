@@ -54,11 +54,14 @@
     snapshot_request(200);
     snapshot_finish(24);
 
-    // half 0 carries a cell in every cycle, so this snapshot waits for the traffic to end
+    // Half 0 carries a good cell in every cycle, so these snapshots take the words of a cell of their source or
+    // an issue slot, and are done within 22 cycles of the reg_ack.
     snapshot_request(17);
+    snapshot_finish(SNAPSHOT_SLOT_DONE + 8);
     wait_cycles(300);
     reg_check(ADDR_STATUS);
     snapshot_request($urandom_range(127));
+    snapshot_finish(SNAPSHOT_SLOT_DONE + 8);
     while (cycle < window_end) begin
       wait_cycles($urandom_range(90, 30));
       random_read();
@@ -791,12 +794,12 @@
       check_source(40);
     end
 
-    // a snapshot that traffic in its half holds pending when the reset comes
+    // a snapshot that traffic in its half holds pending when the reset comes, ahead of its issue slot
     filler_mode = FILL_HALF0;
     start_stagger(16'hFFFF);
     wait_cycles(40);
     snapshot_request(17);
-    wait_cycles(30);
+    wait_cycles(4);
     reg_check(ADDR_STATUS);
     apply_reset();
     reg_check(ADDR_STATUS);
@@ -1062,12 +1065,14 @@
       fail($sformatf("snapshot of source %0d never done", source));
   endtask
 
-  // A CRC cell of the source writes nothing, so it may hold the snapshot back only while it uses the read port,
-  // like a cell of another source. A good cell of the source holds it until its write has landed.
+  // A CRC cell of the source needs no words, so it holds the snapshot back no more than a cell of the other half,
+  // which does not use the half's read port. A good cell of another source of the half holds it while it uses
+  // the port, and a good cell of the source until its write has landed or its words are taken.
   task automatic sweep_snapshot();
     int     source;
     int     other;
-    int     delay [3];
+    int     delay [4];
+    bit     held_back;
     longint last_beat;
 
     source = 37;
@@ -1077,16 +1082,23 @@
       push_cell(6, other, take_sequence(other), 0, NOT_CHECKED, 0);
     end
     drain();
+    held_back = 0;
     for (int lead = -4; lead <= 3; lead++) begin
-      for (int kind = 0; kind < 3; kind++)
-        snapshot_delay(source, 2, kind == 0 ? other : source, kind == 1, lead, delay[kind]);
-      if (delay[1] != delay[0])
-        fail($sformatf("snapshot done after %0d cycles with a CRC cell of the source issued %0d cycles after the request, after %0d with a cell of another source",
-                       delay[1], lead, delay[0]));
+      for (int kind = 0; kind < 4; kind++)
+        snapshot_delay(source, 2, kind == 0 ? other : kind == 3 ? source ^ 128 : source, kind == 1, lead, delay[kind]);
+      if (delay[1] != delay[3])
+        fail($sformatf("snapshot done after %0d cycles with a CRC cell of the source issued %0d cycles after the request, after %0d with a cell of the other half",
+                       delay[1], lead, delay[3]));
+      if (delay[0] < delay[3])
+        fail($sformatf("snapshot done after %0d cycles with a cell of another source issued %0d cycles after the request, after %0d with a cell of the other half",
+                       delay[0], lead, delay[3]));
       if (delay[2] < delay[0])
         fail($sformatf("snapshot done after %0d cycles with a good cell of the source issued %0d cycles after the request, after %0d with a cell of another source",
                        delay[2], lead, delay[0]));
+      held_back = held_back || delay[0] > delay[3];
     end
+    if (!held_back)
+      fail("no lead let a good cell of another source of the half hold the snapshot back");
 
     // a second request drops a read of the first that traffic held back
     for (int lead = -2; lead <= 3; lead++) begin
@@ -1116,7 +1128,8 @@
   // One trial of the restart sweep. A snapshot of first is asked for just ahead of the burst, so its half-1
   // cells hold it back to the first half-0 cell. At base + offset either STATUS is read, which gives done, or
   // a write of second restarts the snapshot, and the snapshot words are read while the half-0 cells keep
-  // second pending, which gives 1 when they already hold the words of first.
+  // second pending, which gives 1 when they already hold the words of first. The half-0 cells hold second
+  // until it takes its issue slot, which sets done 22 cycles after the reg_ack of its write.
   task automatic restart_trial(int held, int first, int second, int offset, bit probe, output int result);
     longint      base;
     logic [31:0] got;
@@ -1141,9 +1154,13 @@
         fail($sformatf("offset %0d: STATUS snapshot bits %b after the second write, expected pending", offset, got[3:2]));
       for (int i = 0; i < 4; i++)
         reg_read(ADDR_SNAPSHOT_WINDOW_LO + 16'(i), word[i], 0);
+      if (reg_ack_cycle - 1 >= snap_ack + SNAPSHOT_SLOT_DONE)
+        fail($sformatf("offset %0d: the snapshot words were read in cycle %0d, after the second snapshot was due", offset,
+                       reg_ack_cycle - 1));
       reg_read(ADDR_STATUS, got, 0);
-      if (got[3:2] != 2'b01)
-        fail($sformatf("offset %0d: the second snapshot was not held pending while its words were read", offset));
+      if (got[3:2] != (reg_ack_cycle - 1 < snap_ack + SNAPSHOT_SLOT_DONE ? 2'b01 : 2'b10))
+        fail($sformatf("offset %0d: STATUS snapshot bits %b in cycle %0d, %0d cycles after the second write, which holds it pending until its issue slot",
+                       offset, got[3:2], reg_ack_cycle - 1, reg_ack_cycle - 1 - snap_ack));
       window_read = {word[1], word[0]};
       state_read = {word[3], word[2]};
       if (window_read == window[first] && state_read == state_word(first))
