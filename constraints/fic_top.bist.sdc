@@ -2,8 +2,8 @@
 # 1.25 GHz grade), which the flow and that grade's sign-off configurations set
 set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 941}]
 
-# memory bist runs at speed with the bist muxes selected and scan off
+# Memory BIST runs at speed with scan off. bist_en is timed at its input
+# delay, as in func, because its register lies behind the pin.
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 1 [get_ports bist_en]
 
 source [file join [file dirname [info script]] fic_top.common.sdc]

@@ -2,8 +2,9 @@
 # 1.25 GHz grade), which the flow and that grade's sign-off configurations set
 set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 941}]
 
-# functional mode holds both test enables low
+# Functional mode holds scan off. bist_en gets no case value, because the pin
+# feeds only its own register, where a case would select nothing and would only
+# remove the pin's setup check.
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports bist_en]
 
 source [file join [file dirname [info script]] fic_top.common.sdc]

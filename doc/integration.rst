@@ -114,8 +114,8 @@ the 5.0 ns period, which is the same at both grades.
      - 470 ps
    * - ``bist_en``
      - in
-     - case 0
-     - case 1
+     - 470 ps
+     - 470 ps
      - 470 ps
    * - ``bist_start``
      - in
@@ -252,24 +252,28 @@ macro words uncleared.
    * - Time
      - Seen at the ports
    * - the first 4 cycles after ``rst_n`` falls
-     - A verdict of a cell already in the pipeline can still appear.
-   * - from then on while ``rst_n`` is low, and for at most 4 cycles after
+     - A verdict, a ``reg_ack`` or an earlier value of ``spray_mask``,
+       ``bist_done`` and ``bist_fail`` can still appear.
+   * - from then on while ``rst_n`` is low, and for up to 4 cycles after
        it rises
      - ``vrd_valid`` and ``reg_ack`` low, ``spray_mask`` all ones,
        ``bist_done`` and ``bist_fail`` low, link beats ignored
-   * - every later cycle
-     - A cell whose ``lnk_sop`` beat arrives is framed and checked, and
-       register requests are answered.
+   * - from cycle *n* + 2, where edge *n* is the first rising edge of
+       ``clk`` at which ``rst_n`` is high
+     - Register requests and ``bist_start`` are taken. Link beats are taken
+       from cycle *n* + 3, and a cell whose ``lnk_sop`` beat comes then is
+       framed and checked.
 
 A reset drops every transfer in flight without a result. A cell that was open
 on a link, and every descriptor and result between the link input registers
 and the ``vrd_*`` register, gets no verdict. The reassembly buffer must
 therefore take every cell without a verdict by the 4th cycle after ``rst_n``
-falls as lost. A register request that is open when reset is applied gets no
-``reg_ack``. Every register and counter word that it could have written is
-cleared by the reset, so the bus master should abandon it and issue it again
-after the reset. A request raised in any cycle after ``rst_n`` rises is held
-until the block answers it. A BIST run is stopped by a reset as given in the
+falls as lost. A register request that is open when reset is applied can
+still be acknowledged in the first 4 cycles after ``rst_n`` falls, and
+otherwise gets none while the reset acts. One that the master still holds is
+answered after the reset, as a request raised in cycle *n* + 2 (interface
+manual, section Reset). A request raised in any cycle after ``rst_n`` rises is
+held until the block answers it. A BIST run is stopped by a reset as given in the
 test interface manual, section Reset during a run.
 
 Cell tags
@@ -281,7 +285,10 @@ aligned with the link beats of the same cycle. The reassembly buffer must
 raise it for at least one cycle after every reset of either block, no later
 than the cycle of the first ``lnk_sop`` beat after that reset, so that both
 sides number the cells of each link from 0. It may be raised at any other
-time to realign the counts.
+time to realign the counts. A clear in cycle *t* retires every cell whose
+``lnk_sop`` beat came before it (interface manual, section Cell tags), so the
+reassembly buffer must take every such cell without a verdict by cycle
+*t* + 1 as lost. Every later verdict names a cell numbered after the clear.
 
 Verdicts and spray mask
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,9 +356,8 @@ and Scan. Outside a test the chip must hold the test pins as below.
 The constraints do not assume the levels of ``scan_in`` and ``bist_start``.
 ``scan_in`` is timed in ``func`` like any other input and ``scan_out`` like
 any other output, so the test controller can stay connected in functional
-operation. ``bist_start`` reaches its register only through a gate with
-``bist_en``, so in ``func`` its path is held constant by the case value of
-``bist_en``.
+operation. ``bist_en`` and ``bist_start`` reach only their own registers and
+are timed at 470 ps in every mode.
 
 Floorplan
 ---------
@@ -1099,7 +1105,9 @@ them in sections Slice port budgets and Speed grades, and the slice is signed
 off against those of each grade. At 800 ps the register port's requests get
 less than the other spine inputs, because the slice decodes their address
 into every counter in the cycle that they arrive. Flat timing judges the
-whole crossing at both grades.
+whole crossing at both grades. ``bist_en`` selects the slice's BIST multiplexers
+directly, so the slice's own constraints hold it at the mode's value, and its
+crossing from the top's register is judged only in flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -1117,11 +1125,14 @@ whole crossing at both grades.
      - in
      - 470 ps
      - 340 ps
-   * - ``tag_clear``, ``rst_n``, ``dsc_ready``, ``res_*``, ``bist_en``,
-       ``bist_start``
+   * - ``tag_clear``, ``rst_n``, ``dsc_ready``, ``res_*``, ``bist_start``
      - in
      - 470 ps
      - 385 ps
+   * - ``bist_en``
+     - in
+     - case 0 in ``func``, 1 in ``bist``
+     - case 0 in ``func``, 1 in ``bist``
    * - ``dsc_valid``, ``dsc_link``, ``dsc_tag``, ``dsc_src``, ``dsc_seq``,
        ``dsc_stat``, ``sreg_ack``, ``sreg_rdata``, ``bist_done``,
        ``bist_fail``

@@ -188,8 +188,10 @@ controller runs it as follows:
 
 1. Hold ``scan_en`` low. Hold ``rst_n`` low for at least 320 cycles with
    ``clk`` running (interface manual, section Reset), then release it.
-2. Wait at least 5 cycles, because the reset still acts for up to 4 cycles
-   after its release and a start in that time is dropped.
+2. ``bist_start`` is taken from cycle *n* + 2 after a reset, where edge *n*
+   is the first rising edge of ``clk`` at which ``rst_n`` is high (interface
+   manual, section Reset), so a ``bist_start`` held high through the reset,
+   with ``bist_en`` high, starts the run in that cycle.
 3. Raise ``bist_en`` and keep it high until the results have been read. Hold
    the link inputs low.
 4. Raise ``bist_start`` for at least one cycle, in or after the cycle in which
@@ -271,9 +273,10 @@ returns to idle with its fail bit cleared. The macro multiplexers then select
 the functional side, and the clearing walk writes zero to every word while
 reset is held, so a full reset clears every macro, as it does at any other
 time. After the release, a new run starts from its first element as soon as
-``bist_en`` and ``bist_start`` are both high again, so a ``bist_start`` that
-is still held high restarts the run by itself. This behaviour is read from the
-RTL. The testbench has no run with a reset inside a BIST run.
+``bist_en`` and ``bist_start`` are both high again. ``bist_start`` is taken
+from cycle *n* + 2 after a reset, so a ``bist_start`` held high through the
+reset starts the run in that cycle. ``make bench-long`` applies ``rst_n`` at
+every cycle offset of a BIST run (specification, section Verification).
 
 Scan
 ----
@@ -508,7 +511,8 @@ Verification
      - met at SS, TT and FF, except the hold miss on ``lnk_tag_clear``
      - T15 sign-off
 
-A reset during a BIST run has not been simulated. No scan pattern has been
+``make bench-long`` applies ``rst_n`` at every cycle offset of a BIST run
+and checks the restart (specification, section Verification). No scan pattern has been
 generated or simulated through a capture cycle, because the project has no
 pattern tool, so the fault coverage is not known. The ``scan_en`` arrival
 above is a single flat measurement at SS and is not checked by any target.
