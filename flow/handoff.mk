@@ -1,5 +1,4 @@
 # hand-off views of the block, with the views of the slice that it was built with
-HANDOFF_DIR := build/handoff
 
 # The views are taken from the routed databases as they stand and never rebuild them, so a
 # hand-off always describes the layout that was signed off. make signoff builds those first.
@@ -14,6 +13,10 @@ HANDOFF_SLICE_SOURCES := $(addprefix $(TOP_SLICE_SOURCE)/,8_final.odb 8_final.v 
   $(TOP_SLICE_SOURCE)/1_synth.v
 
 .PHONY: handoff-views
+
+# The flow's environments carry its own period (800 ps). Every file of the hand-off that is not
+# named for the 800 ps grade is written at 941 ps, so its rules set the period again.
+HANDOFF_PERIOD := CORE_PERIOD_PS=941
 
 $(HANDOFF_DIR)/sources.stamp: FORCE
 	@mkdir -p $(HANDOFF_DIR)
@@ -37,7 +40,7 @@ $(HANDOFF_DIR)/$(SLICE).gds: $(HANDOFF_DIR)/sources.stamp
 # abstracts: the top's own, and the trimmed slice abstract that the top was placed and routed with
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/sources.stamp flow/scripts/views.tcl
 	@echo abstract of $(TOP)
-	@$(TOP_ENV) BUILD_DIR=$(HANDOFF_DIR) CORNERS=typical VIEW_SOURCE=$(HANDOFF_TOP_ODB) VIEW=lef \
+	@$(TOP_ENV) $(HANDOFF_PERIOD) BUILD_DIR=$(HANDOFF_DIR) CORNERS=typical VIEW_SOURCE=$(HANDOFF_TOP_ODB) VIEW=lef \
 	  $(OPENROAD_RUN) -log $(HANDOFF_DIR)/views_lef.log flow/scripts/views.tcl > /dev/null || \
 	  { tail -n 20 $(HANDOFF_DIR)/views_lef.log; exit 1; }
 	@test -s $@
@@ -81,9 +84,6 @@ HANDOFF_CORNER_SIDE_slow := late
 HANDOFF_CORNER_SIDE_fast := early
 HANDOFF_CORNER_SIDE_typical := late
 
-HANDOFF_SLICE_VIEWS := $(HANDOFF_DIR)/slice_views
-HANDOFF_SLICE_LIB = $(HANDOFF_SLICE_VIEWS)/$(SLICE)_$(1).lib
-HANDOFF_SLICE_SIDE_LIB = $(HANDOFF_SLICE_VIEWS)/$(SLICE)_$(1)_$(2).lib
 HANDOFF_SLICE_LIBS_slow = $(STD_LIBS_SLOW) $(call slice_repair_libs,SS) $(SLICE_MACRO_LIBS)
 HANDOFF_SLICE_LIBS_fast = $(STD_LIBS_FAST) $(call slice_repair_libs,FF) $(SLICE_MACRO_LIBS)
 HANDOFF_SLICE_LIBS_typical = $(STD_LIBS_TYPICAL) $(call slice_repair_libs,TT) $(SLICE_MACRO_LIBS)
@@ -97,10 +97,10 @@ HANDOFF_TOP_ASYNC := rst_n
 
 # each level at one corner, as flow/handoff/ times it from its routed netlist and parasitics,
 # the top with the slice's early and late views
-handoff_slice_timing = PORT_LEVEL=$(SLICE) PORT_CORNER=$(1) PORT_LIBS="$(HANDOFF_SLICE_LIBS_$(1))" \
+handoff_slice_timing = $(HANDOFF_PERIOD) PORT_LEVEL=$(SLICE) PORT_CORNER=$(1) PORT_LIBS="$(HANDOFF_SLICE_LIBS_$(1))" \
   PORT_SDC=constraints/$(SLICE).func.sdc PORT_CLOCK_TRANSITIONS="$(HANDOFF_SLICE_CLOCK_RANGE_$(1))" \
   PORT_NETLIST=$(TOP_SLICE_SOURCE)/8_final.v PORT_SPEF=$(TOP_SLICE_SOURCE)/8_final.spef
-handoff_top_timing = PORT_LEVEL=$(TOP) PORT_CORNER=$(1) PORT_LIBS="$(HANDOFF_TOP_LIBS_$(1))" \
+handoff_top_timing = $(HANDOFF_PERIOD) PORT_LEVEL=$(TOP) PORT_CORNER=$(1) PORT_LIBS="$(HANDOFF_TOP_LIBS_$(1))" \
   PORT_EARLY_LIBS=$(call HANDOFF_SLICE_SIDE_LIB,$(1),early) PORT_LATE_LIBS=$(call HANDOFF_SLICE_SIDE_LIB,$(1),late) \
   PORT_SDC=constraints/$(TOP).func.sdc PORT_CLOCK_TRANSITIONS="$(HANDOFF_TOP_CLOCK_RANGE_$(1))" \
   PORT_NETLIST=$(HANDOFF_TOP_V) PORT_SPEF=$(HANDOFF_TOP_SPEF) PORT_ASYNC="$(HANDOFF_TOP_ASYNC)"
@@ -113,7 +113,7 @@ handoff-slice-views: $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_SLICE_LI
   $(foreach side,$(HANDOFF_SIDES),$(call HANDOFF_SLICE_SIDE_LIB,$(corner),$(side))))
 
 # the slice views are rewritten when the routed slice, its constraints or a clock range changes
-$(HANDOFF_SLICE_VIEWS)/sources.stamp: FORCE
+$(HANDOFF_SLICE_VIEWS)/sources.stamp: $(TOP_SLICE_LEF) FORCE
 	@mkdir -p $(@D)
 	@cd $(TOP_SLICE_VIEWS) && md5sum --quiet -c sources.md5 || \
 	  { echo "$(TOP_SLICE_VIEWS) differs from the slice views that the top was built with"; exit 1; }
@@ -125,7 +125,7 @@ define handoff_slice_raw
 $(HANDOFF_SLICE_VIEWS)/raw/$(1)/$(SLICE)_%.lib: $(HANDOFF_SLICE_VIEWS)/sources.stamp
 	@mkdir -p $$(@D)
 	@echo $$* $(1) timing view of $(SLICE), $$(call handoff_clock_edge,SLICE,$$*,$(1)) ps at clk
-	@$$(SLICE_ROUTE_ENV) BUILD_DIR=$$(@D) CORNERS=$$* VIEW_SOURCE=$$(TOP_SLICE_SOURCE)/8_final.odb \
+	@$$(SLICE_ROUTE_ENV) $$(HANDOFF_PERIOD) BUILD_DIR=$$(@D) CORNERS=$$* VIEW_SOURCE=$$(TOP_SLICE_SOURCE)/8_final.odb \
 	  VIEW_SPEF=$$(TOP_SLICE_SOURCE)/8_final.spef VIEW=lib VIEW_CLOCK_TRANSITION=$$(call handoff_clock_edge,SLICE,$$*,$(1)) \
 	  VIEW_CLOCK_LIMIT=$$(call handoff_clock_edge,SLICE,$$*,late) \
 	  $$(OPENROAD_RUN) -log $$(@D)/views_$$*.log flow/scripts/views.tcl > /dev/null || \
@@ -153,7 +153,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_lib,$(corner)))
 $(HANDOFF_DIR)/$(SLICE)_%.lib: $(HANDOFF_SLICE_VIEWS)/$(SLICE)_%.lib
 	cp $< $@
 
-HANDOFF_TOP_VIEW_ENV = $(TOP_ENV) LIBS_SLOW="$(HANDOFF_TOP_LIBS_slow) $(call HANDOFF_SLICE_LIB,slow)" \
+HANDOFF_TOP_VIEW_ENV = $(TOP_ENV) $(HANDOFF_PERIOD) LIBS_SLOW="$(HANDOFF_TOP_LIBS_slow) $(call HANDOFF_SLICE_LIB,slow)" \
   LIBS_FAST="$(HANDOFF_TOP_LIBS_fast) $(call HANDOFF_SLICE_LIB,fast)" \
   LIBS_TYPICAL="$(HANDOFF_TOP_LIBS_typical) $(call HANDOFF_SLICE_LIB,typical)"
 
@@ -206,14 +206,17 @@ $(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_DIR)/sources.stamp
 $(HANDOFF_DIR)/$(SLICE).spef: $(HANDOFF_DIR)/sources.stamp
 	cp $(TOP_SLICE_SOURCE)/8_final.spef $@
 
-# constraints of each mode, in plain SDC
+# constraints of each mode, in plain SDC, each file held to the period of its grade
+handoff_sdc_period = grep -Eq '^create_clock .*-period $(2)\.0* ' $(1) || \
+  { echo "$(1) does not give core_clk a period of $(2) ps"; grep '^create_clock' $(1); rm -f $(1); exit 1; }
+
 $(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_DIR)/sources.stamp flow/$(TOP)/handoff_sdc.tcl $(TOP_SDC)
 	@echo $* constraints of $(TOP)
-	@$(TOP_ENV) CORNERS=slow HANDOFF_SOURCE=$(HANDOFF_TOP_ODB) HANDOFF_SPEF=$(HANDOFF_TOP_SPEF) \
+	@$(TOP_ENV) $(HANDOFF_PERIOD) CORNERS=slow HANDOFF_SOURCE=$(HANDOFF_TOP_ODB) HANDOFF_SPEF=$(HANDOFF_TOP_SPEF) \
 	  HANDOFF_MODE=$* HANDOFF_SDC=$@ \
 	  $(OPENROAD_RUN) -log $(HANDOFF_DIR)/sdc_$*.log flow/$(TOP)/handoff_sdc.tcl > /dev/null || \
 	  { tail -n 20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
-	@test -s $@
+	@$(call handoff_sdc_period,$@,$(if $(filter shift,$*),5000,941))
 
 # the 1.25 GHz grade's constraints of func and bist; shift is the same at both grades
 $(HANDOFF_DIR)/$(TOP)_1g25.%.sdc: $(HANDOFF_DIR)/sources.stamp flow/$(TOP)/handoff_sdc.tcl $(TOP_SDC)
@@ -222,7 +225,7 @@ $(HANDOFF_DIR)/$(TOP)_1g25.%.sdc: $(HANDOFF_DIR)/sources.stamp flow/$(TOP)/hando
 	  HANDOFF_MODE=$* HANDOFF_SDC=$@ \
 	  $(OPENROAD_RUN) -log $(HANDOFF_DIR)/sdc_1g25_$*.log flow/$(TOP)/handoff_sdc.tcl > /dev/null || \
 	  { tail -n 20 $(HANDOFF_DIR)/sdc_1g25_$*.log; exit 1; }
-	@test -s $@
+	@$(call handoff_sdc_period,$@,800)
 
 # Slice budgets from the flat design, one sta session per corner. The flat SPEF is taken as
 # check-flat-timing left it, and must be newer than both levels' parasitics.
@@ -234,7 +237,7 @@ $(BUDGET_DIR)/$(SLICE)_%.txt: $(HANDOFF_DIR)/sources.stamp flow/handoff/slice_bu
 	@test $(FLAT_SPEF) -nt $(FLAT_TOP_SPEF) -a $(FLAT_SPEF) -nt $(FLAT_SLICE_SPEF) || \
 	  { echo "$(FLAT_SPEF) is older than the routed levels; make check-flat-timing merges it"; exit 1; }
 	@echo slice budget at the $* corner
-	@$(FLAT_ENV) FLAT_CORNER=$* FLAT_MODE=func FLAT_LIBS="$(FLAT_LIBS_$*)" \
+	@$(FLAT_ENV) $(HANDOFF_PERIOD) FLAT_CORNER=$* FLAT_MODE=func FLAT_LIBS="$(FLAT_LIBS_$*)" \
 	  BUDGET_TOP_SPEF=$(FLAT_TOP_SPEF) BUDGET_OUTPUT=$@.tmp \
 	  $(STA_RUN) flow/handoff/slice_budget.tcl > $(BUDGET_DIR)/$*.log 2>&1 || { tail -n 20 $(BUDGET_DIR)/$*.log; exit 1; }
 	@tail -n 1 $(BUDGET_DIR)/$*.log

@@ -15,7 +15,9 @@ SLICE_CLOCK_PERIOD := $(FLOW_PERIOD)
 SLICE_PARAMETERS :=
 
 # floorplan
-SLICE_UTILIZATION := 0.54
+# The core's side follows from the cell area at this utilization, rounded up to the 0.432 um
+# grid. 54.5% keeps it at 102.384 um, one step less than 54% gives, which the top die needs.
+SLICE_UTILIZATION := 0.545
 SLICE_MIN_LAYER := M2
 SLICE_MIN_CLOCK_LAYER := M4
 SLICE_MAX_LAYER := M6

@@ -19,6 +19,16 @@ TOP_SLICE_VIEWS ?= $(TOP_DIR)/slice_views
 TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/$(SLICE).lef
 TOP_SLICE_LIB = $(TOP_SLICE_VIEWS)/$(SLICE)_$(1).lib
 
+# The top is timed through the slice views of the hand-off, which are written from those copies:
+# the late view at slow and typical and the early view at fast, the files that its sign-off
+# reads. Their setup and hold tables follow the data transition at each slice pin, where the
+# copies give one value.
+HANDOFF_DIR := build/handoff
+HANDOFF_SLICE_VIEWS := $(HANDOFF_DIR)/slice_views
+HANDOFF_SLICE_LIB = $(HANDOFF_SLICE_VIEWS)/$(SLICE)_$(1).lib
+HANDOFF_SLICE_SIDE_LIB = $(HANDOFF_SLICE_VIEWS)/$(SLICE)_$(1)_$(2).lib
+TOP_TIMING_SLICE_LIB = $(call HANDOFF_SLICE_LIB,$(1))
+
 # synthesis
 TOP_CLOCK_PERIOD := $(FLOW_PERIOD)
 
@@ -78,9 +88,9 @@ TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/$(SLICE).gds
 
 TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) CORE_PERIOD_PS=$(FLOW_PERIOD) \
   MACRO_LEFS="$(TOP_MACRO_LEF) $(TOP_SLICE_LEF)" MACRO_LIBS="$(TOP_MACRO_LIB)" \
-  LIBS_SLOW="$(STD_LIBS_SLOW) $(call top_repair_libs,SS) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,slow)" \
-  LIBS_FAST="$(STD_LIBS_FAST) $(call top_repair_libs,FF) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,fast)" \
-  LIBS_TYPICAL="$(STD_LIBS_TYPICAL) $(call top_repair_libs,TT) $(TOP_MACRO_LIB) $(call TOP_SLICE_LIB,typical)" \
+  LIBS_SLOW="$(STD_LIBS_SLOW) $(call top_repair_libs,SS) $(TOP_MACRO_LIB) $(call TOP_TIMING_SLICE_LIB,slow)" \
+  LIBS_FAST="$(STD_LIBS_FAST) $(call top_repair_libs,FF) $(TOP_MACRO_LIB) $(call TOP_TIMING_SLICE_LIB,fast)" \
+  LIBS_TYPICAL="$(STD_LIBS_TYPICAL) $(call top_repair_libs,TT) $(TOP_MACRO_LIB) $(call TOP_TIMING_SLICE_LIB,typical)" \
   FLOW_SDC=constraints/$(TOP).func.sdc FLOW_FREE_PORTS="scan_en bist_en" \
   MIN_ROUTING_LAYER=$(TOP_MIN_LAYER) MIN_CLOCK_LAYER=$(TOP_MIN_CLOCK_LAYER) \
   MAX_ROUTING_LAYER=$(TOP_MAX_LAYER)
@@ -153,7 +163,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.stamp | $(TOP_DIR)/logs $(TOP_DIR)/report
 	@grep -E "^ +[0-9]+ .*cells$$" $(TOP_DIR)/reports/1_synth_stat.rpt | tail -n 1
 
 # floorplan: slices, register files and pins
-$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/1_synth.v $(TOP_SLICE_LEF) $(call TOP_SLICE_LIB,slow) FORCE
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/1_synth.v $(TOP_SLICE_LEF) $(foreach corner,slow fast typical,$(call TOP_TIMING_SLICE_LIB,$(corner))) FORCE
 	$(call hash_stamp,$@,$(TOP_DIR)/1_synth.v $(TOP_SLICE_LEF) flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/$(TOP)/floorplan.tcl,$(TOP_MIN_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_MAX_LAYER))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
@@ -170,7 +180,7 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/pdn.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 
 # placement of the top's own cells, timed against the slices' slow view
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/3_pdn.odb FORCE
-	$(call hash_stamp,$@,$< $(call TOP_SLICE_LIB,slow) $(TOP_SDC) flow/scripts/load.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place.tcl flow/$(TOP)/place_report.tcl,$(TOP_PLACE_DENSITY) $(FLOW_PERIOD))
+	$(call hash_stamp,$@,$< $(call TOP_TIMING_SLICE_LIB,slow) $(TOP_SDC) flow/scripts/load.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place.tcl flow/$(TOP)/place_report.tcl,$(TOP_PLACE_DENSITY) $(FLOW_PERIOD))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/place.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo placement of $(TOP)
@@ -180,7 +190,7 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/place.stamp | $(TOP_DIR)/logs $(TOP_DIR)/repo
 
 # spare cells, fixed in place ahead of the tree
 $(TOP_DIR)/spares.stamp: $(TOP_DIR)/4_place.odb FORCE
-	$(call hash_stamp,$@,$< $(call TOP_SLICE_LIB,slow) flow/scripts/load.tcl flow/scripts/spares.tcl flow/$(TOP)/spares.tcl,$(TOP_SPARE_CLUSTERS) $(TOP_SPARE_CELLS) $(TOP_SPARE_TIE) $(TOP_SPARE_MAX_DISTANCE))
+	$(call hash_stamp,$@,$< $(call TOP_TIMING_SLICE_LIB,slow) flow/scripts/load.tcl flow/scripts/spares.tcl flow/$(TOP)/spares.tcl,$(TOP_SPARE_CLUSTERS) $(TOP_SPARE_CELLS) $(TOP_SPARE_TIE) $(TOP_SPARE_MAX_DISTANCE))
 
 $(TOP_DIR)/4_1_spares.odb: $(TOP_DIR)/spares.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo spare cells of $(TOP)
@@ -190,7 +200,7 @@ $(TOP_DIR)/4_1_spares.odb: $(TOP_DIR)/spares.stamp | $(TOP_DIR)/logs $(TOP_DIR)/
 
 # clock tree, with the top's registers delayed to the slices' own insertion
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/4_1_spares.odb FORCE
-	$(call hash_stamp,$@,$< $(call TOP_SLICE_LIB,slow) flow/scripts/load.tcl flow/scripts/clock_rule.tcl flow/$(TOP)/cts.tcl,$(TOP_REPAIR_FLAVORS) $(TOP_CTS_BUFFERS) $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_DELAY_BUFFER) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_CLUSTER_DIAMETER))
+	$(call hash_stamp,$@,$< $(call TOP_TIMING_SLICE_LIB,slow) flow/scripts/load.tcl flow/scripts/clock_rule.tcl flow/$(TOP)/cts.tcl,$(TOP_REPAIR_FLAVORS) $(TOP_CTS_BUFFERS) $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_DELAY_BUFFER) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_CLUSTER_DIAMETER))
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/cts.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo clock tree of $(TOP)
@@ -202,7 +212,7 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/cts.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 
 # setup and hold repair on the tree, at the slow and fast corners
 $(TOP_DIR)/repair.stamp: $(TOP_DIR)/5_cts.odb FORCE
-	$(call hash_stamp,$@,$< $(call TOP_SLICE_LIB,slow) $(call TOP_SLICE_LIB,fast) $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/$(TOP)/cts_repair.tcl,$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_DELAY_CELLS) $(TOP_HOLD_BUFFER_PERCENT) $(FLOW_PERIOD))
+	$(call hash_stamp,$@,$< $(call TOP_TIMING_SLICE_LIB,slow) $(call TOP_TIMING_SLICE_LIB,fast) $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/$(TOP)/cts_repair.tcl,$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_DELAY_CELLS) $(TOP_HOLD_BUFFER_PERCENT) $(FLOW_PERIOD))
 
 $(TOP_DIR)/5_1_repair.odb: $(TOP_DIR)/repair.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo timing repair of $(TOP) on its clock tree
