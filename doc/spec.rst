@@ -549,10 +549,10 @@ Floorplan
 The slice is drawn for the north row. It holds about 2,900 um2 of cells
 (22,000 cells at 0.13 um2) and 2,809 um2 of macros (four 16.72 x 42.0 um
 counter macros). At 54% utilization this needs a core of 10,500 um2, about
-104 x 101 um. The flow derives the core from the synthesized cell area at
-54.5%, which gives 102.384 x 103.68 um. At 54% the cells of the clear's
-flushes would round the width up by one 0.432 um step, and the top die would
-exceed its 61,200 um2. The counter macros stand in two columns of two, flush with the
+104 x 101 um. The flow derives the core's side from the synthesized cell
+area at 54.2% and rounds it up to the 0.432 um grid, which gives 102.384 x
+103.68 um. At 54% the cells of the clear's flushes would round the width up
+by one step, and the top die would exceed its 61,200 um2. The counter macros stand in two columns of two, flush with the
 west and east core edges and with the spine edge. All macro pins are on M4 on
 one side. The west column is placed MY, and every pin edge faces the logic
 in the middle. The framers and CRC sit along the outer edge under the 264 link

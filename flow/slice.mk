@@ -16,8 +16,9 @@ SLICE_PARAMETERS :=
 
 # floorplan
 # The core's side follows from the cell area at this utilization, rounded up to the 0.432 um
-# grid. 54.5% keeps it at 102.384 um, one step less than 54% gives, which the top die needs.
-SLICE_UTILIZATION := 0.545
+# grid. 54.2% gives 102.22 um and so the 102.384 um that the top floorplan is drawn for, where
+# 54% gives one step more.
+SLICE_UTILIZATION := 0.542
 SLICE_MIN_LAYER := M2
 SLICE_MIN_CLOCK_LAYER := M4
 SLICE_MAX_LAYER := M6

@@ -135,7 +135,7 @@ if {$spare_cells > 0} {
 
 # expected values per level
 if {$level eq "fic_slice"} {
-    report utilization [expr {$utilization >= 52.0 && $utilization <= 58.0}] [format "%.1f%% (54.5%% planned, 52 to 58 accepted before repair)" $utilization]
+    report utilization [expr {$utilization >= 52.0 && $utilization <= 58.0}] [format "%.1f%% (54.2%% planned, 52 to 58 accepted before repair)" $utilization]
 
     report macro_count [expr {[llength $macros] == 4}] "[llength $macros] counter macros"
     foreach inst $macros {
