@@ -74,6 +74,10 @@ TOP_HOLD_BUFFER_PERCENT := 60
 # ECO after routing, in ps
 TOP_ECO_SETUP_MARGIN := 20
 TOP_ECO_HOLD_MARGIN := 15
+# The ECO's hold cells are timed on estimated wires, and on the rerouted nets the register port
+# inputs ended 6.7 ps short at 800 ps. After the reroute, cells on setup paths below this margin
+# are swapped to SLVT on the extracted parasitics.
+TOP_VT_SETUP_MARGIN := 10
 TOP_ECO_SLEW_MARGIN := 25
 
 # global route: share of each layer's tracks held back
@@ -242,9 +246,10 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/route.stamp | $(TOP_DIR)/logs $(TOP_DIR)/repo
 	  $(OPENROAD_RUN) -log $(TOP_DIR)/logs/7_route.log flow/scripts/route.tcl
 
 # ECO on the routed database: port and long nets repaired for slew with extracted parasitics,
-# the last hold misses mended with delay cells, and the changed nets routed again
+# the last hold misses mended with delay cells, the changed nets routed again, and the setup
+# paths that the new routes leave below margin mended by threshold swaps
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/7_route.odb FORCE
-	$(call hash_stamp,$@,$< $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/eco.tcl,$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(ECO_HOLD_DELAY_CELLS) $(TOP_FILL_CELLS) $(FLOW_PERIOD))
+	$(call hash_stamp,$@,$< $(TOP_SDC) flow/scripts/load.tcl flow/scripts/stage_report.tcl flow/scripts/eco.tcl flow/$(TOP)/eco_vt.tcl,$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_VT_SETUP_MARGIN) $(ECO_HOLD_DELAY_CELLS) $(TOP_FILL_CELLS) $(FLOW_PERIOD))
 
 $(TOP_DIR)/7_1_eco.odb: $(TOP_DIR)/eco.stamp | $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo ECO of $(TOP)
@@ -252,6 +257,9 @@ $(TOP_DIR)/7_1_eco.odb: $(TOP_DIR)/eco.stamp | $(TOP_DIR)/logs $(TOP_DIR)/report
 	  HOLD_DELAY_CELLS="$(ECO_HOLD_DELAY_CELLS)" FILL_CELLS="$(TOP_FILL_CELLS)" \
 	  $(OPENROAD_RUN) -log $(TOP_DIR)/logs/7_1_eco.log flow/scripts/eco.tcl
 	@grep -E '^(7_1_eco_before (slow|fast):|eco:)' $(TOP_DIR)/logs/7_1_eco.log
+	@$(TOP_ENV) CORNERS="slow fast" VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) \
+	  $(OPENROAD_RUN) -log $(TOP_DIR)/logs/7_2_vt.log flow/$(TOP)/eco_vt.tcl
+	@grep -E '^(7_2_vt(_before)? (slow|fast):|vt:)' $(TOP_DIR)/logs/7_2_vt.log
 
 # final database, netlist and extracted parasitics
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/7_1_eco.odb FORCE

@@ -1,0 +1,62 @@
+source flow/scripts/load.tcl
+source flow/scripts/stage_report.tcl
+
+set ::clock_tree_built 1
+load_checkpoint 7_1_eco.odb
+
+# parasitics of the database as the ECO routed it
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_2_vt_before.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $build_dir/7_2_vt_before.spef
+}
+report_stage 7_2_vt_before
+
+# The hold cells that the ECO adds are timed on estimated wires until the nets are routed
+# again, so a setup path can end below its margin only on the extracted routes. Cells on
+# such paths are swapped to SLVT, which keeps every footprint and pin, so the routes stand.
+proc slvt_master {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[RL]$} $name {_ASAP7_75t_SL} faster]} {
+        return ""
+    }
+    if {[[ord::get_db] findMaster $faster] eq "NULL"} {
+        return ""
+    }
+    return $faster
+}
+
+# the flow's time unit is the picosecond
+set margin $::env(VT_SETUP_MARGIN)
+set swapped 0
+for {set pass 0} {$pass < 10} {incr pass} {
+    set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -slack_max $margin]
+    set moves {}
+    foreach path $paths {
+        foreach pin [[$path path] pins] {
+            if {[sta::pin_direction $pin] ne "output"} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match {*DFF*} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set faster [slvt_master $inst]
+            if {$faster ne ""} {
+                dict set moves [$inst getName] $faster
+            }
+        }
+    }
+    if {![dict size $moves]} {
+        break
+    }
+    dict for {name master} $moves {
+        replace_cell $name $master
+        incr swapped
+    }
+}
+puts "vt: $swapped cells swapped to SLVT on setup paths below [format %.0f $::env(VT_SETUP_MARGIN)] ps"
+report_stage 7_2_vt
+
+write_db $build_dir/7_1_eco.odb
