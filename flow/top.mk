@@ -257,9 +257,12 @@ $(TOP_DIR)/7_1_eco.odb: $(TOP_DIR)/eco.stamp | $(TOP_DIR)/logs $(TOP_DIR)/report
 	  HOLD_DELAY_CELLS="$(ECO_HOLD_DELAY_CELLS)" FILL_CELLS="$(TOP_FILL_CELLS)" \
 	  $(OPENROAD_RUN) -log $(TOP_DIR)/logs/7_1_eco.log flow/scripts/eco.tcl
 	@grep -E '^(7_1_eco_before (slow|fast):|eco:)' $(TOP_DIR)/logs/7_1_eco.log
-	@$(TOP_ENV) CORNERS="slow fast" VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) \
+	@$(TOP_ENV) CORNERS="slow fast" VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) VT_STEP=choose \
 	  $(OPENROAD_RUN) -log $(TOP_DIR)/logs/7_2_vt.log flow/$(TOP)/eco_vt.tcl
 	@grep -E '^(7_2_vt(_before)? (slow|fast):|vt:)' $(TOP_DIR)/logs/7_2_vt.log
+	@$(TOP_ENV) CORNERS="slow fast" VT_STEP=apply \
+	  $(OPENROAD_RUN) -log $(TOP_DIR)/logs/7_2_vt_apply.log flow/$(TOP)/eco_vt.tcl
+	@grep -E '^vt:' $(TOP_DIR)/logs/7_2_vt_apply.log
 
 # final database, netlist and extracted parasitics
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/7_1_eco.odb FORCE

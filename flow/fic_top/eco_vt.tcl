@@ -3,6 +3,16 @@ source flow/scripts/stage_report.tcl
 
 set ::clock_tree_built 1
 load_checkpoint 7_1_eco.odb
+set swaps_file $build_dir/7_2_vt_swaps.tcl
+
+# Extraction drops the routed wires' patches, so the swaps are chosen in one session and
+# applied in a second one, which writes the database without extracting it.
+if {$::env(VT_STEP) eq "apply"} {
+    source $swaps_file
+    puts "vt: [llength [dict keys $swaps]] cells swapped to SLVT"
+    write_db $build_dir/7_1_eco.odb
+    exit
+}
 
 # parasitics of the database as the ECO routed it
 define_process_corner -ext_model_index 0 X
@@ -29,7 +39,7 @@ proc slvt_master {inst} {
 
 # the flow's time unit is the picosecond
 set margin $::env(VT_SETUP_MARGIN)
-set swapped 0
+set swaps {}
 for {set pass 0} {$pass < 10} {incr pass} {
     set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -slack_max $margin]
     set moves {}
@@ -53,10 +63,16 @@ for {set pass 0} {$pass < 10} {incr pass} {
     }
     dict for {name master} $moves {
         replace_cell $name $master
-        incr swapped
+        dict set swaps $name $master
     }
 }
-puts "vt: $swapped cells swapped to SLVT on setup paths below [format %.0f $::env(VT_SETUP_MARGIN)] ps"
+puts "vt: [dict size $swaps] cells to swap to SLVT on setup paths below [format %.0f $::env(VT_SETUP_MARGIN)] ps"
 report_stage 7_2_vt
 
-write_db $build_dir/7_1_eco.odb
+set handle [open $swaps_file w]
+puts $handle "set swaps {}"
+dict for {name master} $swaps {
+    puts $handle [list replace_cell $name $master]
+    puts $handle [list dict set swaps $name $master]
+}
+close $handle
