@@ -16,7 +16,8 @@ first layout run, by a reviewer who had no part in that plan. Rows 36 to 40
 are faults that a review of the plan of release 3.0 (the 800 ps grade on the
 same layout) showed with concrete cases on release 2.0's layout. That review
 came while the first 800 ps slice run was under way, and its fixes went into
-the second. Every fix to the
+the second. Rows 41 to 44 are faults of release 3.0, found by tests at the
+ports of ``fic_top`` and by reading the constraints and the flow. Every fix to the
 design is part of the specification or the interface manual. The status gives the outcome of the named bench runs and of the layout runs
 recorded in the table of runs.
 
@@ -38,10 +39,13 @@ recorded in the table of runs.
        completes and blocks every later register access, a mask restore
        included.
      - serious
-     - The top never stalls. Per-source words are read only through a
-       snapshot, acknowledged at once, which reads at the first free port
-       cycle with no write of the source in flight and then sets done.
-     - ``+test=registers``
+     - The top does not stall for register reads. Per-source words are read
+       only through a snapshot, acknowledged at once. It takes the words at
+       a port cycle that no good cell uses with no write of the source in
+       flight, or from a good cell of the source in the result register, or
+       after 16 busy cycles by taking one issue slot (row 41), and then
+       sets done.
+     - ``+test=registers``, ``+test=snapshot_busy``
      - passes
    * - 2
      - ``lnk_sop`` stuck high on link 0 ends a short cell on every beat, and
@@ -486,3 +490,49 @@ recorded in the table of runs.
        5.5 ps at 320 ps.
      - ``fic_top_1g25`` sign-off
      - passes on every port (top run T24)
+   * - 41
+     - All sixteen links send good full cells back to back, link *i* starting
+       *i* cycles after link 0, so that the top merge issues a good cell of
+       sources 3, 17, 64 and 100 in every cycle. A snapshot of 17 or of 50
+       stays pending for as long as the traffic lasts, because it waited for
+       a cycle with no cell of the half in the issue register.
+     - serious
+     - The snapshot also takes its words from a CRC or FRAME cell's port
+       cycle or from a good cell of the source in the result register, and
+       after 16 busy cycles takes one issue slot. Done by *a* + 22 under any
+       traffic, with the cost of the slot in the interface manual.
+     - ``+test=snapshot_busy``
+     - passes (slice run 21, top run T26)
+   * - 42
+     - The reassembly buffer is reset alone and raises ``lnk_tag_clear`` with
+       a one-beat cell on link 15 while sixteen older cells wait in the
+       merges. The older cell of link 15 comes out as "link 15 tag 0 OK"
+       after the new cell of tag 0 has ended, and with drops at full queues
+       two cells of one link hold tag 0.
+     - serious
+     - A clear retires every cell whose ``lnk_sop`` beat came before it.
+       The queues, merges and pipeline are emptied in the cycle after the
+       clear, the open cell gives no descriptor, and no verdict after cycle
+       *t* + 1 names an older cell.
+     - ``+test=tag_clear_retire``
+     - passes (slice run 21, top run T26)
+   * - 43
+     - ``fic_top.func.sdc`` and ``fic_top.bist.sdc`` of the hand-off, which
+       belong to the 941 ps grade, are written under the flow's environment
+       with ``CORE_PERIOD_PS`` at 800 and give a period of 800 ps and 240 ps
+       scan budgets.
+     - wrong deliverable
+     - Every hand-off file not named for the 800 ps grade is written at
+       941 ps, and each SDC rule holds the written period to its grade.
+     - ``make handoff``
+     - passes (top run T26)
+   * - 44
+     - The case value on ``bist_en`` in ``func`` and ``bist`` selects nothing,
+       because the pin feeds only its own register, and removes the pin's
+       setup check at both grades, against the 470 ps that the test
+       interface gives.
+     - weakens a claim
+     - No case on the port in ``func`` and ``bist``. Sign-off times
+       ``bist_en`` and ``bist_start`` at 470 ps at both grades.
+     - ``fic_top`` and ``fic_top_1g25`` sign-off
+     - passes (top run T26)
