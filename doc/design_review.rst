@@ -525,7 +525,9 @@ recorded in the table of runs.
      - Every hand-off file not named for the 800 ps grade is written at
        941 ps, and each SDC rule holds the written period to its grade.
      - ``make handoff``
-     - passes (top run T26)
+     - the five constraint files of top run T26 hold their periods, and the
+       check stops on an 800 ps ``fic_top.func.sdc``. The rest of ``make
+       handoff`` was not run on T26.
    * - 44
      - The case value on ``bist_en`` in ``func`` and ``bist`` selects nothing,
        because the pin feeds only its own register, and removes the pin's
@@ -535,4 +537,6 @@ recorded in the table of runs.
      - No case on the port in ``func`` and ``bist``. Sign-off times
        ``bist_en`` and ``bist_start`` at 470 ps at both grades.
      - ``fic_top`` and ``fic_top_1g25`` sign-off
-     - passes (top run T26)
+     - passes in both sign-offs of top run T26. Flat timing now misses by
+       52.6 ps at 941 ps from the ``bist_en`` register into the slices'
+       macros, which the port's case value had held constant (open).

@@ -164,8 +164,9 @@ mean (``-reference_pin``), at each corner. Flat timing of both levels takes
 the mean over every register of the top and the slices. Sign-off of the top
 times the slices through their Liberty views, which contain no registers, so
 there the mean is that of the top's own clock pins. At the slow corner the
-top's sign-off put it at 298.3 ps and flat timing put the mean over both
-levels at 315.2 ps (see `Clock`_). Both analyses must pass.
+flat clock check of top run T26 put the top's own clock pins at 339.5 ps
+and the mean over both levels at 319.0 ps (see `Clock`_). Both analyses must
+pass.
 
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every input, a
 ``BUFx4_ASAP7_75t_R`` driving ``clk``, 5 fF on every output and 10 fF on
@@ -183,8 +184,9 @@ than 200 MHz at either grade. The block has no clock gates and no other
 clock.
 
 The block's own tree reaches every register and macro clock pin of both
-levels as below, measured flat on the extracted layout with the late
-arrival of each pin (``make check-clock``).
+levels as below, measured flat on the extracted layout of top run T26 and
+slice run 21 (release 3.1) with the late arrival of each pin (``make
+check-clock``).
 
 .. list-table::
    :header-rows: 1
@@ -194,39 +196,37 @@ arrival of each pin (``make check-clock``).
      - Slow (SS)
      - Fast (FF)
      - Limit
-   * - slice registers (4 x 3,640 pins)
-     - 306.8 to 340.1 ps
-     - 189.0 to 210.0 ps
+   * - slice registers (4 x 3,644 pins)
+     - 309.8 to 342.0 ps
+     - 191.0 to 212.2 ps
      -
-   * - top registers and register files (1,801 pins)
-     - 314.8 to 339.9 ps
-     - 175.1 to 189.9 ps
+   * - top registers and register files (1,808 pins)
+     - 325.3 to 364.8 ps
+     - 179.9 to 202.5 ps
      -
-   * - mean over all 16,361 pins
-     - 315.2 ps
-     - 192.3 ps
+   * - mean over all 16,384 pins
+     - 319.0 ps
+     - 194.9 ps
      -
    * - insertion delay (latest pin)
-     - 340.1 ps
-     - 210.0 ps
+     - 364.8 ps
+     - 212.2 ps
      - 595 ps
    * - skew
-     - 33.3 ps
-     - 34.9 ps
+     - 55.1 ps
+     - 32.3 ps
      - 100 ps
 
-The top's own registers have a mean of 321.7 ps at the slow corner and
-179.8 ps at the fast corner. The sign-off of top run T18 passed every clock
-check. Its worst clock-pin slew was 27.5 ps at the typical corner against
-60 ps, and the skew between the port registers was 5.1 ps at the slow corner
-against the 47.05 ps (5% of the period) allowed by sign-off. The clock
-figures of the 800 ps grade are in the run record of release 3.0.
+The top's own registers have a mean of 339.5 ps at the slow corner and
+188.5 ps at the fast corner. The sign-offs of top run T26 at 941 and 800 ps
+passed every clock check. The figures are the same at both grades, because
+both share one layout.
 
 The reassembly buffer and the sprayer latch ``vrd_*`` and ``spray_mask``, and
 the link sources, the register bus master and the test controller exchange
 data with the block every cycle. The chip's tree must therefore clock those
-registers at the block's mean register arrival, which is 315 ps after
-``clk`` at the slow corner and 192 ps after it at the fast corner, and must
+registers at the block's mean register arrival, which is 319 ps after
+``clk`` at the slow corner and 195 ps after it at the fast corner, and must
 track that difference across corners. The specification caps the block's
 insertion delay at 595 ps so that the chip's tree can be balanced against it.
 An offset between the far-end registers and the block's mean is taken out of

@@ -11,13 +11,14 @@ stitches in the layout. The block has one clock and no clock gates, so the same 
 pin shifts, captures and runs the BIST. The modes are selected by
 ``scan_en`` and ``bist_en`` as given in the specification, section Modes.
 
-The figures in this manual come from the routed layouts of top run T15 and of
-slice run 10, which is the slice that run T15 was built on. The chain file of
-the closure run (top run T18 and slice run 13, release 1.0) gives the same
-72 chains with the same lengths and polarities, and its bench gave the same
-BIST cycle count. These runs are at 941 ps, and the timing figures of the
-800 ps grade are in the run record of release 3.0. Instance paths are those
-of the routed netlists, with ``/`` at the slice boundary.
+The timing figures in this manual come from the sign-off of top run T26 and
+slice run 21 (release 3.1) at 941 ps, and the BIST cycle count from their
+bench. The chain figures and the ``scan_en`` arrival come from the routed
+layouts of top run T15 and of slice run 10, on which the chain trace and the
+shift simulation were run. The chain file of the closure run (top run T18 and
+slice run 13, release 1.0) gives the same 72 chains with the same lengths and
+polarities. Instance paths are those of the routed netlists, with ``/`` at
+the slice boundary.
 
 Test pins
 ---------
@@ -156,12 +157,10 @@ The scan budgets are 30% of the period at either end in ``func`` and
 200 MHz at both grades, and there a ``scan_in`` bit may change from 0 to
 2.0 ns after a rising edge and must then hold until the next one. ``scan_out`` is stable from 3.0 ns after a rising
 edge until the next rising edge, which is the window in which the tester
-strobes it. The sign-off run of top run T15 met these budgets in every mode.
-In ``shift`` the scan outputs had 2,476 ps of setup slack at SS
-(``scan_out[16]``) and 58.6 ps of hold slack at FF (``scan_out[68]``). The
-only setup or hold miss of that run in ``bist`` and ``shift`` is on a
-functional input (``lnk_tag_clear``, hold at FF by 0.112 ps), which stands on
-the pending list.
+strobes it. The sign-off of top run T26 met these budgets in every mode at
+both grades. In ``shift`` the scan outputs had 2,484.8 ps of setup slack at
+SS (``scan_out[58]``), and no hold path of the mode had less than 13.1 ps at
+FF.
 
 ``scan_en`` is held constant by case analysis in every mode, so its path to
 the SE pins and the macro enables is not timed. It must change only while
@@ -182,7 +181,7 @@ Memory BIST
 The engines, their March C- elements and their cycle count are described in
 the specification, section Memory BIST. A run takes 5,128 cycles from the
 first cycle in which ``bist_start`` is high to the first cycle in which
-``bist_done`` is high (the bench run +test=bist, top run T15 sign-off),
+``bist_done`` is high (the bench run +test=bist, top run T26 sign-off),
 against a bound of 8,000. The count is the same at both grades. A test
 controller runs it as follows:
 
@@ -503,13 +502,13 @@ Verification
      - T15 and 10
    * - Bench run +test=bist
      - 5,128 cycles, no macro failed
-     - T15 sign-off
+     - T26 sign-off
    * - Bench run +test=bist_stuck, faults planted in random macros
      - ``BIST_FAIL`` names exactly the faulty macros
-     - T15 sign-off
+     - T26 sign-off
    * - Timing of the ``bist`` and ``shift`` modes
-     - met at SS, TT and FF, except the hold miss on ``lnk_tag_clear``
-     - T15 sign-off
+     - met at SS, TT and FF, ``bist_en`` and ``bist_start`` timed at 470 ps
+     - T26 sign-off
 
 ``make bench-long`` applies ``rst_n`` at every cycle offset of a BIST run
 and checks the restart (specification, section Verification). No scan pattern has been

@@ -431,6 +431,66 @@ means little before the clock tree is built.
      - 0
      - 49,387 (81%)
      - `release_3_0.rst`_
+   * - 18
+     - ``fic_slice``
+     - global route, stopped (``tag_clear`` on the ``OVERFLOW`` increment)
+     - -48.8 (800 ps, before repair)
+     - -573.7
+     - not judged
+     - not judged
+     - not run
+     - not kept
+     - `release_3_1.rst`_
+   * - 19
+     - ``fic_slice``
+     - GDS, die 11,571 um2 over 11,530
+     - 27.8 (800 ps)
+     - 0
+     - 9.0
+     - 0
+     - not judged
+     - not kept
+     - `release_3_1.rst`_
+   * - T25
+     - ``fic_top``
+     - GDS, die 61,411 um2 over 61,200, sign-off setup -33.9 ps at 800 ps
+     - -33.9 (800 ps)
+     - -135.1 (800 ps)
+     - 11.6
+     - 0
+     - not judged
+     - not kept
+     - `release_3_1.rst`_
+   * - 20
+     - ``fic_slice``
+     - floorplan, stopped (core 101.952 um wide at 54.5%)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not kept
+     - `release_3_1.rst`_
+   * - 21
+     - ``fic_slice``
+     - GDS, sign-off PASS at 941 and 800 ps
+     - 44.1 (941 ps), 31.0 (800 ps)
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - 6,356 (60%)
+     - `release_3_1.rst`_
+   * - T26
+     - ``fic_top``
+     - GDS, sign-off PASS at 941 and 800 ps; flat timing misses on the ``bist_en`` register (release run of release 3.1)
+     - 142.7 (941 ps), 22.0 (800 ps)
+     - 0
+     - 13.1
+     - 0
+     - 0
+     - 49,302 (81%)
+     - `release_3_1.rst`_
 
 Area counts cells, taps and macros, with the utilization of the core in
 parentheses. Runs 1 and 2 used the RTL before the counter unit took a result
@@ -499,10 +559,11 @@ their utilization is taken over a larger core.
 
 T14 gives its figures from the final database with extracted parasitics, read
 in one session for both corners, and its DRC count is that of the router.
-The pictures ``fic_top_route.png`` and ``fic_slice_route.png`` show runs T24
-and 17 (``make top-route-image``, ``make slice-route-image``), and
-``fic_top_spares.png`` and ``fic_slice_spares.png`` their spare clusters,
-numbered (``make top-spares-image``, ``make slice-spares-image``).
+The pictures ``fic_top_route.png`` and ``fic_slice_route.png`` show runs T26
+and 21 (``make top-route-image``, ``make slice-route-image``), and
+``fic_top_spares.png`` and ``fic_slice_spares.png`` the spare clusters of
+runs T24 and 17, numbered (``make top-spares-image``, ``make
+slice-spares-image``), which were not drawn again for release 3.1.
 
 Runs 11 to 13 and T16 to T18 give WNS, TNS and hold of sign-off where it ran
 (T16 and slice run 12 without the bench groups) and of the flow elsewhere.
@@ -549,6 +610,16 @@ WNS, TNS and hold of runs 16, T22 and T23 are the flow's own timing at
 800 ps, and those of 17 and T24 sign-off's.
 
 .. _release_3_0.rst: release_3_0.rst
+
+Slice runs 18 to 21 and top runs T25 and T26 are the layout of release 3.1,
+the repair of the snapshot engine and of the tag clear (`release_3_1.rst`_).
+Run 18 was stopped at global route, run 19 and T25 went over the die limits
+and missed at 800 ps, and run 20 was stopped after its floorplan. Run 21 and
+T26 are the release layout. WNS, TNS and hold of runs 18 and 19 are the
+flow's own timing at 800 ps, those of T25 its 800 ps sign-off, and those of
+21 and T26 sign-off's. The builds of runs 18 to 20 and T25 were not kept.
+
+.. _release_3_1.rst: release_3_1.rst
 
 The reset sweeps of the testbench (``make bench-long``) are recorded in
 `bench_long.rst`_.

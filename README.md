@@ -15,118 +15,116 @@ comes in two speed grades on one layout: 1.0625 GHz (941 ps) and 1.25 GHz
 
 ## Status
 
-Release 3.0 adds the 1.25 GHz grade. The flow now builds the layout for
-800 ps, and the same netlists, DEF and GDS are signed off at 941 ps under
-`signoff/fic_slice.toml` and `signoff/fic_top.toml` and at 800 ps under
-`signoff/fic_slice_1g25.toml` and `signoff/fic_top_1g25.toml`. The RTL
-(frozen at `cd1f54c`), the testbench, the outline, the pins, the macro
-places, the power grid and the spare cell plan are those of release 2.0. What
-changed, and why (specification, section Speed grades, and
-`runs/release_3_0.rst`):
+Release 3.1 repairs four faults of release 3.0 (rows 41 to 44 of
+`doc/design_review.rst`, `runs/release_3_1.rst`):
 
-* Release 2.0 timed at 800 ps failed on 291 endpoints of the slice, 397 of
-  the top and 2,001 flat (worst -77.7, -122.2 and -119.7 ps), sorted into
-  classes by cause in `runs/grade_01_release_2_0_at_800.rst` (`make
-  grade-paths`). No class needed an RTL change, so every latency stays.
-* The top maps with the slice's ABC delay script. The stock script had left
-  a nine-deep chain of OR3 cells in the per-source check (-158 ps before
-  placement at 800 ps, -66 ps with the new script).
-* Timing repair at both levels may use SLVT cells from the clock tree
-  onwards, where release 2.0 allowed them in the slice alone. SLVT is
-  6.2% of the cells (slice 6.5%, top 4.2%), against 32%.
-* The slice's spine budget is 385 ps at 800 ps (470 ps at 941 ps), and the
-  register port's requests take 340 ps, because the slice decodes them into
-  every counter in the cycle that they arrive and needs about 398 ps with
-  every cell SLVT. The top's scan ports take 30% of the period in `func` and
-  `bist` (282 ps and 240 ps), where their chain ends carry no data.
-* The ECO stage on the routed database also repairs setup, by sizing and
-  threshold, and the top repairs setup to 20 ps, because flat timing reads
-  the crossings into the slices 5 to 10 ps worse than the top's own timing.
-* Sign-off configurations, design files and bench runs at 800 ps, flat
-  timing and IR sums at both grades, and hand-off constraints and slice
-  budgets of the 800 ps grade (`make handoff`).
+* A snapshot never completed while its half's read port carried a good cell
+  in every cycle (all sixteen links at full rate). It now also takes its
+  words from a CRC or FRAME cell's port cycle or from a good cell of its
+  source in the result register, and after 16 busy cycles takes one issue
+  slot. Done comes by 22 cycles after the write's `reg_ack` under any
+  traffic (interface manual, section Snapshots, which states the cost of the
+  slot at sustained full rate).
+* After `lnk_tag_clear`, one verdict could name two cells of a link. A clear
+  now retires every cell whose `lnk_sop` beat came before it: the queues,
+  merges and per-source pipeline are emptied in the next cycle, and no
+  verdict after cycle *t* + 1 names an older cell (interface manual, section
+  Cell tags).
+* The hand-off constraints of the 941 ps grade were written at 800 ps. Every
+  hand-off file not named for the 800 ps grade is now written at 941 ps, and
+  each SDC rule holds its file to the grade's period.
+* `bist_en` carried a case value in `func` and `bist` and so was never timed.
+  Sign-off now times it at its 470 ps budget at both grades.
 
-An independent review of the plan, from the specification and the plan
-alone, found five faults on release 2.0's layout (rows 36 to 40 of
-`doc/design_review.rst`). It came back while the first 800 ps slice run was
-under way, so that run (slice run 16) followed the first plan, and its fixes
-went into the next.
+The RTL therefore changes for the first time since the freeze at `cd1f54c`.
+The testbench gained `+test=snapshot_busy` and `+test=tag_clear_retire`,
+chained onto `+test=registers` and `+test=latency` because the sign-off
+command takes at most 12 runs. Both fail on the RTL of release 3.0 and pass
+now. Both levels were laid out again. On the way the top's flow moved to the
+slice views that its sign-off reads (the cause of release 3.0's 5.9 ps miss
+at 800 ps), the slice's utilization to 54.2% (which keeps the 102.384 um
+core and so the die), and the top's ECO stage gained threshold swaps on the
+extracted routes.
 
-**Release 3.0 is signed off at 941 ps at both levels and at 800 ps for the
-slice, but not for the top at 800 ps.** The release run is one `make signoff`
-from a clean checkout of commit `206c1af` with six threads, on a machine with
-15 cores and 47 GB, with CI running beside it for part of the time. It
-rebuilt both levels and gave `SIGNOFF PASS` on `fic_slice` and
-`fic_slice_1g25` (slice run 17, 28 checks passed each) and on `fic_top` (top
-run T24, 29 passed), and every project check passed at both grades, flat
-timing at 800 ps included (+10.5 ps). `fic_top_1g25` failed one check:
-setup at the slow corner misses by 5.9 ps on two register port crossings
-from `u_regs.wdata_q` into `u_slice1/sreg_wdata`, which the top's sign-off
-times through the slice's late hand-off view and the top's flow, timed on
-its own slice views, did not repair. `make signoff` therefore ended "NOT
-SIGNED OFF, failed: fic_top_1g25" (exit 2) after 1 h 59 min 43 s. The miss
-stands in `signoff/pending` with its figure and cause. Top runs T22 to T24
-are three attempts at 800 ps, and T24 is the best. `make handoff` then passed
-in the same checkout in 25 min 12 s, with every timing arc within 1.0 ps of
-level timing or pessimistic, and `signoff run --release` passed on
-`fic_slice` and `fic_slice_1g25` (29 passed each) and on `fic_top`
-(30 passed). It was not run on `fic_top_1g25`, which cannot pass it with
-an open miss.
-CI (`.ci/run`, with an empty `HOME`) passed in a
-fresh clone of `206c1af` (21 passed, 0 failed) and of `5d687de`, which
-runs the two 800 ps bench checks side by side (18 passed, 0 failed). Alone
-on the machine the latter took 21 min 21 s, over the 20-minute aim (open,
-below). Release 2.0 stays buildable from commit `b69a689`, and release
-1.2 from `a45f3a0`.
+**Release 3.1 passes the sign-off command on all four configurations, but
+not every project check, so it is not signed off.** The layout is slice run
+21 and top run T26. `make signoff THREADS=7 SIGNOFF_FLAGS=--record` at commit
+`6844ccd` (in the working build, whose flows had just run from the same
+files) gave `SIGNOFF PASS` on `fic_slice` and `fic_slice_1g25` (28 passed
+each). Its top half was stopped when the first threshold stage of the top's
+ECO turned out to drop the routed wires' patches (13,135 Min_Area markers).
+After the fix (`a31ef66`) the top's flow was rerun from its ECO stage, and
+`signoff run --record` on the new database gave `SIGNOFF PASS` on `fic_top`
+(29 passed) and on `fic_top_1g25` (29 passed, after the stale pending row
+of release 3.0's miss was removed). The project's checks were then run one by
+one with make on the same databases. Every one passed except flat timing:
+with no case value on `bist_en`, the flat session now times the top's
+`bist_en` register through each slice's BIST multiplexers into its counter
+macros, and misses by 52.6 ps at 941 ps and 193.6 ps at 800 ps (listed in
+`signoff/pending`). The
+slice's own constraints hold its `bist_en` port at the mode's value, and the
+old case on the top's port had held the register constant as well. The five
+hand-off constraint files were written from T26 (941 ps for `fic_top.func.sdc`
+and `fic_top.bist.sdc` with 282 ps on the scan ports and 470 ps on
+`bist_en`, 5,000 ps for `shift`, 800 ps for the `_1g25` files), and their new
+period check stopped as it must on an 800 ps `fic_top.func.sdc`. The rest of
+`make handoff` (views, slice budgets, comparison) was not run on this layout,
+and neither was `signoff run --release`. A single `make signoff` from a clean
+checkout of this release has not been run. CI (`.ci/run`, with an empty
+`HOME`) passed in a fresh clone of `96c0ffd` (18 passed, 0 failed).
 
-Open, and listed in `signoff/pending`: the top's setup at 800 ps (above), and
-the bound checkers of the testbench run outside the sign-off command (`tool:`; sign-off 1.6d still refuses a bench
-that binds into the design). Timing through the macros rests on their
-typical-only views and is an estimate, and so are power and IR drop at both
-grades. The sign-off command reads a hardened slice through one Liberty file
-per corner, so flat timing at both grades judges the crossings. At 800 ps
-the spare cells reach fewer paths: one spare gate is too slow for 169 setup endpoints of each slice and 1,285 of the top at 800 ps, against 39 and 0 at 941 ps (`make spare-reach`). Whether each spare
-input is a leaf of its routed tie net is not checked. The counter access
-bound of 70 cycles after a backlog is derived and measured (57), not proved.
-CI takes 21 min 21 s, of which the mutants and coverage of both levels take
-11.5 min.
-The weaknesses of earlier releases are listed in `runs/release_1_0.rst` to
-`runs/release_2_0.rst`.
+Release 3.0 stays buildable from commit `206c1af`, release 2.0 from
+`b69a689`, and release 1.2 from `a45f3a0`.
 
-Figures below come from the release run of commit `206c1af` (slice
-run 17 and top run T24), with release 2.0 (slice run 15, top run T21) in
-parentheses where a row changed.
+Figures below come from slice run 21 and top run T26 (the sign-off runs
+above and the make checks on their databases), with release 3.0 (slice run
+17, top run T24) in parentheses where a row changed.
+
+Open, and listed in `signoff/pending`: the bound checkers of the testbench
+run outside the sign-off command (`tool:`; sign-off 1.6d still refuses a
+bench that binds into the design, tried again for this release). Timing
+through the macros rests on their typical-only views and is an estimate, and
+so are power and IR drop at both grades. The sign-off command reads a
+hardened slice through one Liberty file per corner, so flat timing at both
+grades judges the crossings. A snapshot that takes its issue slot under
+sustained full rate delays every later verdict by a cycle until the links
+pause (interface manual, sections Snapshots and Latency), which software must
+allow for. Whether each spare input is a leaf of its routed tie net is not
+checked. The counter access bound of 70 cycles after a backlog is derived and
+measured (57), not proved. CI takes longer than its 20-minute aim
+(25 min 11 s at `96c0ffd`, beside the top's sign-off runs). The weaknesses of earlier releases are listed in
+`runs/release_1_0.rst` to `runs/release_3_0.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 1.0625 GHz grade | 941 ps, 30 ps uncertainty, 5% OCV | slice +36.5 ps; top +108.9 ps; flat +123.8 ps (release 2.0: +37.1, +18.8, +21.3) | slice run 17, top run T24, `make check-flat-timing` |
-| Clock, setup at SS, 1.25 GHz grade | 800 ps, 30 ps uncertainty, 5% OCV | slice +25.5 ps; top **-5.9 ps** on two register port crossings through the slice's late view (open); flat +10.5 ps (release 2.0 at 800 ps: -77.7, -122.2, -119.7) | slice run 17, top run T24, `make check-flat-timing-1g25` |
-| Hold at FF (and SS), 8 ps uncertainty, both grades | 0 ps | slice +7.8 ps; top +7.4 ps; flat +11.1 ps FF, +30.0 ps SS (release 2.0: +10.1, +7.7, +10.1 and +41.9) | slice run 17, top run T24 |
-| Throughput | at least 1,085 Gb/s at 941 ps, 1,276 Gb/s at 800 ps | 1,088.2 Gb/s and 1,280 Gb/s | bench `+test=workload` at both periods |
+| Clock, setup at SS 0.63 V 100 C, 1.0625 GHz grade | 941 ps, 30 ps uncertainty, 5% OCV | slice +44.1 ps; top +142.7 ps; flat **-52.6 ps** from the `bist_en` register into the slices' macros (open) (release 3.0: +36.5, +108.9, +123.8) | slice run 21, top run T26, `make check-flat-timing` |
+| Clock, setup at SS, 1.25 GHz grade | 800 ps, 30 ps uncertainty, 5% OCV | slice +31.0 ps; top +22.0 ps; flat **-193.6 ps**, the worst paths from the `bist_en` register (open) (release 3.0: +25.5, -5.9, +10.5) | slice run 21, top run T26, `make check-flat-timing-1g25` |
+| Hold at FF (and SS), 8 ps uncertainty, both grades | 0 ps | slice +10.0 ps; top +13.1 ps; flat +10.0 ps FF, +32.4 ps SS (release 3.0: +7.8, +7.4, +11.1) | slice run 21, top run T26 |
+| Throughput | at least 1,085 Gb/s at 941 ps, 1,276 Gb/s at 800 ps | 1,088 Gb/s and 1,279.7 Gb/s | bench `+test=workload` at both periods, sign-off of T26 |
 | Verdict latency | at most 11 cycles | 10 cycles at both grades | bench `+test=latency` |
 | Mask latency | at most 13 cycles | 11 cycles at both grades | bench `+test=latency` |
 | Full BIST of 20 macros | at most 8,000 cycles | 5,128 cycles at both grades | bench `+test=bist` |
-| Flat transition, capacitance and fanout | Liberty limits of both levels (320 ps) | no pin over a limit; worst transition slack 22.9 ps SS, 111.4 ps FF | `make check-flat-timing`, run T24 |
-| Hand-off timing views | each arc within 5 ps of level timing or pessimistic, early and late | within 1.0 ps at SS, FF and TT, early and late, at three input transitions, two loads and both ends of the clock-edge range; none optimistic by more than 5 ps (release 2.0: 1.0 ps) | `make handoff-compare`, runs 17 and T24 |
-| Spare cells | about 2% of each level's logic cells, every logic cell within the planned distance of a cluster | slice 480 gates and 40 ties (2.0%), largest distance 15.1 um of 18; top 324 and 27 (2.1%), 34.9 um of 44 | `make check-spares`, runs 17 and T24 |
-| Clock wiring | no router marker on a clock net | 0 markers at both levels | `make check-clock-wiring`, runs 17 and T24 |
-| Insertion delay, flat | at most 595 ps | 329.8 ps SS, 204.1 ps FF (release 2.0: 341.2, 208.8) | `make check-clock`, run T24 |
-| Skew, flat | at most 100 ps | 29.9 ps SS, 36.1 ps FF (release 2.0: 32.5, 35.8) | `make check-clock`, run T24 |
-| SLVT share | at most 32% of cells | 6.2% (slice 6.5%, top 4.2%; release 2.0: 3.0%, 3.4%, 0%) | `make check-slvt`, runs 17 and T24 |
-| Static IR drop at 941 ps | slice 1.0%, top 2.0%, 3% in all | slice 0.33% VDD, 0.32% VSS; top 1.41%, 1.41%; sum 1.74%, 1.72% (release 2.0: sum 1.62%, 1.52%) | runs 17 and T24, `make check-ir-sum` |
-| Static IR drop at 800 ps | as above, macros at 2.95 and 4.12 mW | slice 0.39% VDD, 0.37% VSS; top 1.42% VDD, 1.41% VSS; sum 1.81%, 1.78% | runs 17 and T24, `make check-ir-sum-1g25` |
-| Power (estimate) | none | slice 31.3 mW at 941 ps, 36.8 mW at 800 ps; top with the four slices 189.9 mW and 197.3 mW at 800 ps (release 2.0: 31.4 and 168.2 mW at 941 ps) | sign-off `power`, runs 17 and T24 |
+| Flat transition, capacitance and fanout | Liberty limits of both levels (320 ps) | no pin over a limit; worst transition slack 77.4 ps SS, 127.1 ps FF | `make check-flat-timing`, run T26 |
+| Hand-off timing views | each arc within 5 ps of level timing or pessimistic, early and late | not run on release 3.1 (release 3.0: within 1.0 ps on runs 17 and T24) | `make handoff-compare` |
+| Spare cells | about 2% of each level's logic cells, every logic cell within the planned distance of a cluster | slice 480 gates and 40 ties, largest distance 15.9 um of 18; top 324 and 27, 34.3 um of 44 | `make check-spares`, runs 21 and T26 |
+| Clock wiring | no router marker on a clock net | 0 markers at both levels | `make check-clock-wiring`, runs 21 and T26 |
+| Insertion delay, flat | at most 595 ps | 364.8 ps SS, 212.2 ps FF (release 3.0: 329.8, 204.1) | `make check-clock`, run T26 |
+| Skew, flat | at most 100 ps | 55.1 ps SS, 32.3 ps FF (release 3.0: 29.9, 36.1) | `make check-clock`, run T26 |
+| SLVT share | at most 32% of cells | 5.2% (slice 5.0%, top 6.3%; release 3.0: 6.2%, 6.5%, 4.2%) | `make check-slvt`, runs 21 and T26 |
+| Static IR drop at 941 ps | slice 1.0%, top 2.0%, 3% in all | slice 0.33% VDD, 0.32% VSS; top 1.41%, 1.41%; sum 1.74%, 1.73% (release 3.0: 1.74%, 1.72%) | runs 21 and T26, `make check-ir-sum` |
+| Static IR drop at 800 ps | as above, macros at 2.95 and 4.12 mW | slice 0.38% VDD, 0.37% VSS; top 1.42%, 1.42%; sum 1.80%, 1.79% (release 3.0: 1.81%, 1.78%) | runs 21 and T26, `make check-ir-sum-1g25` |
+| Power (estimate) | none | slice 31.5 mW at 941 ps, 37.0 mW at 800 ps; top with the four slices 190.9 mW and 198.3 mW at 800 ps (release 3.0: 31.3, 36.8, 189.9, 197.3) | sign-off `power`, runs 21 and T26 |
 | Die | slice 11,530 um2, top 61,200 um2 | 11,524 um2, 61,178 um2 | sign-off `goals` |
 | Channels between slices | at most 12 um | 10.8 um | `make check-floorplan-top` |
-| Scan chains | at most 300 flops, none across a slice | 16 chains of 227 in each slice, 8 of 223 to 224 in the top; no spare flop on a chain | `make check-scan`, `make check-floorplan`, `make check-spares` |
-| Slice utilization at the start | 54% | 57.1% at placement without the spares; 60.0% at sign-off with them (release 2.0: 59.4%) | slice run 17 |
-| Cells | slice about 22,000, top about 12,000 | slice 22,251, top 11,786 synthesized (release 2.0: 10,896); placed logic cells 24,170 a slice and 15,749 in the top, 112,429 in all (release 2.0: 109,476), and 2,431 spare cells apart; hold buffers 1,675 a slice and 1,230 in the top (release 2.0: 1,640 and 1,265) | synthesis of the frozen RTL, runs 17 and T24 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage`, runs 17 and T24 |
-| Mutants | 26 of 30, 14 of 20 | top 30/30 and 20/20, slice 30/30 and 20/20 | sign-off `mutants`, runs 17 and T24 |
-| Worst cases and meetings | every one of the specification driven, with a cover point | 190 cover points at the ports and 98 inside reached, none missed | the twelve bench runs and `make bench-bound` in CI |
-| Resets in every cycle | `rst_n` at 320 cycles at every offset of a BIST run and a cell's transfer | 5,129 BIST offsets and 64 transfer trials, 128 of 128 runs pass | `make bench-long` at `bb87a83` |
+| Scan chains | at most 300 flops, none across a slice | 72 chains, 16,340 flops: 16 chains of 227 or 228 in each slice, 8 of 223 to 226 in the top; all shifted; no spare flop on a chain | `make check-scan`, `make check-floorplan`, `make check-spares`, runs 21 and T26 |
+| Slice utilization at the start | 54.2% planned, 52% to 58% | 57.4% at placement without the spares, 57.9% with them; 60% at sign-off | slice run 21 |
+| Cells | slice about 22,000, top about 12,000 | slice 22,369, top 12,084 synthesized (release 3.0: 22,251, 11,786); placed logic cells 24,486 a slice and 15,159 in the top, and 2,431 spare cells apart | synthesis of the repaired RTL, runs 21 and T26 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage`, runs 21 and T26 |
+| Mutants | 26 of 30, 14 of 20 | top 30/30 and 20/20, slice 30/30 and 20/20 | sign-off `mutants`, runs 21 and T26 |
+| Worst cases and meetings | every one of the specification driven, with a cover point | every required cover point reached, with those of the two new tests (the counts of release 3.0 were not recounted) | the twelve bench runs and `make bench-bound` in CI |
+| Resets in every cycle | `rst_n` at 320 cycles at every offset of a BIST run and a cell's transfer | 128 of 128 runs pass on the repaired RTL | `make bench-long` at `6844ccd` |
 
 ## Layout of the repository
 
