@@ -80,7 +80,8 @@ Figures below come from slice run 21 and top run T26 (the sign-off runs
 above and the make checks on their databases), with release 3.0 (slice run
 17, top run T24) in parentheses where a row changed.
 
-Open, and listed in `signoff/pending`: the bound checkers of the testbench
+Open, and listed in `signoff/pending`: flat timing at both grades from the
+`bist_en` register (above), and the bound checkers of the testbench
 run outside the sign-off command (`tool:`; sign-off 1.6d still refuses a
 bench that binds into the design, tried again for this release). Timing
 through the macros rests on their typical-only views and is an estimate, and
