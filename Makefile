@@ -137,7 +137,7 @@ bench_verdict = for log in $(1); do \
 	  else failed=$$((failed + 1)); echo "FAIL $$log"; grep -m 4 'BENCH FAIL\|%Error' $$log; fi; \
 	done
 
-.PHONY: bench-long bench-sample bench-bound bench-bound-fault
+.PHONY: bench-long bench-sample bench-bound bench-bound-fault bench-mode-fault
 $(BENCH_BIN): $(BENCH_SOURCES) $(wildcard rtl/macros/*.v tb/*.svh) $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_LONG_DIR)
 	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_LONG_DIR)/obj $(BENCH_SOURCES) $(wildcard rtl/macros/*.v) \
@@ -206,6 +206,21 @@ bench-bound-fault: $(BENCH_BIN)
 	else \
 	  grep -m 1 'result buffer fill reached' $(BENCH_BOUND_DIR)/fault.log; \
 	  echo "bench-bound failed a required fill of $$(($(BENCH_BOUND_FILL) + 1)), as it must"; \
+	fi
+
+# A reset of BENCH_MODE_CUT cycles that cuts a BIST run, with bist_en lowered while it is held, leaves most
+# counter words as the engines left them, and traffic must then meet an unknown word.
+BENCH_MODE_CUT := 40
+
+bench-mode-fault: $(BENCH_BIN)
+	@mkdir -p $(BENCH_BOUND_DIR)
+	@$(BENCH_BIN) +verilator+seed+1 +test=reset +verilator+rand+reset+2 +mem_fill_seed=1 +bist_cut_reset=$(BENCH_MODE_CUT) \
+	  +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BOUND_DIR)/mode_fault.log 2>&1; \
+	if grep -q 'u_macro: read of word' $(BENCH_BOUND_DIR)/mode_fault.log; then \
+	  grep -m 1 'u_macro: read of word' $(BENCH_BOUND_DIR)/mode_fault.log; \
+	  echo "bench-bound failed a BIST run cut by a reset of $(BENCH_MODE_CUT) cycles, as it must"; \
+	else \
+	  echo "bench-bound passed a BIST run cut by a reset of $(BENCH_MODE_CUT) cycles"; exit 1; \
 	fi
 
 # The design files of the 1.25 GHz grade are generated from those of the 941 ps grade.

@@ -260,9 +260,9 @@ macro words uncleared.
        ``bist_done`` and ``bist_fail`` low, link beats ignored
    * - from cycle *n* + 2, where edge *n* is the first rising edge of
        ``clk`` at which ``rst_n`` is high
-     - Register requests and ``bist_start`` are taken. Link beats are taken
-       from cycle *n* + 3, and a cell whose ``lnk_sop`` beat comes then is
-       framed and checked.
+     - Register requests are taken. Link beats, ``bist_en`` and
+       ``bist_start`` are taken from cycle *n* + 3, and a cell whose
+       ``lnk_sop`` beat comes then is framed and checked.
 
 A reset drops every transfer in flight without a result. A cell that was open
 on a link, and every descriptor and result between the link input registers
@@ -845,15 +845,14 @@ copies of the late views and ``fic_slice_fast.lib`` of the early view, with
 the same limits, so that setup at the slow corner and hold at the fast
 corner bind on their own side. Hold at the slow corner and setup at the fast
 corner are optimistic on these files, by up to 24.3 and 12.2 ps on the layout
-of release 1.2. The slice views that the top's flow takes (``make
-top-slice-views``) are written by ``write_timing_model`` alone, without the
-clock transition. They carry its latest clock to output at every corner,
-together with the same pin limits, and setup and hold at ``bist_en``, whose
-case analysis is lifted there as in every flow stage. The slice views in
+of release 1.2. The slice views are written from the slice's ``func``
+constraints with the case value on ``bist_en`` lifted, because ``bist_en``
+gates ``bist_start`` into the BIST engines. They therefore carry setup and
+hold at ``bist_start`` and at ``bist_en``. The slice views in
 ``build/handoff/slice_views/`` (``make handoff-slice-views``) are those with
-which the top's views are written. The top's sign-off at both grades reads
-``fic_slice_slow.lib``, ``fic_slice_fast.lib`` and ``fic_slice_typical.lib``
-from that folder.
+which the top's views are written, and the top's flow and its sign-off at
+both grades read ``fic_slice_slow.lib``, ``fic_slice_fast.lib`` and
+``fic_slice_typical.lib`` from that folder.
 
 ``make handoff-compare`` times the early and late views of each corner
 together, as the one cell of a wrapper, and the level as its routed netlist
@@ -1105,9 +1104,16 @@ them in sections Slice port budgets and Speed grades, and the slice is signed
 off against those of each grade. At 800 ps the register port's requests get
 less than the other spine inputs, because the slice decodes their address
 into every counter in the cycle that they arrive. Flat timing judges the
-whole crossing at both grades. ``bist_en`` selects the slice's BIST multiplexers
-directly, so the slice's own constraints hold it at the mode's value, and its
-crossing from the top's register is judged only in flat timing.
+whole crossing at both grades. ``bist_en`` selects the slice's BIST
+multiplexers directly. It is a mode constant: the slice's constraints hold
+the port at the mode's value, and the top's hold the four slice pins, which
+its ``bist_en`` register drives, at the same value. No level and no flat
+session times a path through the select of those multiplexers. The register
+changes only between modes, under the rules of the interface manual (section
+Memory BIST) and of the test interface, and ``make bench-bound`` checks that
+no word that a counter macro takes in the cycle after a change is read
+before it is written again. ``bist_start`` is timed across the boundary at
+both grades through the arcs of the slice views.
 
 .. list-table::
    :header-rows: 1

@@ -558,8 +558,11 @@ released, ``vrd_valid`` and ``reg_ack`` are low, ``spray_mask`` is all ones,
 ``bist_done`` and ``bist_fail`` are low, link beats are ignored and every
 memory is cleared by an address walk, whose last writes can fall in those
 4 cycles. If edge *n* is the first rising edge of ``clk`` at which ``rst_n``
-is high, register requests and ``bist_start`` are taken from cycle *n* + 2
-and link beats from cycle *n* + 3. A request raised earlier counts from cycle
+is high, register requests are taken from cycle *n* + 2, and link beats,
+``bist_en`` and ``bist_start`` from cycle *n* + 3, after the last walk write
+of the counter macros. With ``bist_en`` held high through a reset, the first
+beat ignored is that of cycle *n* + 4, and a ``bist_start`` counts only if it
+is still high in cycle *n* + 3. A request raised earlier counts from cycle
 *n* + 2 for the bounds of section `Register port`_. A cell that was open when
 reset was applied gets no verdict.
 

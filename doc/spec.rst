@@ -506,7 +506,10 @@ Modes
      - ``scan_en`` = 1
      - scan shift at 200 MHz
 
-Capture with ``scan_en`` low is timed by ``func``.
+Capture with ``scan_en`` low is timed by ``func``. The pin ``bist_en`` is
+timed into its register, and the case value of ``func`` and ``bist`` is put on
+the registered copy where it enters the slices, as the slices' own
+constraints put it on their port.
 
 Memory BIST
 -----------
@@ -1584,8 +1587,7 @@ manual.
      -
 
 The sign-off command runs these twelve runs on the RTL and on the netlists.
-Three further targets run the same testbench outside it, built the same way on
-the RTL of release 1.2:
+Three further targets run the same testbench outside it, built the same way:
 
 .. list-table::
    :header-rows: 1
@@ -1597,7 +1599,12 @@ the RTL of release 1.2:
      - the twelve runs with the checkers of ``tb/fic_bind.sv`` bound into the
        RTL (section Storage and worst cases), which require a result buffer
        fill of 6 on every counter unit in ``+test=malformed``;
-       ``make bench-bound-fault`` requires 7 and must fail
+       ``make bench-bound-fault`` requires 7 and must fail. The checker of
+       each counter macro fails a read of a word that the macro may have
+       taken wrongly in the cycle after the registered ``bist_en`` changed
+       and that no write has set since (``bist_en`` is a mode constant for
+       timing), and ``make bench-mode-fault`` cuts a BIST run with a reset of
+       40 cycles and must fail
    * - ``make bench-long``
      - ``rst_n`` at the minimum length at every cycle offset of one BIST run
        and of one cell's transfer from its first beat to its counter write,

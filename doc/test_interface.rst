@@ -152,6 +152,12 @@ The budgets are the same at both grades, except those of ``scan_in`` and
      - not timed
      - not timed
 
+In ``func`` and ``bist`` the block's own copy of ``bist_en``, registered
+once behind the pin, is held at the mode's value where it enters the slices,
+as the slices' constraints hold their ``bist_en`` port. It changes only
+between modes, when the steps of Memory BIST are followed, so its paths
+through the select of the counter macros' multiplexers are not timed.
+
 The scan budgets are 30% of the period at either end in ``func`` and
 ``bist`` (282 ps at 941 ps, 240 ps at 800 ps) and 2,000 ps in ``shift``. Shift runs at
 200 MHz at both grades, and there a ``scan_in`` bit may change from 0 to
@@ -187,10 +193,11 @@ controller runs it as follows:
 
 1. Hold ``scan_en`` low. Hold ``rst_n`` low for at least 320 cycles with
    ``clk`` running (interface manual, section Reset), then release it.
-2. ``bist_start`` is taken from cycle *n* + 2 after a reset, where edge *n*
-   is the first rising edge of ``clk`` at which ``rst_n`` is high (interface
-   manual, section Reset), so a ``bist_start`` held high through the reset,
-   with ``bist_en`` high, starts the run in that cycle.
+2. ``bist_en`` and ``bist_start`` are taken from cycle *n* + 3 after a
+   reset, where edge *n* is the first rising edge of ``clk`` at which
+   ``rst_n`` is high (interface manual, section Reset), so a ``bist_start``
+   held high through the reset, with ``bist_en`` high, starts the run in that
+   cycle.
 3. Raise ``bist_en`` and keep it high until the results have been read. Hold
    the link inputs low.
 4. Raise ``bist_start`` for at least one cycle, in or after the cycle in which
@@ -272,9 +279,9 @@ returns to idle with its fail bit cleared. The macro multiplexers then select
 the functional side, and the clearing walk writes zero to every word while
 reset is held, so a full reset clears every macro, as it does at any other
 time. After the release, a new run starts from its first element as soon as
-``bist_en`` and ``bist_start`` are both high again. ``bist_start`` is taken
-from cycle *n* + 2 after a reset, so a ``bist_start`` held high through the
-reset starts the run in that cycle. ``make bench-long`` applies ``rst_n`` at
+``bist_en`` and ``bist_start`` are both high again. Both are taken from
+cycle *n* + 3 after a reset, once the walk has made its last write, so a
+``bist_start`` held high through the reset starts the run in that cycle. ``make bench-long`` applies ``rst_n`` at
 every cycle offset of a BIST run (specification, section Verification).
 
 Scan

@@ -95,10 +95,15 @@ HANDOFF_TOP_LIBS_typical = $(STD_LIBS_TYPICAL) $(call top_repair_libs,TT) $(TOP_
 # (integration notes, Port budgets), so the top's views give it no arc.
 HANDOFF_TOP_ASYNC := rst_n
 
+# The slice views are written from the func constraints with the case value on bist_en lifted,
+# so that they carry the arcs of bist_start, which bist_en gates inside, and of bist_en itself.
+# The top holds the slices' bist_en pins at each mode's value.
+HANDOFF_SLICE_FREE_PORTS := bist_en
+
 # each level at one corner, as flow/handoff/ times it from its routed netlist and parasitics,
 # the top with the slice's early and late views
 handoff_slice_timing = $(HANDOFF_PERIOD) PORT_LEVEL=$(SLICE) PORT_CORNER=$(1) PORT_LIBS="$(HANDOFF_SLICE_LIBS_$(1))" \
-  PORT_SDC=constraints/$(SLICE).func.sdc PORT_CLOCK_TRANSITIONS="$(HANDOFF_SLICE_CLOCK_RANGE_$(1))" \
+  PORT_SDC=constraints/$(SLICE).func.sdc PORT_FREE_PORTS="$(HANDOFF_SLICE_FREE_PORTS)" PORT_CLOCK_TRANSITIONS="$(HANDOFF_SLICE_CLOCK_RANGE_$(1))" \
   PORT_NETLIST=$(TOP_SLICE_SOURCE)/8_final.v PORT_SPEF=$(TOP_SLICE_SOURCE)/8_final.spef
 handoff_top_timing = $(HANDOFF_PERIOD) PORT_LEVEL=$(TOP) PORT_CORNER=$(1) PORT_LIBS="$(HANDOFF_TOP_LIBS_$(1))" \
   PORT_EARLY_LIBS=$(call HANDOFF_SLICE_SIDE_LIB,$(1),early) PORT_LATE_LIBS=$(call HANDOFF_SLICE_SIDE_LIB,$(1),late) \
@@ -118,7 +123,7 @@ $(HANDOFF_SLICE_VIEWS)/sources.stamp: $(TOP_SLICE_LEF) FORCE
 	@cd $(TOP_SLICE_VIEWS) && md5sum --quiet -c sources.md5 || \
 	  { echo "$(TOP_SLICE_VIEWS) differs from the slice views that the top was built with"; exit 1; }
 	$(call hash_stamp,$@,$(addprefix $(TOP_SLICE_SOURCE)/,8_final.odb 8_final.v 8_final.spef) $(SLICE_SDC) \
-	  flow/scripts/load.tcl flow/scripts/views.tcl,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_CLOCK_RANGE_$(corner))))
+	  flow/scripts/load.tcl flow/scripts/views.tcl,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_CLOCK_RANGE_$(corner))) $(HANDOFF_SLICE_FREE_PORTS))
 
 # write_timing_model's view with the pin limits first, then its arcs timed again on the routed slice
 define handoff_slice_raw
@@ -126,7 +131,8 @@ $(HANDOFF_SLICE_VIEWS)/raw/$(1)/$(SLICE)_%.lib: $(HANDOFF_SLICE_VIEWS)/sources.s
 	@mkdir -p $$(@D)
 	@echo $$* $(1) timing view of $(SLICE), $$(call handoff_clock_edge,SLICE,$$*,$(1)) ps at clk
 	@$$(SLICE_ROUTE_ENV) $$(HANDOFF_PERIOD) BUILD_DIR=$$(@D) CORNERS=$$* VIEW_SOURCE=$$(TOP_SLICE_SOURCE)/8_final.odb \
-	  VIEW_SPEF=$$(TOP_SLICE_SOURCE)/8_final.spef VIEW=lib VIEW_CLOCK_TRANSITION=$$(call handoff_clock_edge,SLICE,$$*,$(1)) \
+	  VIEW_SPEF=$$(TOP_SLICE_SOURCE)/8_final.spef VIEW=lib VIEW_FREE_PORTS="$$(HANDOFF_SLICE_FREE_PORTS)" \
+	  VIEW_CLOCK_TRANSITION=$$(call handoff_clock_edge,SLICE,$$*,$(1)) \
 	  VIEW_CLOCK_LIMIT=$$(call handoff_clock_edge,SLICE,$$*,late) \
 	  $$(OPENROAD_RUN) -log $$(@D)/views_$$*.log flow/scripts/views.tcl > /dev/null || \
 	  { tail -n 20 $$(@D)/views_$$*.log; exit 1; }

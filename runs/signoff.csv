@@ -56,19 +56,19 @@ fic_top,bench_snapshot_verdict_latency_max_cycles,166
 fic_top,bench_snapshots_until_overflow,145
 fic_top,bench_throughput_gbps,1088
 fic_top,bench_verdict_latency_cycles,10
-fic_top,cell_area_um2,1974.29
+fic_top,cell_area_um2,2017.99
 fic_top,core_area_um2,60642.5
 fic_top,die_area_um2,61177.7
 fic_top,excepted_endpoints,6
-fic_top,exceptions,5
-fic_top,hold_slack_ns,0.013112
+fic_top,exceptions,7
+fic_top,hold_slack_ns,0.007952
 fic_top,max_delays_ns,0.4
 fic_top,period_ns,0.941
-fic_top,power_mw,190.862
-fic_top,setup_slack_ns,0.142719
-fic_top,synth_cells,12084
-fic_top,timed_endpoints,16261
-fic_top,wire_length_um,143406
+fic_top,power_mw,190.923
+fic_top,setup_slack_ns,0.148797
+fic_top,synth_cells,12310
+fic_top,timed_endpoints,16283
+fic_top,wire_length_um,145534
 fic_top_1g25,bench_bist_cycles,5128
 fic_top_1g25,bench_counter_wait_after_backlog_cycles,57
 fic_top_1g25,bench_mask_latency_cycles,11
@@ -80,16 +80,16 @@ fic_top_1g25,bench_snapshot_verdict_latency_max_cycles,166
 fic_top_1g25,bench_snapshots_until_overflow,145
 fic_top_1g25,bench_throughput_gbps,1279.7
 fic_top_1g25,bench_verdict_latency_cycles,10
-fic_top_1g25,cell_area_um2,1974.29
+fic_top_1g25,cell_area_um2,2017.99
 fic_top_1g25,core_area_um2,60642.5
 fic_top_1g25,die_area_um2,61177.7
 fic_top_1g25,excepted_endpoints,6
-fic_top_1g25,exceptions,5
-fic_top_1g25,hold_slack_ns,0.013112
+fic_top_1g25,exceptions,7
+fic_top_1g25,hold_slack_ns,0.007952
 fic_top_1g25,max_delays_ns,0.4
 fic_top_1g25,period_ns,0.8
-fic_top_1g25,power_mw,198.329
-fic_top_1g25,setup_slack_ns,0.022046
-fic_top_1g25,synth_cells,12084
-fic_top_1g25,timed_endpoints,16261
-fic_top_1g25,wire_length_um,143406
+fic_top_1g25,power_mw,198.4
+fic_top_1g25,setup_slack_ns,0.021289
+fic_top_1g25,synth_cells,12310
+fic_top_1g25,timed_endpoints,16283
+fic_top_1g25,wire_length_um,145534

@@ -63,6 +63,7 @@ step function-1g25 function_1g25
 step reset-sample-1g25 make THREADS="$threads" BENCH_PERIOD_NS=0.8 BENCH_SAMPLE_DIR=build/ci/reset_sample_1g25 bench-sample
 step bench-bound make THREADS="$threads" bench-bound
 step bench-bound-fails-on-bad-input make bench-bound-fault
+step bench-mode-fails-on-bad-input make bench-mode-fault
 step flow-slice make THREADS="$threads" ci-slice
 step spares-slice make check-spares-slice SPARES_SLICE_ODB=build/fic_slice/4_1_spares.odb
 step spares-slice-fails-on-bad-input make check-spares-fault SPARES_SLICE_ODB=build/fic_slice/4_1_spares.odb

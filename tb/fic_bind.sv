@@ -361,6 +361,133 @@ module fic_engine_bound (
 
 endmodule
 
+// The registered bist_en is a mode constant for timing, so the macro pins may be wrong in the cycle after it
+// changes. Every counter word is unknown from power-up until a write that the macro takes in a normal cycle,
+// and an enable of either side in the cycle after a change leaves the whole macro unknown. A read of an
+// unknown word is an error.
+module fic_mode_bound (
+  input logic       clk,
+  input logic       scan_en,
+  input logic       bist_en,
+  input logic       func_ce,
+  input logic       func_we,
+  input logic [7:0] func_addr,
+  input logic       bist_ce,
+  input logic       bist_we,
+  input logic [7:0] bist_addr,
+  input logic       ce,
+  input logic       we,
+  input logic [7:0] addr,
+  input logic       func_rst_n,
+  input logic       bist_rst_n
+);
+
+  localparam int ARM_EDGES = 16;
+
+  string macro;
+  string name;
+  bit    known [256];
+  bit    armed = 0;
+  int    reset_edges = 0;
+  bit    sampled = 0;
+  logic  bist_en_last;
+  bit    change;
+  bit    access;
+  string lost = "power-up";
+  int    change_hits = 0;
+  int    access_hits = 0;
+  int    read_hits = 0;
+
+  // edges left to see the reader's reset, 0 when no read of a change cycle is open
+  int         func_left = 0;
+  int         bist_left = 0;
+  logic [7:0] func_read_addr;
+  logic [7:0] bist_read_addr;
+  realtime    read_time;
+
+  initial begin
+    macro = $sformatf("%m");
+    name = $sformatf("link%0d", 4 * fic_bind_pkg::path_index(macro, "u_slice")
+                                + fic_bind_pkg::path_index(macro, "g_link["));
+    for (int i = macro.len() - 1; i > 0; i--)
+      if (macro.getc(i) == ".") begin
+        macro = {macro.substr(0, i), "u_macro"};
+        break;
+      end
+  end
+
+  always @(posedge clk) begin
+    change = sampled && bist_en != bist_en_last;
+    sampled = 1;
+    bist_en_last = bist_en;
+    access = bist_ce || (func_ce && !scan_en);
+
+    if (armed && change) begin
+      change_hits++;
+      if (access) begin
+        access_hits++;
+        foreach (known[i])
+          known[i] = 0;
+        lost = $sformatf("the access taken at %0.3f ns after a bist_en change", $realtime);
+      end
+      if (func_ce && !scan_en && !func_we) begin
+        read_hits++;
+        func_left = 3;
+        func_read_addr = func_addr;
+        read_time = $realtime;
+      end
+      if (bist_ce && !bist_we) begin
+        read_hits++;
+        bist_left = 3;
+        bist_read_addr = bist_addr;
+        read_time = $realtime;
+      end
+    end else if (armed && ce && we) begin
+      known[addr] = 1;
+    end else if (armed && ce && !known[addr]) begin
+      $error("%s: read of word %0d at %0.3f ns, unknown since %s", macro, addr, $realtime, lost);
+    end
+
+    // Both readers carry a read's valid bit through two registers that reset clears, and reset also holds
+    // back the third edge (counter write-back, register answer, fail bit). A read of a change cycle whose
+    // reader is in reset at one of these three edges is dropped, and any other is an error.
+    if (func_left > 0 && !func_rst_n) begin
+      func_left = 0;
+    end else if (func_left > 0) begin
+      func_left--;
+      if (func_left == 0)
+        $error("%s: read of word %0d at %0.3f ns, in the cycle after a bist_en change, reached the counter unit",
+               macro, func_read_addr, read_time);
+    end
+
+    if (bist_left > 0 && !bist_rst_n) begin
+      bist_left = 0;
+    end else if (bist_left > 0) begin
+      bist_left--;
+      if (bist_left == 0)
+        $error("%s: read of word %0d at %0.3f ns, in the cycle after a bist_en change, reached the BIST engine",
+               macro, bist_read_addr, read_time);
+    end
+
+    // From a random start the four reset registers between the pin and the counter unit can hold it in
+    // reset for a few edges and then let it run from random state. Judging therefore starts only after
+    // 16 edges in a row in reset, which only the pin's reset gives.
+    if (!func_rst_n)
+      reset_edges++;
+    else
+      reset_edges = 0;
+    if (reset_edges >= ARM_EDGES)
+      armed = 1;
+  end
+
+  final begin
+    fic_bind_pkg::report({"bist_en_changes_", name}, change_hits, 0, "");
+    fic_bind_pkg::report({"bist_en_change_access_", name}, access_hits, 0, "");
+    fic_bind_pkg::report({"bist_en_change_reads_", name}, read_hits, 0, "");
+  end
+
+endmodule
+
 bind fic_counter_unit fic_result_bound #(
   .DEPTH(BUFFER_DEPTH)
 ) u_result_bound (
@@ -431,4 +558,23 @@ bind fic_mbist fic_engine_bound u_engine_bound (
   .check_issue  (check_issue),
   .check_capture(check_capture),
   .check_compare(check_compare)
+);
+
+// The readers' resets are found by upward name lookup from the wrapper, which therefore has to sit beside
+// u_counters and u_mbist, as it does in every link of the slice.
+bind fic_sram_sp256x64 fic_mode_bound u_mode_bound (
+  .clk       (clk),
+  .scan_en   (scan_en),
+  .bist_en   (bist_en),
+  .func_ce   (func_ce),
+  .func_we   (func_we),
+  .func_addr (func_addr),
+  .bist_ce   (bist_ce),
+  .bist_we   (bist_we),
+  .bist_addr (bist_addr),
+  .ce        (ce),
+  .we        (we),
+  .addr      (addr),
+  .func_rst_n(u_counters.rst_n),
+  .bist_rst_n(u_mbist.rst_n)
 );

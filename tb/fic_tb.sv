@@ -289,8 +289,9 @@ module fic_tb;
     return c >= reset_low && c < reset_low + 5;
   endfunction
 
+  // after a reset bist_en is first taken in the same cycle as the links, so the pin before it ignores no beat
   function automatic bit links_live(longint c);
-    return !reset_on && c >= reset_high + 4 && !bist_en_before;
+    return !reset_on && c >= reset_high + 4 && !(bist_en_before && c >= reset_high + 5);
   endfunction
 
   function automatic logic [63:0] random_word();

@@ -830,6 +830,7 @@
   task automatic reset_across_bist();
     int          length;
     int          source;
+    int          cut_length;
     logic [31:0] got;
     drain();
     hold_bist_en = 1;
@@ -843,7 +844,24 @@
       bist_reset_trial(offset);
     for (int offset = length - 6; offset <= length + 1; offset++)
       bist_reset_trial(offset);
-    bist_reset_trial(2600);
+
+    // +bist_cut_reset=N gives the run cut at cycle 2600 a reset of N cycles instead, with bist_en lowered in
+    // its ninth cycle, once the reset has cleared the registered bist_en. The walk alone then has to clear
+    // the test patterns.
+    if ($value$plusargs("bist_cut_reset=%d", cut_length)) begin
+      hold_bist_start = 1;
+      wait_cycles(2600);
+      hold_reset = 1;
+      tick();
+      hold_bist_start = 0;
+      wait_cycles(7);
+      hold_bist_en = 0;
+      wait_cycles(cut_length - 8);
+      hold_reset = 0;
+      wait_cycles(34);
+    end else begin
+      bist_reset_trial(2600);
+    end
 
     hold_bist_en = 0;
     wait_cycles(20);

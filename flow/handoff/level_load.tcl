@@ -118,6 +118,9 @@ if {$view ne ""} {
 # ports are lifted, and the clock uncertainty is left to the user of the view.
 set timing_view 1
 read_sdc $::env(PORT_SDC)
+foreach port [optional_env PORT_FREE_PORTS] {
+    unset_case_analysis [get_ports $port]
+}
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]

@@ -138,9 +138,9 @@ if {[info exists ::env(VIEW_CLOCK_LIMIT)] && $::env(VIEW_CLOCK_LIMIT) ne ""} {
 
 read_sdc $::env(FLOW_SDC)
 
-# The top's flow times the slice's test enables as every flow stage does, with their case
-# analysis lifted. Flat timing times the slices' bist_en pins from the top's register, so
-# without an arc there the top's repair would leave those paths to chance.
+# Ports in VIEW_FREE_PORTS lose their case value, so that the view keeps the arcs that it
+# would gate. The slice's bist_en gates bist_start into the BIST engines, and without that arc
+# the top would leave bist_start to chance.
 if {[info exists ::env(VIEW_FREE_PORTS)]} {
     foreach port $::env(VIEW_FREE_PORTS) {
         unset_case_analysis [get_ports $port]

@@ -156,7 +156,7 @@ signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: lock, design, bench, mutants and coverage at both levels, lock, design and bench of both levels at 800 ps side by side, the generated design files of the 800 ps grade with their check's fault twin, drawn samples of the reset sweeps at both periods, the bench with its bound checkers, the slice flow through placement and its spare cells with the spare check and its fault twin, early sign-off of both levels and the floorplan check |
-| `make bench-bound` | the twelve bench runs with the checkers of `tb/fic_bind.sv` bound into the RTL; `make bench-bound-fault` must fail |
+| `make bench-bound` | the twelve bench runs with the checkers of `tb/fic_bind.sv` bound into the RTL; `make bench-bound-fault` and `make bench-mode-fault` must fail |
 | `make bench-long`, `make bench-sample` | `rst_n` at every cycle offset of a BIST run and of a cell's transfer (outside CI, about 3 min), or a few offsets from a new seed; `BENCH_PERIOD_NS=0.8` runs them at 800 ps |
 | `make gds-slice`, `make gds-top` | the flow of one level to GDS |
 | `make signoff` | both levels to GDS, the sign-off command on each level at both grades (`fic_slice`, `fic_slice_1g25`, `fic_top`, `fic_top_1g25`), and the project's own checks on the final databases, flat timing and IR sums at both grades |
