@@ -17,7 +17,8 @@ are faults that a review of the plan of release 3.0 (the 800 ps grade on the
 same layout) showed with concrete cases on release 2.0's layout. That review
 came while the first 800 ps slice run was under way, and its fixes went into
 the second. Rows 41 to 44 are faults of release 3.0, found by tests at the
-ports of ``fic_top`` and by reading the constraints and the flow. Every fix to the
+ports of ``fic_top`` and by reading the constraints and the flow, and row 45
+what the flat timing of release 3.1's layout and a checker of its fix showed. Every fix to the
 design is part of the specification or the interface manual. The status gives the outcome of the named bench runs and of the layout runs
 recorded in the table of runs.
 
@@ -502,7 +503,7 @@ recorded in the table of runs.
        after 16 busy cycles takes one issue slot. Done by *a* + 22 under any
        traffic, with the cost of the slot in the interface manual.
      - ``+test=snapshot_busy``
-     - passes (slice run 21, top run T26)
+     - passes (slice run 21, top runs T26 and T28)
    * - 42
      - The reassembly buffer is reset alone and raises ``lnk_tag_clear`` with
        a one-beat cell on link 15 while sixteen older cells wait in the
@@ -515,7 +516,7 @@ recorded in the table of runs.
        clear, the open cell gives no descriptor, and no verdict after cycle
        *t* + 1 names an older cell.
      - ``+test=tag_clear_retire``
-     - passes (slice run 21, top run T26)
+     - passes (slice run 21, top runs T26 and T28)
    * - 43
      - ``fic_top.func.sdc`` and ``fic_top.bist.sdc`` of the hand-off, which
        belong to the 941 ps grade, are written under the flow's environment
@@ -525,9 +526,9 @@ recorded in the table of runs.
      - Every hand-off file not named for the 800 ps grade is written at
        941 ps, and each SDC rule holds the written period to its grade.
      - ``make handoff``
-     - the five constraint files of top run T26 hold their periods, and the
-       check stops on an 800 ps ``fic_top.func.sdc``. The rest of ``make
-       handoff`` was not run on T26.
+     - the five constraint files of top runs T26 and T28 hold their
+       periods, and the check stops on an 800 ps ``fic_top.func.sdc``.
+       ``make handoff`` passes on T28.
    * - 44
      - The case value on ``bist_en`` in ``func`` and ``bist`` selects nothing,
        because the pin feeds only its own register, and removes the pin's
@@ -537,6 +538,32 @@ recorded in the table of runs.
      - No case on the port in ``func`` and ``bist``. Sign-off times
        ``bist_en`` and ``bist_start`` at 470 ps at both grades.
      - ``fic_top`` and ``fic_top_1g25`` sign-off
-     - passes in both sign-offs of top run T26. Flat timing now misses by
-       52.6 ps at 941 ps from the ``bist_en`` register into the slices'
-       macros, which the port's case value had held constant (open).
+     - passes in both sign-offs of top run T26 and top run T28. The flat
+       miss that followed on T26 is row 45.
+   * - 45
+     - With no case value on the ``bist_en`` port, flat timing of top run T26
+       times the top's ``bist_en`` register through each slice's BIST
+       multiplexers into its counter macros and misses by 52.6 ps at 941 ps
+       and 193.6 ps at 800 ps. The slice views that the top's flow and
+       sign-off read had been written with the slice's case on ``bist_en``,
+       so they had no arc at ``bist_start``, and the path from the top's
+       ``bist_start`` register into the engines missed by 64.9 ps at 800 ps
+       in flat ``bist`` timing unseen by either level. With ``bist_en`` held
+       high through a reset, the clear walk's last write to each counter
+       macro fell in the cycle in which the registered ``bist_en`` rose.
+     - serious
+     - The top's constraints hold the slices' ``bist_en`` pins at the mode's
+       value, as the slices' own constraints hold the port, and the slice
+       views are written with that case lifted, so they carry setup and hold
+       at ``bist_start``. The registered ``bist_en`` rises no earlier than
+       the cycle after the walk's last write (``bist_en`` and ``bist_start``
+       taken from cycle *n* + 3). A bound checker fails any read of a counter
+       word that a macro may have taken wrongly in the cycle after a change
+       of the registered ``bist_en``.
+     - ``make check-flat-timing``, ``make check-flat-timing-1g25``,
+       ``make bench-bound``, ``make bench-mode-fault``, ``make bench-long``
+     - passes (top run T28, slice run 21): flat setup +148.0 ps at 941 ps and
+       +7.0 ps at 800 ps, 12 of 12 bound runs and 128 of 128 reset runs. The
+       checker failed on the RTL before the reset change, in ``+test=reset``.
+       No run drives a link beat in cycle *n* + 3 with ``bist_en`` held
+       through the reset.

@@ -164,8 +164,8 @@ mean (``-reference_pin``), at each corner. Flat timing of both levels takes
 the mean over every register of the top and the slices. Sign-off of the top
 times the slices through their Liberty views, which contain no registers, so
 there the mean is that of the top's own clock pins. At the slow corner the
-flat clock check of top run T26 put the top's own clock pins at 339.5 ps
-and the mean over both levels at 319.0 ps (see `Clock`_). Both analyses must
+flat clock check of top run T28 put the top's own clock pins at 333.7 ps
+and the mean over both levels at 316.2 ps (see `Clock`_). Both analyses must
 pass.
 
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every input, a
@@ -184,8 +184,8 @@ than 200 MHz at either grade. The block has no clock gates and no other
 clock.
 
 The block's own tree reaches every register and macro clock pin of both
-levels as below, measured flat on the extracted layout of top run T26 and
-slice run 21 (release 3.1) with the late arrival of each pin (``make
+levels as below, measured flat on the extracted layout of top run T28 and
+slice run 21 (release 3.2) with the late arrival of each pin (``make
 check-clock``).
 
 .. list-table::
@@ -197,36 +197,36 @@ check-clock``).
      - Fast (FF)
      - Limit
    * - slice registers (4 x 3,644 pins)
-     - 309.8 to 342.0 ps
-     - 191.0 to 212.2 ps
+     - 307.9 to 339.3 ps
+     - 189.7 to 210.2 ps
      -
-   * - top registers and register files (1,808 pins)
-     - 325.3 to 364.8 ps
-     - 179.9 to 202.5 ps
+   * - top registers and register files (1,809 pins)
+     - 322.3 to 358.3 ps
+     - 175.8 to 200.0 ps
      -
-   * - mean over all 16,384 pins
-     - 319.0 ps
-     - 194.9 ps
+   * - mean over all 16,385 pins
+     - 316.2 ps
+     - 193.0 ps
      -
    * - insertion delay (latest pin)
-     - 364.8 ps
-     - 212.2 ps
+     - 358.3 ps
+     - 210.2 ps
      - 595 ps
    * - skew
-     - 55.1 ps
-     - 32.3 ps
+     - 50.4 ps
+     - 34.4 ps
      - 100 ps
 
-The top's own registers have a mean of 339.5 ps at the slow corner and
-188.5 ps at the fast corner. The sign-offs of top run T26 at 941 and 800 ps
+The top's own registers have a mean of 333.7 ps at the slow corner and
+184.6 ps at the fast corner. The sign-offs of top run T28 at 941 and 800 ps
 passed every clock check. The figures are the same at both grades, because
 both share one layout.
 
 The reassembly buffer and the sprayer latch ``vrd_*`` and ``spray_mask``, and
 the link sources, the register bus master and the test controller exchange
 data with the block every cycle. The chip's tree must therefore clock those
-registers at the block's mean register arrival, which is 319 ps after
-``clk`` at the slow corner and 195 ps after it at the fast corner, and must
+registers at the block's mean register arrival, which is 316 ps after
+``clk`` at the slow corner and 193 ps after it at the fast corner, and must
 track that difference across corners. The specification caps the block's
 insertion delay at 595 ps so that the chip's tree can be balanced against it.
 An offset between the far-end registers and the block's mean is taken out of
@@ -1157,12 +1157,13 @@ both grades through the arcs of the slice views.
 Status
 ------
 
-Release 3.0 is a new layout of both levels, built by the flow for 800 ps,
-and serves both speed grades (specification, section Speed grades). In its
-release run, ``make signoff`` runs the sign-off of each level at 941 ps
-under the configurations ``fic_slice`` and ``fic_top`` and at 800 ps under
-``fic_slice_1g25`` and ``fic_top_1g25``, and flat timing at both grades.
-The figures of that run are in the run record of release 3.0.
+Release 3.2 is the layout of slice run 21 and top run T28, and serves both
+speed grades (specification, section Speed grades). It passes the sign-off
+of each level at 941 ps under the configurations ``fic_slice`` and
+``fic_top`` and at 800 ps under ``fic_slice_1g25`` and ``fic_top_1g25``,
+flat timing at both grades and every project check, and its figures are in
+the run record of release 3.2. Releases 3.0 and 3.1 were earlier layouts of
+the 800 ps flow, each buildable from its commit.
 
 Release 2.0 is a layout of both levels for 941 ps alone, rebuilt by the
 flow from the RTL, testbench and constraints of release 1.2, with spare

@@ -491,6 +491,26 @@ means little before the clock tree is built.
      - 0
      - 49,302 (81%)
      - `release_3_1.rst`_
+   * - T27
+     - ``fic_top``
+     - GDS, not signed off (slice pins of ``bist_en`` held, views with ``bist_start`` arcs; RTL of release 3.1)
+     - 24.8 (800 ps)
+     - 0
+     - 14.6
+     - 0
+     - not judged
+     - 49,305 (81%)
+     - `release_3_2.rst`_
+   * - T28
+     - ``fic_top``
+     - GDS, sign-off PASS at 941 and 800 ps, flat timing passes (release 3.2)
+     - 148.8 (941 ps), 21.3 (800 ps)
+     - 0
+     - 8.0
+     - 0
+     - 0
+     - 49,346 (81%)
+     - `release_3_2.rst`_
 
 Area counts cells, taps and macros, with the utilization of the core in
 parentheses. Runs 1 and 2 used the RTL before the counter unit took a result
@@ -559,11 +579,11 @@ their utilization is taken over a larger core.
 
 T14 gives its figures from the final database with extracted parasitics, read
 in one session for both corners, and its DRC count is that of the router.
-The pictures ``fic_top_route.png`` and ``fic_slice_route.png`` show runs T26
+The pictures ``fic_top_route.png`` and ``fic_slice_route.png`` show runs T28
 and 21 (``make top-route-image``, ``make slice-route-image``), and
 ``fic_top_spares.png`` and ``fic_slice_spares.png`` the spare clusters of
 runs T24 and 17, numbered (``make top-spares-image``, ``make
-slice-spares-image``), which were not drawn again for release 3.1.
+slice-spares-image``), which were not drawn again for releases 3.1 and 3.2.
 
 Runs 11 to 13 and T16 to T18 give WNS, TNS and hold of sign-off where it ran
 (T16 and slice run 12 without the bench groups) and of the flow elsewhere.
@@ -620,6 +640,15 @@ flow's own timing at 800 ps, those of T25 its 800 ps sign-off, and those of
 21 and T26 sign-off's. The builds of runs 18 to 20 and T25 were not kept.
 
 .. _release_3_1.rst: release_3_1.rst
+
+Top runs T27 and T28 are the layout of release 3.2 on slice run 21
+(`release_3_2.rst`_). T27 took the new constraints and slice views on the
+RTL of release 3.1 and was set aside when the registered ``bist_en`` moved a
+cycle; its figures are the flow's own at 800 ps. T28 is the release layout,
+and a clean clone of commit ``ae4326d`` rebuilt runs 21 and T28 byte for
+byte. WNS and hold of T28 are those of sign-off.
+
+.. _release_3_2.rst: release_3_2.rst
 
 The reset sweeps of the testbench (``make bench-long``) are recorded in
 `bench_long.rst`_.

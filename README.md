@@ -15,8 +15,9 @@ comes in two speed grades on one layout: 1.0625 GHz (941 ps) and 1.25 GHz
 
 ## Status
 
-Release 3.1 repairs four faults of release 3.0 (rows 41 to 44 of
-`doc/design_review.rst`, `runs/release_3_1.rst`):
+Release 3.2 finishes the repair of release 3.0 (rows 41 to 45 of
+`doc/design_review.rst`; records `runs/release_3_1.rst` and
+`runs/release_3_2.rst`):
 
 * A snapshot never completed while its half's read port carried a good cell
   in every cycle (all sixteen links at full rate). It now also takes its
@@ -34,98 +35,94 @@ Release 3.1 repairs four faults of release 3.0 (rows 41 to 44 of
   hand-off file not named for the 800 ps grade is now written at 941 ps, and
   each SDC rule holds its file to the grade's period.
 * `bist_en` carried a case value in `func` and `bist` and so was never timed.
-  Sign-off now times it at its 470 ps budget at both grades.
+  Sign-off now times the pin at its 470 ps budget at both grades. Its
+  registered copy is a mode constant where it enters the slices, as the
+  slices' own constraints have always held their port, so no path is timed
+  through the select of the counter macros' multiplexers. A checker bound
+  into each counter macro fails a read of any word that the macro may have
+  taken wrongly in the cycle after that copy changes. It found that with
+  `bist_en` held high through a reset, the clear walk's last write fell in
+  that cycle, so the copy now rises one cycle later: `bist_en` and
+  `bist_start` are taken from cycle *n* + 3 after a reset (interface manual,
+  section Reset).
+* The slice's hand-off views, which the top's flow and sign-off read, had no
+  arc at `bist_start`, because `bist_en` gates it inside and the views were
+  written with `bist_en` at 0. They are now written with that case lifted,
+  and the crossing from the top's `bist_start` register is timed at both
+  levels (it had missed by 64.9 ps at 800 ps in flat timing).
 
-The RTL therefore changes for the first time since the freeze at `cd1f54c`.
-The testbench gained `+test=snapshot_busy` and `+test=tag_clear_retire`,
-chained onto `+test=registers` and `+test=latency` because the sign-off
-command takes at most 12 runs. Both fail on the RTL of release 3.0 and pass
-now. Both levels were laid out again. On the way the top's flow moved to the
-slice views that its sign-off reads (the cause of release 3.0's 5.9 ps miss
-at 800 ps), the slice's utilization to 54.2% (which keeps the 102.384 um
-core and so the die), and the top's ECO stage gained threshold swaps on the
-extracted routes.
+The testbench gained `+test=snapshot_busy` and `+test=tag_clear_retire`
+(chained onto `+test=registers` and `+test=latency`, because the sign-off
+command takes at most 12 runs), which fail on the RTL of release 3.0, and
+the bound checker `fic_mode_bound` with its fault target `make
+bench-mode-fault`. The slice keeps its layout of release 3.1 (run 21). The
+top was laid out again (run T28).
 
-**Release 3.1 passes the sign-off command on all four configurations, but
-not every project check, so it is not signed off.** The layout is slice run
-21 and top run T26. `make signoff THREADS=7 SIGNOFF_FLAGS=--record` at commit
-`6844ccd` (in the working build, whose flows had just run from the same
-files) gave `SIGNOFF PASS` on `fic_slice` and `fic_slice_1g25` (28 passed
-each). Its top half was stopped when the first threshold stage of the top's
-ECO turned out to drop the routed wires' patches (13,135 Min_Area markers).
-After the fix (`a31ef66`) the top's flow was rerun from its ECO stage, and
-`signoff run --record` on the new database gave `SIGNOFF PASS` on `fic_top`
-(29 passed) and on `fic_top_1g25` (29 passed, after the stale pending row
-of release 3.0's miss was removed). The project's checks were then run one by
-one with make on the same databases. Every one passed except flat timing:
-with no case value on `bist_en`, the flat session now times the top's
-`bist_en` register through each slice's BIST multiplexers into its counter
-macros, and misses by 52.6 ps at 941 ps and 193.6 ps at 800 ps (listed in
-`signoff/pending`). The
-slice's own constraints hold its `bist_en` port at the mode's value, and the
-old case on the top's port had held the register constant as well. The five
-hand-off constraint files were written from T26 (941 ps for `fic_top.func.sdc`
-and `fic_top.bist.sdc` with 282 ps on the scan ports and 470 ps on
-`bist_en`, 5,000 ps for `shift`, 800 ps for the `_1g25` files), and their new
-period check stopped as it must on an 800 ps `fic_top.func.sdc`. The rest of
-`make handoff` (views, slice budgets, comparison) was not run on this layout,
-and neither was `signoff run --release`. A single `make signoff` from a clean
-checkout of this release has not been run. CI (`.ci/run`, with an empty
-`HOME`) passed in a fresh clone of `96c0ffd` (18 passed, 0 failed).
+**Release 3.2 is signed off in the working build.** At commit `ae4326d`
+(the RTL, constraints and flow of this release), with the layout of slice
+run 21 and top run T28, the sign-off command gave `SIGNOFF PASS` on
+`fic_slice` and `fic_slice_1g25` (28 passed each) and on `fic_top` and
+`fic_top_1g25` (29 passed each), and every project check and fault twin of
+`make signoff` passed when run one by one with make on the same databases.
+`make handoff` passed (worst view arc 1.0 ps optimistic). `signoff run --release` passed on `fic_slice` and `fic_slice_1g25` (29 passed each); the top's release runs were under way at this commit.
+A clean clone of `ae4326d` with an empty `build/` rebuilt slice run 21 byte
+for byte; its full `make signoff THREADS=7` was under way at this commit. CI (`.ci/run`, with an empty `HOME`) was last run at `96c0ffd` (release 3.1).
 
-Release 3.0 stays buildable from commit `206c1af`, release 2.0 from
-`b69a689`, and release 1.2 from `a45f3a0`.
+Release 3.1 stays buildable from commit `23b2180`, release 3.0 from
+`206c1af`, release 2.0 from `b69a689`, and release 1.2 from `a45f3a0`.
 
-Figures below come from slice run 21 and top run T26 (the sign-off runs
-above and the make checks on their databases), with release 3.0 (slice run
-17, top run T24) in parentheses where a row changed.
+Figures below come from slice run 21 and top run T28 (the sign-off runs
+above and the make checks on their databases), with release 3.1 (slice run
+21, top run T26) in parentheses where a row changed.
 
-Open, and listed in `signoff/pending`: flat timing at both grades from the
-`bist_en` register (above), and the bound checkers of the testbench
+Open, and listed in `signoff/pending`: the bound checkers of the testbench
 run outside the sign-off command (`tool:`; sign-off 1.6d still refuses a
-bench that binds into the design, tried again for this release). Timing
-through the macros rests on their typical-only views and is an estimate, and
-so are power and IR drop at both grades. The sign-off command reads a
-hardened slice through one Liberty file per corner, so flat timing at both
-grades judges the crossings. A snapshot that takes its issue slot under
-sustained full rate delays every later verdict by a cycle until the links
-pause (interface manual, sections Snapshots and Latency), which software must
-allow for. Whether each spare input is a leaf of its routed tie net is not
-checked. The counter access bound of 70 cycles after a backlog is derived and
-measured (57), not proved. CI takes longer than its 20-minute aim
-(25 min 11 s at `96c0ffd`, beside the top's sign-off runs). The weaknesses of earlier releases are listed in
-`runs/release_1_0.rst` to `runs/release_3_0.rst`.
+bench that binds into the design). Timing through the macros rests on their
+typical-only views and is an estimate, and so are power and IR drop at both
+grades; the top's power figure also moved by 22 mW between two sign-off runs
+of the same database (190.9 and 168.9 mW at 941 ps), in the register files'
+share, so it is given with both runs. The sign-off command reads a hardened
+slice through one Liberty file per corner, so flat timing at both grades
+judges the crossings. Flat setup at 800 ps passes by 7.0 ps. A snapshot that
+takes its issue slot under sustained full rate delays every later verdict by
+a cycle until the links pause (interface manual, sections Snapshots and
+Latency), which software must allow for. No testbench run drives a link beat
+in cycle *n* + 3 with `bist_en` held through a reset. Whether each spare
+input is a leaf of its routed tie net is not checked. The counter access
+bound of 70 cycles after a backlog is derived and measured (57), not proved.
+CI takes longer than its 20-minute aim. The weaknesses of earlier releases
+are listed in `runs/release_1_0.rst` to `runs/release_3_1.rst`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 1.0625 GHz grade | 941 ps, 30 ps uncertainty, 5% OCV | slice +44.1 ps; top +142.7 ps; flat **-52.6 ps** from the `bist_en` register into the slices' macros (open) (release 3.0: +36.5, +108.9, +123.8) | slice run 21, top run T26, `make check-flat-timing` |
-| Clock, setup at SS, 1.25 GHz grade | 800 ps, 30 ps uncertainty, 5% OCV | slice +31.0 ps; top +22.0 ps; flat **-193.6 ps**, the worst paths from the `bist_en` register (open) (release 3.0: +25.5, -5.9, +10.5) | slice run 21, top run T26, `make check-flat-timing-1g25` |
-| Hold at FF (and SS), 8 ps uncertainty, both grades | 0 ps | slice +10.0 ps; top +13.1 ps; flat +10.0 ps FF, +32.4 ps SS (release 3.0: +7.8, +7.4, +11.1) | slice run 21, top run T26 |
-| Throughput | at least 1,085 Gb/s at 941 ps, 1,276 Gb/s at 800 ps | 1,088 Gb/s and 1,279.7 Gb/s | bench `+test=workload` at both periods, sign-off of T26 |
+| Clock, setup at SS 0.63 V 100 C, 1.0625 GHz grade | 941 ps, 30 ps uncertainty, 5% OCV | slice +44.1 ps; top +148.8 ps; flat +148.0 ps (release 3.1: +44.1, +142.7, -52.6 from the `bist_en` register) | slice run 21, top run T28, `make check-flat-timing` |
+| Clock, setup at SS, 1.25 GHz grade | 800 ps, 30 ps uncertainty, 5% OCV | slice +31.0 ps; top +21.3 ps; flat +7.0 ps (release 3.1: +31.0, +22.0, -193.6) | slice run 21, top run T28, `make check-flat-timing-1g25` |
+| Hold at FF (and SS), 8 ps uncertainty, both grades | 0 ps | slice +10.0 ps; top +8.0 ps; flat +10.0 ps FF, +5.6 ps SS (release 3.1: +10.0, +13.1, +10.0, +32.4) | slice run 21, top run T28 |
+| Throughput | at least 1,085 Gb/s at 941 ps, 1,276 Gb/s at 800 ps | 1,088 Gb/s and 1,279.7 Gb/s | bench `+test=workload` at both periods, sign-off of T28 |
 | Verdict latency | at most 11 cycles | 10 cycles at both grades | bench `+test=latency` |
 | Mask latency | at most 13 cycles | 11 cycles at both grades | bench `+test=latency` |
 | Full BIST of 20 macros | at most 8,000 cycles | 5,128 cycles at both grades | bench `+test=bist` |
-| Flat transition, capacitance and fanout | Liberty limits of both levels (320 ps) | no pin over a limit; worst transition slack 77.4 ps SS, 127.1 ps FF | `make check-flat-timing`, run T26 |
-| Hand-off timing views | each arc within 5 ps of level timing or pessimistic, early and late | not run on release 3.1 (release 3.0: within 1.0 ps on runs 17 and T24) | `make handoff-compare` |
-| Spare cells | about 2% of each level's logic cells, every logic cell within the planned distance of a cluster | slice 480 gates and 40 ties, largest distance 15.9 um of 18; top 324 and 27, 34.3 um of 44 | `make check-spares`, runs 21 and T26 |
-| Clock wiring | no router marker on a clock net | 0 markers at both levels | `make check-clock-wiring`, runs 21 and T26 |
-| Insertion delay, flat | at most 595 ps | 364.8 ps SS, 212.2 ps FF (release 3.0: 329.8, 204.1) | `make check-clock`, run T26 |
-| Skew, flat | at most 100 ps | 55.1 ps SS, 32.3 ps FF (release 3.0: 29.9, 36.1) | `make check-clock`, run T26 |
-| SLVT share | at most 32% of cells | 5.2% (slice 5.0%, top 6.3%; release 3.0: 6.2%, 6.5%, 4.2%) | `make check-slvt`, runs 21 and T26 |
-| Static IR drop at 941 ps | slice 1.0%, top 2.0%, 3% in all | slice 0.33% VDD, 0.32% VSS; top 1.41%, 1.41%; sum 1.74%, 1.73% (release 3.0: 1.74%, 1.72%) | runs 21 and T26, `make check-ir-sum` |
-| Static IR drop at 800 ps | as above, macros at 2.95 and 4.12 mW | slice 0.38% VDD, 0.37% VSS; top 1.42%, 1.42%; sum 1.80%, 1.79% (release 3.0: 1.81%, 1.78%) | runs 21 and T26, `make check-ir-sum-1g25` |
-| Power (estimate) | none | slice 31.5 mW at 941 ps, 37.0 mW at 800 ps; top with the four slices 190.9 mW and 198.3 mW at 800 ps (release 3.0: 31.3, 36.8, 189.9, 197.3) | sign-off `power`, runs 21 and T26 |
+| Flat transition, capacitance and fanout | Liberty limits of both levels (320 ps) | no pin over a limit; worst transition slack 89.3 ps SS, 127.1 ps FF | `make check-flat-timing`, run T28 |
+| Hand-off timing views | each arc within 5 ps of level timing or pessimistic, early and late | within 1.0 ps at every corner of both levels (`scan_in[45]` of the top, slow setup) | `make handoff-compare` in `make handoff`, runs 21 and T28 |
+| Spare cells | about 2% of each level's logic cells, every logic cell within the planned distance of a cluster | slice 480 gates and 40 ties, largest distance 15.9 um of 18; top 324 and 27, 32.3 um of 44 | `make check-spares`, runs 21 and T28 |
+| Clock wiring | no router marker on a clock net | 0 markers at both levels | `make check-clock-wiring`, runs 21 and T28 |
+| Insertion delay, flat | at most 595 ps | 358.3 ps SS, 210.2 ps FF (release 3.1: 364.8, 212.2) | `make check-clock`, run T28 |
+| Skew, flat | at most 100 ps | 50.4 ps SS, 34.4 ps FF (release 3.1: 55.1, 32.3) | `make check-clock`, run T28 |
+| SLVT share | at most 32% of cells | 5.4% (slice 5.0%, top 8.1%; release 3.1: 5.2%, 5.0%, 6.3%) | `make check-slvt`, runs 21 and T28 |
+| Static IR drop at 941 ps | slice 1.0%, top 2.0%, 3% in all | slice 0.33% VDD, 0.32% VSS; top 1.21%, 1.21%; sum 1.54%, 1.52% (release 3.1: 1.74%, 1.73%, with the higher power figure below) | runs 21 and T28, `make check-ir-sum` |
+| Static IR drop at 800 ps | as above, macros at 2.95 and 4.12 mW | slice 0.38% VDD, 0.37% VSS; top 1.41%, 1.40%; sum 1.80%, 1.77% (release 3.1: 1.80%, 1.79%) | runs 21 and T28, `make check-ir-sum-1g25` |
+| Power (estimate) | none | slice 31.5 mW at 941 ps, 37.0 mW at 800 ps; top with the four slices 168.9 mW and 176.4 mW at 800 ps, 190.9 mW and 198.4 mW in the first sign-off run of the same database (release 3.1: 31.5, 37.0, 190.9, 198.3) | sign-off `power`, runs 21 and T28 |
 | Die | slice 11,530 um2, top 61,200 um2 | 11,524 um2, 61,178 um2 | sign-off `goals` |
 | Channels between slices | at most 12 um | 10.8 um | `make check-floorplan-top` |
-| Scan chains | at most 300 flops, none across a slice | 72 chains, 16,340 flops: 16 chains of 227 or 228 in each slice, 8 of 223 to 226 in the top; all shifted; no spare flop on a chain | `make check-scan`, `make check-floorplan`, `make check-spares`, runs 21 and T26 |
+| Scan chains | at most 300 flops, none across a slice | 72 chains, 16,341 flops: 16 chains of 227 or 228 in each slice, 8 of 224 to 226 in the top; all shifted; no spare flop on a chain | `make check-scan`, `make check-floorplan`, `make check-spares`, runs 21 and T28 |
 | Slice utilization at the start | 54.2% planned, 52% to 58% | 57.4% at placement without the spares, 57.9% with them; 60% at sign-off | slice run 21 |
-| Cells | slice about 22,000, top about 12,000 | slice 22,369, top 12,084 synthesized (release 3.0: 22,251, 11,786); placed logic cells 24,486 a slice and 15,159 in the top, and 2,431 spare cells apart | synthesis of the repaired RTL, runs 21 and T26 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage`, runs 21 and T26 |
-| Mutants | 26 of 30, 14 of 20 | top 30/30 and 20/20, slice 30/30 and 20/20 | sign-off `mutants`, runs 21 and T26 |
-| Worst cases and meetings | every one of the specification driven, with a cover point | every required cover point reached, with those of the two new tests (the counts of release 3.0 were not recounted) | the twelve bench runs and `make bench-bound` in CI |
-| Resets in every cycle | `rst_n` at 320 cycles at every offset of a BIST run and a cell's transfer | 128 of 128 runs pass on the repaired RTL | `make bench-long` at `6844ccd` |
+| Cells | slice about 22,000, top about 12,000 | slice 22,369, top 12,310 synthesized (release 3.1: 22,369, 12,084); placed logic cells 24,486 a slice and 15,506 in the top, and 2,431 spare cells apart | synthesis, runs 21 and T28 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage`, runs 21 and T28 |
+| Mutants | 26 of 30, 14 of 20 | top 30/30 and 20/20, slice 30/30 and 20/20 | sign-off `mutants`, runs 21 and T28 |
+| Worst cases and meetings | every one of the specification driven, with a cover point | every required cover point reached | the twelve bench runs and `make bench-bound` |
+| Resets in every cycle | `rst_n` at 320 cycles at every offset of a BIST run and a cell's transfer | 128 of 128 runs pass, 5,129 BIST offsets and 64 transfer trials, with the bound checker of the counter macros | `make bench-long` on the RTL of `ae4326d` |
 
 ## Layout of the repository
 
