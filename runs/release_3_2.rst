@@ -87,13 +87,39 @@ sign-off of T28 failed only the item ``levels``, because the slice's
 sign-off reports predated the changed RTL file. The slice's two sign-offs
 were run again on run 21 and passed, and then both top sign-offs passed.
 
-The results below come from the working build at commit ``ae4326d``, with
-``signoff/pending`` and the documents as they stand in the release commit.
+In the working build the slice's two sign-offs were run again on run 21
+and passed, then both top sign-offs passed, and every project check and
+fault twin passed when run one by one with make. ``make handoff`` passed
+(every arc of the early and late views within 1.0 ps of level timing or
+pessimistic), and ``signoff run --release`` passed on all four
+configurations:
 
 .. code-block:: text
 
-   SIGNOFF PASS fic_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS fic_slice_1g25: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fic_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fic_slice_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fic_top_1g25: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release run
+-----------
+
+``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` ran in a clean clone of
+commit ``ae4326d`` with an empty ``build/``, from 20:12:28 to 22:11:00 UTC,
+beside the working build's runs. It rebuilt slice run 21 and top run T28
+byte for byte (``8_final.v`` and ``8_final.def`` of both levels) and ended
+with:
+
+.. code-block:: text
+
+   SIGNOFF PASS fic_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fic_slice_1g25: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fic_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS fic_top_1g25: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   make signoff: SIGNED OFF, both levels pass at both grades and every check passes
+
+The clone has no lock beside it, so the ``lock`` item is not applicable
+there. ``runs/signoff.csv`` holds the figures that this run recorded.
 
 Before and after
 ----------------
@@ -128,6 +154,12 @@ Before and after
    * - top cells synthesized
      - 12,084
      - 12,310
+   * - static IR sum at 941 / 800 ps, VDD
+     - 1.74% / 1.80%
+     - 1.74% / 1.80%
+   * - top power with the slices at 941 / 800 ps (estimate)
+     - 190.9 / 198.3 mW
+     - 190.9 / 198.4 mW
 
 What failed or went unchecked
 -----------------------------
@@ -139,6 +171,11 @@ What failed or went unchecked
   changes still returns an undefined value, as the interface manual states.
   The checker treats the macro as unknown after such an access and found no
   read of it in any run.
+* The top's power figure depends on the sign-off command's thread count. A
+  sign-off run of T28 with ``-j 4`` gave 168.9 and 176.4 mW, against 190.9
+  and 198.4 mW with ``-j 6`` and ``-j 7``, the difference lying in the
+  register files' share. With it, the top's IR drop at 941 ps read 1.21%
+  in place of 1.41%. The figures above are those of the release run.
 * Flat hold at the slow corner fell from 32.4 to 5.6 ps, on the ``bist_en``
   pin into its register through the new AND gate, a register that the tree
   clocks 65 ps after the flat mean on which the pin's budget counts. It is

@@ -64,7 +64,7 @@ fic_top,exceptions,7
 fic_top,hold_slack_ns,0.007952
 fic_top,max_delays_ns,0.4
 fic_top,period_ns,0.941
-fic_top,power_mw,168.939
+fic_top,power_mw,190.923
 fic_top,setup_slack_ns,0.148797
 fic_top,synth_cells,12310
 fic_top,timed_endpoints,16283
@@ -88,7 +88,7 @@ fic_top_1g25,exceptions,7
 fic_top_1g25,hold_slack_ns,0.007952
 fic_top_1g25,max_delays_ns,0.4
 fic_top_1g25,period_ns,0.8
-fic_top_1g25,power_mw,176.416
+fic_top_1g25,power_mw,198.4
 fic_top_1g25,setup_slack_ns,0.021289
 fic_top_1g25,synth_cells,12310
 fic_top_1g25,timed_endpoints,16283

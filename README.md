@@ -58,30 +58,35 @@ the bound checker `fic_mode_bound` with its fault target `make
 bench-mode-fault`. The slice keeps its layout of release 3.1 (run 21). The
 top was laid out again (run T28).
 
-**Release 3.2 is signed off in the working build.** At commit `ae4326d`
-(the RTL, constraints and flow of this release), with the layout of slice
-run 21 and top run T28, the sign-off command gave `SIGNOFF PASS` on
-`fic_slice` and `fic_slice_1g25` (28 passed each) and on `fic_top` and
-`fic_top_1g25` (29 passed each), and every project check and fault twin of
-`make signoff` passed when run one by one with make on the same databases.
-`make handoff` passed (worst view arc 1.0 ps optimistic). `signoff run --release` passed on `fic_slice` and `fic_slice_1g25` (29 passed each); the top's release runs were under way at this commit.
-A clean clone of `ae4326d` with an empty `build/` rebuilt slice run 21 byte
-for byte; its full `make signoff THREADS=7` was under way at this commit. CI (`.ci/run`, with an empty `HOME`) was last run at `96c0ffd` (release 3.1).
+**Release 3.2 is signed off.** `make signoff THREADS=7
+SIGNOFF_FLAGS=--record` in a clean clone of commit `ae4326d` (the RTL,
+constraints and flow of this release) with an empty `build/` ran from 20:12
+to 22:11 UTC and ended with "make signoff: SIGNED OFF, both levels pass at
+both grades and every check passes": `SIGNOFF PASS` on `fic_slice`,
+`fic_slice_1g25`, `fic_top` and `fic_top_1g25`, and every project check
+with its fault twin. It rebuilt slice run 21 and top run T28 byte for byte
+(netlists and DEFs). The sign-off command's `lock` item is not applicable
+in such a clone, which has no lock beside it; in the working build the same
+databases gave 28 and 29 passed with the lock compared. In the working build
+`make handoff` passed (worst view arc 1.0 ps optimistic), and `signoff run
+--release` passed on `fic_slice` and `fic_slice_1g25` (29 passed each) and
+on `fic_top` and `fic_top_1g25` (30 passed each). CI (`.ci/run`, with an empty `HOME`) passed in a fresh clone of `3a22e52` (19 passed, 0 failed, 20 min 38 s, beside the top's release runs).
 
 Release 3.1 stays buildable from commit `23b2180`, release 3.0 from
 `206c1af`, release 2.0 from `b69a689`, and release 1.2 from `a45f3a0`.
 
-Figures below come from slice run 21 and top run T28 (the sign-off runs
-above and the make checks on their databases), with release 3.1 (slice run
-21, top run T26) in parentheses where a row changed.
+Figures below come from slice run 21 and top run T28 (the release run
+above), with release 3.1 (slice run 21, top run T26) in parentheses where a
+row changed.
 
 Open, and listed in `signoff/pending`: the bound checkers of the testbench
 run outside the sign-off command (`tool:`; sign-off 1.6d still refuses a
 bench that binds into the design). Timing through the macros rests on their
 typical-only views and is an estimate, and so are power and IR drop at both
-grades; the top's power figure also moved by 22 mW between two sign-off runs
-of the same database (190.9 and 168.9 mW at 941 ps), in the register files'
-share, so it is given with both runs. The sign-off command reads a hardened
+grades. The top's power figure also depends on the sign-off command's thread
+count: on the same database it gave 190.9 mW with `-j 7` (the release run)
+and `-j 6`, and 168.9 mW with `-j 4`, the difference lying in the register
+files' share. The sign-off command reads a hardened
 slice through one Liberty file per corner, so flat timing at both grades
 judges the crossings. Flat setup at 800 ps passes by 7.0 ps. A snapshot that
 takes its issue slot under sustained full rate delays every later verdict by
@@ -90,7 +95,7 @@ Latency), which software must allow for. No testbench run drives a link beat
 in cycle *n* + 3 with `bist_en` held through a reset. Whether each spare
 input is a leaf of its routed tie net is not checked. The counter access
 bound of 70 cycles after a backlog is derived and measured (57), not proved.
-CI takes longer than its 20-minute aim. The weaknesses of earlier releases
+CI takes longer than its 20-minute aim (20 min 38 s at `3a22e52`). The weaknesses of earlier releases
 are listed in `runs/release_1_0.rst` to `runs/release_3_1.rst`.
 
 ## Targets and results
@@ -111,9 +116,9 @@ are listed in `runs/release_1_0.rst` to `runs/release_3_1.rst`.
 | Insertion delay, flat | at most 595 ps | 358.3 ps SS, 210.2 ps FF (release 3.1: 364.8, 212.2) | `make check-clock`, run T28 |
 | Skew, flat | at most 100 ps | 50.4 ps SS, 34.4 ps FF (release 3.1: 55.1, 32.3) | `make check-clock`, run T28 |
 | SLVT share | at most 32% of cells | 5.4% (slice 5.0%, top 8.1%; release 3.1: 5.2%, 5.0%, 6.3%) | `make check-slvt`, runs 21 and T28 |
-| Static IR drop at 941 ps | slice 1.0%, top 2.0%, 3% in all | slice 0.33% VDD, 0.32% VSS; top 1.21%, 1.21%; sum 1.54%, 1.52% (release 3.1: 1.74%, 1.73%, with the higher power figure below) | runs 21 and T28, `make check-ir-sum` |
-| Static IR drop at 800 ps | as above, macros at 2.95 and 4.12 mW | slice 0.38% VDD, 0.37% VSS; top 1.41%, 1.40%; sum 1.80%, 1.77% (release 3.1: 1.80%, 1.79%) | runs 21 and T28, `make check-ir-sum-1g25` |
-| Power (estimate) | none | slice 31.5 mW at 941 ps, 37.0 mW at 800 ps; top with the four slices 168.9 mW and 176.4 mW at 800 ps, 190.9 mW and 198.4 mW in the first sign-off run of the same database (release 3.1: 31.5, 37.0, 190.9, 198.3) | sign-off `power`, runs 21 and T28 |
+| Static IR drop at 941 ps | slice 1.0%, top 2.0%, 3% in all | slice 0.33% VDD, 0.32% VSS; top 1.41%, 1.41%; sum 1.74%, 1.73% | runs 21 and T28, `make check-ir-sum` |
+| Static IR drop at 800 ps | as above, macros at 2.95 and 4.12 mW | slice 0.38% VDD, 0.37% VSS; top 1.42%, 1.42%; sum 1.80%, 1.79% | runs 21 and T28, `make check-ir-sum-1g25` |
+| Power (estimate) | none | slice 31.5 mW at 941 ps, 37.0 mW at 800 ps; top with the four slices 190.9 mW, and 198.4 mW at 800 ps (168.9 and 176.4 mW from a sign-off run with `-j 4`) | sign-off `power`, runs 21 and T28 |
 | Die | slice 11,530 um2, top 61,200 um2 | 11,524 um2, 61,178 um2 | sign-off `goals` |
 | Channels between slices | at most 12 um | 10.8 um | `make check-floorplan-top` |
 | Scan chains | at most 300 flops, none across a slice | 72 chains, 16,341 flops: 16 chains of 227 or 228 in each slice, 8 of 224 to 226 in the top; all shifted; no spare flop on a chain | `make check-scan`, `make check-floorplan`, `make check-spares`, runs 21 and T28 |
