@@ -5,9 +5,9 @@ Monrovia-FIC is tested through memory BIST and full scan, both driven from
 pins on the west edge of ``fic_top`` within the height of the spine. Each of
 the 20 SRAM macros has its own March C- engine behind its wrapper, and all 20
 run together at speed on ``clk``, at the core clock period of the grade
-(941 ps, or 800 ps in the 1.25 GHz grade). Every flop of both levels is an
-ASAP7 ``SDFHx1`` scan flop, 16,317 in all, on 72 chains that the flow
-stitches in the layout. The block has one clock and no clock gates, so the same ``clk``
+(941 ps, or 800 ps in the 1.25 GHz grade). Every flop of both levels except
+the unclocked spare flops is an ASAP7 ``SDFHx1`` scan flop, 16,341 in all,
+on 72 chains that the flow stitches in the layout. The block has one clock and no clock gates, so the same ``clk``
 pin shifts, captures and runs the BIST. The modes are selected by
 ``scan_en`` and ``bist_en`` as given in the specification, section Modes.
 
