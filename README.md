@@ -81,7 +81,7 @@ row changed.
 
 Open, and listed in `signoff/pending`: the bound checkers of the testbench
 run outside the sign-off command (`tool:`; sign-off 1.6d still refuses a
-bench that binds into the design). Timing through the macros rests on their
+bench that binds into the design, tried again for this release). Timing through the macros rests on their
 typical-only views and is an estimate, and so are power and IR drop at both
 grades. The top's power figure also depends on the sign-off command's thread
 count: on the same database it gave 190.9 mW with `-j 7` (the release run)
