@@ -61,7 +61,7 @@
       "+test=malformed",
       "+test=sequence",
       "+test=reset +verilator+rand+reset+2 +mem_fill_seed=1 +reset_offsets=3",
-      "+test=registers,snapshot_busy",
+      "+test=registers,snapshot_busy,snapshot_poll,snapshot_poll_status",
       "+test=mask",
       "+test=cases",
       "+test=random +seed=1",

@@ -44,9 +44,11 @@ recorded in the table of runs.
        only through a snapshot, acknowledged at once. It takes the words at
        a port cycle that no good cell uses with no write of the source in
        flight, or from a good cell of the source in the result register, or
-       after 16 busy cycles by taking one issue slot (row 41), and then
-       sets done.
-     - ``+test=registers``, ``+test=snapshot_busy``
+       after 16 busy cycles by taking one issue slot, at most 8 between two
+       cycles in which the merge has nothing to issue (row 41), and then
+       sets done. No register access costs a cell.
+     - ``+test=registers``, ``+test=snapshot_busy``,
+       ``+test=snapshot_poll``, ``+test=snapshot_poll_status``
      - passes
    * - 2
      - ``lnk_sop`` stuck high on link 0 ends a short cell on every beat, and
@@ -496,14 +498,23 @@ recorded in the table of runs.
        *i* cycles after link 0, so that the top merge issues a good cell of
        sources 3, 17, 64 and 100 in every cycle. A snapshot of 17 or of 50
        stays pending for as long as the traffic lasts, because it waited for
-       a cycle with no cell of the half in the issue register.
+       a cycle with no cell of the half in the issue register. With a slot
+       taken after every 16 busy cycles and nothing to bound them, software
+       polling snapshots of source 50 at 99.3% of full rate makes the
+       descriptor queues drop good full cells.
      - serious
      - The snapshot also takes its words from a CRC or FRAME cell's port
        cycle or from a good cell of the source in the result register, and
-       after 16 busy cycles takes one issue slot. Done by *a* + 22 under any
-       traffic, with the cost of the slot in the interface manual.
-     - ``+test=snapshot_busy``
-     - passes (slice run 21, top runs T26 and T28)
+       after 16 busy cycles takes one issue slot, at most 8 between two
+       cycles in which the merge has nothing to issue. Past that it waits
+       for a cycle without a good cell of its half in the issue register.
+       Done by *a* + 22 while a slot may be taken, and the contended verdict
+       bounds grow by at most 8 cycles (interface manual, sections Snapshots
+       and Latency).
+     - ``+test=snapshot_busy``, ``+test=snapshot_poll``,
+       ``+test=snapshot_poll_status``, ``make model``
+     - passes on the RTL. Layout and sign-off of the bounded slot: top
+       run T30
    * - 42
      - The reassembly buffer is reset alone and raises ``lnk_tag_clear`` with
        a one-beat cell on link 15 while sixteen older cells wait in the

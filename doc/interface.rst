@@ -288,11 +288,10 @@ top's issue register in cycle *t* has its verdict on ``vrd_*`` in cycle
 *t* + 4, unless a clear retires it. With contention a verdict comes at most
 25 cycles after the last beat when only full cells arrive, which is the last
 of sixteen full cells ending in one cycle, and at most 163 cycles when it
-waits behind a full descriptor queue of its link (specification, section
-Storage and worst cases). A snapshot can take one issue slot from the merge
-(section `Snapshots`_). At full rate the merge cannot make up a taken slot,
-so the delay carries over to later cells, and both bounds grow by the number
-of slots taken since the merge last had a cycle with nothing to issue.
+waits behind a full descriptor queue of its link. The issue slots that
+snapshots take raise both bounds by at most 8 cycles (section
+`Snapshots`_), to 33 and 171 cycles. The specification derives them in
+section Storage and worst cases.
 
 Streaks and the spray mask
 --------------------------
@@ -419,23 +418,31 @@ whichever comes first:
 
 It then clears pending and sets done. If the ``reg_ack`` of the write is in
 cycle *a*, done is set in cycle *a* + 4 when the port is free, and by cycle
-*a* + 22 under any traffic. A clear in cycle *c* while the snapshot is
-pending can drop the cell whose words it waits for, and done is then set by
-cycle *c* + 5 if that is later. The snapshot gives the words as they stand after
-every cell whose verdict is on ``vrd_*`` up to cycle *a* + 5, and possibly
-some later ones.
+*a* + 22 under any traffic while a slot may be taken (below). A clear in
+cycle *c* while the snapshot is pending can drop the cell whose words it
+waits for, and done is then set by cycle *c* + 5 if that is later. The
+snapshot gives the words as they stand after every cell whose verdict is on
+``vrd_*`` up to cycle *a* + 5, and possibly some later ones.
 
 A snapshot takes at most one issue slot per write, and only when the half's
 port has been busy with good cells in each of 16 cycles, which needs a cell
 issued in each of them. The cells waiting at the merges then wait one cycle
-more. While the sixteen links stay at full rate the merge has no idle cycle
-in which to make that up, so each such snapshot adds one cycle to the delay of
-every later verdict until the links pause. A link's descriptor queue covers
-about 9 cell times of that delay. In ``+test=snapshot_busy``, 145 such
-snapshots back to back under sustained full rate raised the verdict latency
-by 0.98 cycles each before the first full cell was dropped and counted in
-``OVERFLOW``. Software that takes snapshots without pause at sustained full
-rate must therefore let the links idle now and then.
+more, and the merge makes the cycle up in its next cycle with nothing to
+issue. Between two cycles in which the top merge has nothing to issue, at
+most 8 slots are taken, so snapshots raise the contended verdict bounds by
+at most 8 cycles (section `Latency`_). A snapshot that finds the 8 slots
+taken does not take one, and waits for the first or the second way. Done is
+then set by 3 cycles after the first cycle from the 17th after the
+``reg_ack`` on in which the issue register holds no good cell of its half.
+Below full rate the merge has cycles with nothing to issue, and each of them
+is such a cycle. At sustained full rate the snapshot waits until the links
+pause.
+
+With full cells at any load, and however often snapshots are taken, no
+snapshot makes a descriptor queue drop a cell, because the 8 cycles and the
+contention together stay far inside what a queue covers (specification,
+section Storage and worst cases). A link that ends short cells faster than
+its share can fill its queue with or without snapshots.
 
 A new write to ``SNAPSHOT_SOURCE`` while pending restarts it. The new source
 is read back from the edge that raises ``reg_ack``, and the snapshot starts

@@ -341,8 +341,10 @@ Descriptor queue depth
 
 ``DESC_DEPTH`` is the depth of each link's descriptor queue and the parameter
 that moves the slice's size most. Throughput holds at any depth, because the
-top takes one descriptor every cycle and the sixteen links together bring no
-more. The depth sets how long the top can leave a link unserved before a
+sixteen links together bring at most one descriptor a cycle and the top takes
+one in every cycle but a snapshot's issue slots, of which at most 8 fall
+between two cycles with nothing to issue (section Register port and
+snapshot). The depth sets how long the top can leave a link unserved before a
 descriptor is dropped: each entry covers 16 cycles, one cell time.
 
 ``DESC_DEPTH`` is 9. The legal range is 4 to 12, and the value is the depth
@@ -429,10 +431,19 @@ two words in one of three ways:
 Every good cell of a half needs the half's read port, so traffic of good cells
 of other sources of the half, one in every cycle, leaves no free cycle at all.
 Only a taken slot or larger macros can serve that case, and the slot is the
-cheaper. The bound is given in the interface manual (section Snapshots), with
-the cost of the slot. A new request drops a read already under way and clears
-the wait. The snapshot holds every cell issued up to the cycle after its
-request.
+cheaper. The merge makes a slot up only in a later cycle in which it has
+nothing to issue, so slots taken faster than such cycles come would build a
+backlog without end. The engine therefore counts the slots taken since the
+last cycle in which the issue register was empty other than by a slot, and
+takes none once the count reaches 8 (``SNAP_SLOTS``). A snapshot that finds
+the count there waits for a free port cycle, and every cycle with nothing to
+issue gives one. The figure of 8 adds 8 cycles to the contended verdict
+bounds and still leaves a link's queue far from full (section Storage and
+worst cases). With it, most snapshots polled back to back at loads just
+below full rate still complete by a slot within 22 cycles rather than wait
+for an idle cycle (80 of 90 in ``+test=snapshot_poll``). The bounds are given in the interface manual (section
+Snapshots). A new request drops a read already under way and clears the wait.
+The snapshot holds every cell issued up to the cycle after its request.
 
 Reset
 -----
@@ -1237,10 +1248,12 @@ Every storage is sized from what the ports can bring. A link ends at most one
 full cell in 16 cycles, but it can end a short cell on every beat, and each
 short cell makes a FRAME descriptor. The slice merge serves each waiting queue
 at least once in four grants, and the top merge serves each slice with a
-waiting descriptor at least once in four cycles. With all sixteen links busy,
-a link is therefore served at least once in 16 cycles, as often as it can end
-full cells. Full cells alone build no backlog, because the sixteen links then
-bring at most the one descriptor a cycle that the top takes.
+waiting descriptor at least once in four cycles in which it issues. With all
+sixteen links busy, a link is therefore served at least once in 16 such
+cycles, as often as it can end full cells. Full cells alone build no lasting
+backlog, because the sixteen links then bring at most one descriptor a cycle,
+and the top takes one in every cycle but the issue slots that snapshots take,
+at most 8 between two cycles in which it has nothing to issue.
 
 .. list-table::
    :header-rows: 1
@@ -1279,8 +1292,8 @@ bring at most the one descriptor a cycle that the top takes.
    * - per-source pipeline (issue, read, read data and result registers)
      - 4 cells
      - 4
-     - The top never stalls, so each stage holds the cell issued that many
-       cycles earlier.
+     - No stage after the issue register stalls, so each stage holds the
+       cell issued that many cycles earlier, or none after an issue slot.
      - ``+test=workload`` (``source_pipeline_4``)
    * - forwarding (result register and two history registers)
      - 3 results
@@ -1302,12 +1315,17 @@ bring at most the one descriptor a cycle that the top takes.
      - ``+test=registers``
    * - snapshot
      - 1 request
-     - 1 pending, at most 22 cycles after the ``reg_ack`` of the write or 5
-       after a clear
+     - 1 pending, done by 22 cycles after the ``reg_ack`` of the write or 5
+       after a clear, or, with 8 slots taken since the top last had nothing
+       to issue, 3 cycles after the next cycle without a good cell of the
+       half in the issue register
      - A new write to ``SNAPSHOT_SOURCE`` restarts it. A read port busy in
-       every cycle costs one issue slot after 16 cycles.
+       every cycle costs one issue slot after 16 cycles, and at most 8 slots
+       are taken between two cycles with nothing to issue.
      - ``+test=registers`` (``snapshot_restart_while_pending``),
-       ``+test=snapshot_busy`` (``snapshot_done_by_issue_slot``)
+       ``+test=snapshot_busy`` (``snapshot_done_by_issue_slot``,
+       ``issue_slots_all_taken``, ``snapshot_finds_slots_taken``),
+       ``+test=snapshot_poll``
    * - streak counter, each link
      - 8 bits
      - 255, saturating
@@ -1352,6 +1370,31 @@ full buffer cannot be reached from the ports. Dropping an update would take 14
 results in 14 cycles, three more than the ports can bring. The SBY proof
 ``tests/proofs/fic_result_fill.sby`` shows that no fill above 6 can be
 reached, and ``+test=malformed`` reaches 6 on every counter unit.
+
+The contended verdict bounds of the interface manual (section Latency) follow
+from the same service rates. A descriptor in the issue register in cycle *t*
+has its verdict in cycle *t* + 4, and an uncontended full cell is issued in
+cycle 6 after its last beat in cycle 0. When all sixteen links end a full cell
+in cycle 0, each slice holds four of them, and the top serves each slice at
+least once in four cycles, so the last is issued by cycle 6 + 15 = 21 and its
+verdict is in cycle 25. The next cells of those links end in cycle 16 and
+cannot delay them further, because round robin serves a waiting slice or
+queue ahead of any that was served after it. A cell whose descriptor finds
+its link's queue holding 8 others is written at edge 3. The queue is served at
+least once in 16 cycles, so the cell is granted by edge 3 + 9 x 16 = 147,
+leaves the three places ahead of the issue register within 12 cycles (above)
+and is issued by cycle 159, with its verdict in cycle 163.
+
+An issue slot that a snapshot takes is a cycle in which the top serves no
+slice, so it lengthens by one cycle the service interval that it falls in.
+In a cycle in which the top merge has nothing to issue, every input buffer is
+empty, so the ``dsc_*`` registers were empty a cycle earlier and every queue
+two cycles earlier. No descriptor therefore waits across such a cycle, and at
+most the 8 slots of one count fall inside the wait of one descriptor. The
+bounds with snapshots are 25 + 8 = 33 and 163 + 8 = 171 cycles. A link ends
+at most one full cell in 16 cycles, so with full cells alone no more than two
+of its descriptors wait at once, however often snapshots are taken, against
+the 9 entries of its queue.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -1560,7 +1603,7 @@ manual.
        ``lnk_tag_clear`` alignment, sources above 32,768, and three offsets
        of each reset sweep below
      -
-   * - ``+test=registers,snapshot_busy``
+   * - ``+test=registers,snapshot_busy,snapshot_poll,snapshot_poll_status``
      - every register, counter writes at each offset of an update, two
        updates of one word one to four results apart, counter accesses behind
        an open update and a waiting result, snapshots under full traffic in
@@ -1569,10 +1612,19 @@ manual.
        that the read port of half 0 is never free. Snapshots of a source of
        the other half, of a busy source and of an idle source of the half
        must be done in cycle *a* + 4, by *a* + 22 and in *a* + 22, with the
-       reference model's words, and back-to-back snapshots of the idle source
-       must take one issue slot each until a queue drops a full cell.
-     - snapshot completion cycles, latency growth a snapshot, snapshots until
-       the first ``OVERFLOW`` count
+       reference model's words. Back-to-back snapshots of the idle source
+       must take exactly 8 issue slots, the next must stay pending while the
+       links stay at full rate and be done 3 cycles after the first free
+       cycle once they pause, and a snapshot after the pause must take a slot
+       again, with no ``OVERFLOW`` count. Then link *i* waits *i* cycles and
+       sends good full cells, resting a cycle before each at a chance of 10%
+       (99.3% of full rate) while software polls snapshots of source 50 with
+       the four words read, and at 33% (97.0%) while it polls ``STATUS``
+       only, for 12,000 cycles each. No cell may be dropped, every snapshot
+       must meet its bound, and every verdict must come within 33 cycles.
+     - snapshot completion cycles, latency growth a slot, slots held at most,
+       load, slots taken and refused, longest wait and verdict latency of
+       each polling run
    * - ``+test=mask``
      - streaks, thresholds (also lowered below a running streak and written
        at the edge of a bad verdict), restores against clears and verdicts

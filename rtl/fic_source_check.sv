@@ -208,7 +208,13 @@ module fic_source_check (
   // of a good cell of the source in the result register once it has been
   // pending for three cycles. After SNAP_WAIT cycles with neither, it holds
   // the top merge for one cycle, which frees the port in the next.
+  //
+  // At full rate the merge can repay a held cycle only in a cycle in which it
+  // has nothing to issue, so at most SNAP_SLOTS holds are taken between two
+  // such cycles. Past that the snapshot waits for the idle cycle, whose free
+  // port serves the read.
   localparam int SNAP_WAIT = 16;
+  localparam int SNAP_SLOTS = 8;
 
   logic [7:0] snap_source;
   logic       snap_request;
@@ -221,6 +227,9 @@ module fic_source_check (
   logic       snap_steal;
   logic       snap_stolen;
   logic [4:0] snap_wait;
+  logic       snap_hold_last;
+  logic       merge_idle;
+  logic [3:0] snap_slots;
   logic       snap_stage1;
   logic       snap_stage2;
   logic       snap_capture;
@@ -245,8 +254,12 @@ module fic_source_check (
   assign snap_forward = snap_pending & ~snap_busy & ~snap_request & ~tag_clear
                       & (snap_wait >= 5'd3) & s3_write & (s3_src == snap_source);
 
+  // the issue register is empty after a held cycle without the merge being idle
+  assign merge_idle = ~iss_valid & ~snap_hold_last;
+
   assign snap_steal = snap_pending & ~snap_busy & ~snap_request & ~snap_read
-                    & ~snap_stolen & (snap_wait == 5'(SNAP_WAIT)) & ~snap_in_flight;
+                    & ~snap_stolen & (snap_wait == 5'(SNAP_WAIT)) & ~snap_in_flight
+                    & (snap_slots != 4'(SNAP_SLOTS));
 
   assign snap_read_half[0] = snap_read & ~snap_source[7];
   assign snap_read_half[1] = snap_read & snap_source[7];
@@ -260,12 +273,17 @@ module fic_source_check (
       snap_stage1 <= 1'b0;
       snap_stage2 <= 1'b0;
       snap_hold <= 1'b0;
+      snap_hold_last <= 1'b0;
+      snap_slots <= '0;
       snap_stolen <= 1'b0;
       snap_wait <= '0;
     end else begin
       snap_stage1 <= snap_read;
       snap_stage2 <= snap_stage1 & ~snap_request;
       snap_hold <= snap_steal;
+      snap_hold_last <= snap_hold;
+      // a hold that follows an idle cycle opens the next count
+      snap_slots <= (merge_idle ? 4'(snap_hold) : snap_slots) + 4'(snap_steal);
       if (snap_request) begin
         snap_pending <= 1'b1;
         snap_done <= 1'b0;

@@ -9,6 +9,8 @@ module fic_tb;
   localparam int     VERDICT_CONTENDED = 25;
   localparam int     SNAPSHOT_FREE_DONE = 4;
   localparam int     SNAPSHOT_SLOT_DONE = 22;
+  localparam int     SNAPSHOT_SLOTS = 8;
+  localparam int     SNAPSHOT_FREE_TO_DONE = 3;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0001;
@@ -243,6 +245,14 @@ module fic_tb;
   snapshot_t   snap_history [$];
 
   // snapshot engine as the cover model rebuilds it, and the issue slots that it takes
+  typedef struct {
+    longint request;
+    longint done;
+    string  way;
+    bit     refused;
+    longint free;
+  } snap_log_t;
+
   longint      snap_model_seen = -1;
   longint      snap_model_request = -1;
   longint      snap_model_done = -1;
@@ -251,7 +261,10 @@ module fic_tb;
   longint      issue_idle_last = -1;
   int          issue_slots_taken = 0;
   int          issue_slots_busy = 0;
+  int          issue_slots_held = 0;
+  int          issue_slots_held_max = 0;
   longint      issue_slot_history [$];
+  snap_log_t   snap_model_log [$];
   int          verdict_latency_last = 0;
   longint      verdict_end_last = 0;
 
@@ -272,6 +285,7 @@ module fic_tb;
   int     filler_mode = FILL_ANY;
   int     crc_rate = 0;
   bit     stagger_strict = 0;
+  int     stagger_rest = 0;
   int     next_sequence [SOURCES];
   int     pool [$];
   int     random_idle = 4;
@@ -398,16 +412,23 @@ module fic_tb;
               NOT_CHECKED, 0, length, random_hole);
   endfunction
 
-  function automatic void refill(int link);
+  function automatic void stagger_cell(int link);
     entry_t entry;
-    beat_t  beat;
+    entry = script.size() > 0 ? script.pop_front() : filler();
+    if (entry.source < 0)
+      entry = filler();
+    push_cell(link, entry.source, entry.number, entry.crc_bad, entry.expected, stagger_strict);
+  endfunction
+
+  // with stagger_rest set, a link rests for one cycle at that chance in percent before each cell
+  function automatic void refill(int link);
+    beat_t beat;
     case (link_mode[link])
-      MODE_STAGGER: begin
-        entry = script.size() > 0 ? script.pop_front() : filler();
-        if (entry.source < 0)
-          entry = filler();
-        push_cell(link, entry.source, entry.number, entry.crc_bad, entry.expected, stagger_strict);
-      end
+      MODE_STAGGER:
+        if (stagger_rest > 0 && $urandom_range(99) < stagger_rest)
+          push_idle(link, 1);
+        else
+          stagger_cell(link);
       MODE_RANDOM:
         random_cell(link);
       MODE_SOP_STUCK: begin
@@ -705,11 +726,14 @@ module fic_tb;
         worst_latency = latency;
       // An issue slot that a snapshot took delays every cell that waits at the merges until the top next
       // finds nothing to issue, so such a cell is contended. It is held to the bound of full cells that
-      // contend, one cycle later for each slot taken since the top last found nothing to issue.
+      // contend, one cycle later for each slot taken since the top last found nothing to issue, and at most
+      // SNAPSHOT_SLOTS later in all.
       if (arrived.strict && issue_slot_last > issue_idle_last) begin
-        if (latency < VERDICT_LATENCY || latency > VERDICT_CONTENDED + issue_slots_busy)
+        int bound;
+        bound = VERDICT_CONTENDED + (issue_slots_busy < SNAPSHOT_SLOTS ? issue_slots_busy : SNAPSHOT_SLOTS);
+        if (latency < VERDICT_LATENCY || latency > bound)
           fail($sformatf("link %0d tag %0d: verdict %0d cycles after the last beat, behind %0d taken issue slots, %0d to %0d expected",
-                         link, tag, latency, issue_slots_busy, VERDICT_LATENCY, VERDICT_CONTENDED + issue_slots_busy));
+                         link, tag, latency, issue_slots_busy, VERDICT_LATENCY, bound));
         cover_hit("strict_cell_behind_issue_slot");
       end else if (arrived.strict) begin
         if (latency != VERDICT_LATENCY)
@@ -1258,6 +1282,8 @@ module fic_tb;
       "cases": test_cases();
       "random": test_random();
       "snapshot_busy": test_snapshot_busy();
+      "snapshot_poll": test_snapshot_poll(1);
+      "snapshot_poll_status": test_snapshot_poll(0);
       "tag_clear_retire": test_tag_clear_retire();
       default: abort($sformatf("unknown test '%s'", name));
     endcase

@@ -4,6 +4,7 @@
   localparam int COVER_DROP_TO_WRITE = 4;
   localparam int COVER_POP_TO_VERDICT = 7;
   localparam int COVER_END_TO_QUEUE = 2;
+  localparam int COVER_END_TO_MERGE = 8;
 
   typedef struct {
     longint cycle;
@@ -30,6 +31,7 @@
   int           cover_streak [LINKS];
   int           cover_threshold = THRESHOLD_RESET;
   longint       cover_last_clear = -1000;
+  longint       cover_last_bist = -1000;
   int           cover_last_link [4];
   int           cover_last_slice = 3;
 
@@ -46,6 +48,11 @@
   string        cover_snap_way = "";
   longint       cover_snap_request = -1;
   longint       cover_snap_slot = -1;
+  int           cover_snap_slots = 0;
+  bit           cover_snap_slots_known = 1;
+  bit           cover_snap_refused = 0;
+  longint       cover_snap_free = -1;
+  longint       cover_snap_unsure = -1;
 
   initial begin
     foreach (cover_history[i])
@@ -92,6 +99,8 @@
 
     if (!rst_n || lnk_tag_clear)
       cover_last_clear = o;
+    if (bist_en)
+      cover_last_bist = o;
     if (reset_acting(o)) begin
       foreach (cover_last_link[k])
         cover_last_link[k] = 3;
@@ -315,8 +324,11 @@
     bit           flush;
     bit           read;
     bit           forward;
+    bit           offer;
     bit           steal;
     bit           capture;
+    bit           unsure;
+    int           waiting;
     now = cover_at(c);
 
     if (reset_acting(c) || c < 5) begin
@@ -329,6 +341,11 @@
       cover_snap_wait = 0;
       cover_snap_source = 0;
       cover_snap_slot = -1;
+      cover_snap_slots = 0;
+      cover_snap_slots_known = 1;
+      cover_snap_refused = 0;
+      cover_snap_free = -1;
+      issue_slots_held = 0;
       return;
     end
     if (reset_settling(c)) begin
@@ -344,11 +361,19 @@
       fail($sformatf("STATUS snapshot bits %b in cycle %0d, while the cells on the read port give done %0d pending %0d",
                      2'(later.status_bits), c, cover_snap_done, cover_snap_pending));
 
-    // done is due by cycle a + 22, a being the cycle of the write's reg_ack
-    if (cover_snap_known && cover_snap_pending && !request && !cover_snap_late && c >= cover_snap_request + SNAPSHOT_SLOT_DONE) begin
+    // Done is due by cycle a + 22, a being the cycle of the write's reg_ack, unless the snapshot found the slots
+    // taken. It is then due 3 cycles after the first cycle in which the port could serve its read.
+    if (cover_snap_known && cover_snap_pending && !request && !cover_snap_late && !cover_snap_refused
+        && c >= cover_snap_request + SNAPSHOT_SLOT_DONE) begin
       cover_snap_late = 1;
       fail($sformatf("snapshot of source %0d still pending in cycle %0d, %0d cycles after the reg_ack of its write in cycle %0d",
                      cover_snap_source, c, c - cover_snap_request, cover_snap_request));
+    end
+    if (cover_snap_known && cover_snap_pending && !request && !cover_snap_late && cover_snap_refused
+        && cover_snap_free >= 0 && c >= cover_snap_free + SNAPSHOT_FREE_TO_DONE) begin
+      cover_snap_late = 1;
+      fail($sformatf("snapshot of source %0d still pending in cycle %0d, %0d cycles after the port was free in cycle %0d with the slots taken",
+                     cover_snap_source, c, c - cover_snap_free, cover_snap_free));
     end
 
     // A clear empties the pipeline in the cycle after its pin cycle, and the cells that it drops leave no verdict
@@ -394,6 +419,37 @@
                      later.link, c, cover_snap_source));
     end
 
+    // An empty issue register with a descriptor at the merge is a held cycle, and any other is one in which
+    // the merge had nothing to issue. Near a clear, a BIST run or an engine that is not followed, a missing
+    // verdict does not tell which, so the engine's count of slots is then no longer known.
+    if (!later.verdict) begin
+      unsure = c <= cover_snap_unsure + 2 || cover_last_clear >= c - 16 || cover_last_bist >= c - 16;
+      waiting = drops_allowed ? -1 : cover_waiting(c);
+      if (c == cover_snap_slot || (waiting >= 0 && !unsure)) begin
+        issue_slots_held++;
+        if (issue_slots_held > issue_slots_held_max)
+          issue_slots_held_max = issue_slots_held;
+        if (issue_slots_held == SNAPSHOT_SLOTS)
+          cover_hit("issue_slots_all_taken");
+        if (issue_slots_held > SNAPSHOT_SLOTS)
+          fail($sformatf("issue cycle %0d held, %0d held cycles since the top merge last had nothing to issue, at most %0d expected",
+                         c, issue_slots_held, SNAPSHOT_SLOTS));
+        if (c != cover_snap_slot)
+          fail($sformatf("the top merge issued nothing in cycle %0d with the cell of link %0d that ended in cycle %0d waiting, and no snapshot took the slot",
+                         c, waiting, cover_waiting_end(waiting)));
+      end else begin
+        issue_slots_held = 0;
+      end
+      if (c != cover_snap_slot) begin
+        if (unsure || waiting >= 0) begin
+          cover_snap_slots_known = 0;
+        end else begin
+          cover_snap_slots = cover_snap_slot == c + 1 ? 1 : 0;
+          cover_snap_slots_known = 1;
+        end
+      end
+    end
+
     if (request && cover_snap_pending)
       cover_hit("snapshot_restart_while_pending");
     if (cover_snap_pending && !busy && !request && port)
@@ -404,8 +460,22 @@
     read = cover_snap_pending && !busy && !request && !hazard && !port;
     forward = cover_snap_pending && !busy && !request && !flush && cover_snap_wait >= 3
               && result.verdict && result.code <= CODE_STALE && result.source == cover_snap_source;
-    steal = cover_snap_pending && !busy && !request && !read && !cover_snap_stolen && cover_snap_wait == 16 && !in_flight;
+    offer = cover_snap_pending && !busy && !request && !read && !cover_snap_stolen && cover_snap_wait == 16 && !in_flight;
+    steal = offer && cover_snap_slots != SNAPSHOT_SLOTS;
     capture = (cover_snap_stage2 && !request) || forward;
+
+    // a snapshot that finds the slots taken waits for a cycle in which the port can serve its read
+    if (offer && !cover_snap_slots_known)
+      cover_snap_known = 0;
+    if (offer && !steal && cover_snap_known && !cover_snap_refused) begin
+      cover_snap_refused = 1;
+      cover_hit("snapshot_finds_slots_taken");
+    end
+    if (read && cover_snap_refused && cover_snap_free < 0) begin
+      cover_snap_free = c;
+      if (cover_snap_known)
+        cover_hit("snapshot_read_after_slots_taken");
+    end
 
     if (read)
       cover_snap_way = cover_snap_stolen ? "snapshot_done_by_issue_slot" : "snapshot_done_by_read";
@@ -416,9 +486,15 @@
       snap_model_request = cover_snap_request;
       snap_model_done = c + 1;
       snap_model_way = cover_snap_way;
+      snap_model_log.push_back('{request: cover_snap_request, done: c + 1, way: cover_snap_way, refused: cover_snap_refused,
+                                 free: cover_snap_free});
+      while (snap_model_log.size() > 4096)
+        void'(snap_model_log.pop_front());
     end
-    if (steal && cover_snap_known)
+    if (steal && cover_snap_known) begin
       cover_snap_slot = c + 2;
+      cover_snap_slots++;
+    end
 
     cover_snap_stage2 = cover_snap_stage1 && !request;
     cover_snap_stage1 = read;
@@ -430,6 +506,8 @@
       cover_snap_stolen = 0;
       cover_snap_late = 0;
       cover_snap_wait = 0;
+      cover_snap_refused = 0;
+      cover_snap_free = -1;
       cover_snap_source = now.snapshot_write;
       cover_snap_request = c;
     end else begin
@@ -442,7 +520,33 @@
         cover_snap_done = 1;
       end
     end
+
+    // a slot that an engine not followed may take leaves its cycle and the count of slots in doubt
+    if (!cover_snap_known && snap_phase == 1) begin
+      cover_snap_unsure = c;
+      cover_snap_slots_known = 0;
+    end
     snap_model_seen = c;
+  endfunction
+
+  // The link of a cell that ended COVER_END_TO_MERGE cycles or more before the issue cycle c and had no verdict
+  // by c + 4, or -1. Its descriptor has then reached the top merge, which must have had something to issue in c.
+  function automatic int cover_waiting(longint c);
+    for (int l = 0; l < LINKS; l++)
+      foreach (pending[l][i])
+        if (!pending[l][i].retired) begin
+          if (pending[l][i].end_cycle <= c - COVER_END_TO_MERGE)
+            return l;
+          break;
+        end
+    return -1;
+  endfunction
+
+  function automatic longint cover_waiting_end(int link);
+    foreach (pending[link][i])
+      if (!pending[link][i].retired)
+        return pending[link][i].end_cycle;
+    return -1;
   endfunction
 
   // pushes a cell on a link so that its last beat is on the link in cycle last
