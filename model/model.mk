@@ -6,7 +6,9 @@ MODEL_CC := cc -O2 -mcx16
 # broken switches that each model must reject
 MODEL_VARIANTS := fic_source_messages:1 fic_source_messages:2 \
                   fic_source_pipeline:1 fic_source_pipeline:2 fic_source_pipeline:3 \
-                  fic_source_pipeline:5 fic_source_pipeline:6
+                  fic_source_pipeline:5 fic_source_pipeline:6 fic_source_pipeline:7 \
+                  fic_source_pipeline:8 fic_source_pipeline:9 fic_source_pipeline:10 \
+                  fic_source_pipeline:11
 
 .PHONY: model model-variants
 
