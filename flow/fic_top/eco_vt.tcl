@@ -37,6 +37,22 @@ proc slvt_master {inst} {
     return $faster
 }
 
+# A path's pins include the clock tree that launches it, and a swap there moves the clock of
+# every register below the buffer. Registers are left as they are too, since a faster clock to
+# output takes the same time off their hold paths.
+proc swappable {inst} {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # the flow's time unit is the picosecond
 set margin $::env(VT_SETUP_MARGIN)
 set swaps {}
@@ -49,7 +65,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
                 continue
             }
             set inst [sta::sta_to_db_inst [$pin instance]]
-            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match {*DFF*} [[$inst getMaster] getName]]} {
+            if {$inst eq "NULL" || ![swappable $inst]} {
                 continue
             }
             set faster [slvt_master $inst]
