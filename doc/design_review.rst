@@ -18,7 +18,9 @@ same layout) showed with concrete cases on release 2.0's layout. That review
 came while the first 800 ps slice run was under way, and its fixes went into
 the second. Rows 41 to 44 are faults of release 3.0, found by tests at the
 ports of ``fic_top`` and by reading the constraints and the flow, and row 45
-what the flat timing of release 3.1's layout and a checker of its fix showed. Every fix to the
+what the flat timing of release 3.1's layout and a checker of its fix showed.
+Row 41 also holds the fault of release 3.2 that snapshots polled just below
+full rate showed. Every fix to the
 design is part of the specification or the interface manual. The status gives the outcome of the named bench runs and of the layout runs
 recorded in the table of runs.
 
@@ -513,8 +515,7 @@ recorded in the table of runs.
        and Latency).
      - ``+test=snapshot_busy``, ``+test=snapshot_poll``,
        ``+test=snapshot_poll_status``, ``make model``
-     - passes on the RTL. Layout and sign-off of the bounded slot: top
-       run T30
+     - passes (slice run 21, top run T31)
    * - 42
      - The reassembly buffer is reset alone and raises ``lnk_tag_clear`` with
        a one-beat cell on link 15 while sixteen older cells wait in the

@@ -164,8 +164,8 @@ mean (``-reference_pin``), at each corner. Flat timing of both levels takes
 the mean over every register of the top and the slices. Sign-off of the top
 times the slices through their Liberty views, which contain no registers, so
 there the mean is that of the top's own clock pins. At the slow corner the
-flat clock check of top run T28 put the top's own clock pins at 333.7 ps
-and the mean over both levels at 316.2 ps (see `Clock`_). Both analyses must
+flat clock check of top run T31 put the top's own clock pins at 332.0 ps
+and the mean over both levels at 316.0 ps (see `Clock`_). Both analyses must
 pass.
 
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every input, a
@@ -184,8 +184,8 @@ than 200 MHz at either grade. The block has no clock gates and no other
 clock.
 
 The block's own tree reaches every register and macro clock pin of both
-levels as below, measured flat on the extracted layout of top run T28 and
-slice run 21 (release 3.2) with the late arrival of each pin (``make
+levels as below, measured flat on the extracted layout of top run T31 and
+slice run 21 (release 3.3) with the late arrival of each pin (``make
 check-clock``).
 
 .. list-table::
@@ -197,28 +197,28 @@ check-clock``).
      - Fast (FF)
      - Limit
    * - slice registers (4 x 3,644 pins)
-     - 307.9 to 339.3 ps
-     - 189.7 to 210.2 ps
+     - 308.8 to 338.4 ps
+     - 190.6 to 209.4 ps
      -
-   * - top registers and register files (1,809 pins)
-     - 322.3 to 358.3 ps
-     - 175.8 to 200.0 ps
+   * - top registers and register files (1,814 pins)
+     - 322.6 to 353.3 ps
+     - 176.7 to 197.4 ps
      -
-   * - mean over all 16,385 pins
-     - 316.2 ps
-     - 193.0 ps
+   * - mean over all 16,390 pins
+     - 316.0 ps
+     - 192.9 ps
      -
    * - insertion delay (latest pin)
-     - 358.3 ps
-     - 210.2 ps
+     - 353.3 ps
+     - 209.4 ps
      - 595 ps
    * - skew
-     - 50.4 ps
-     - 34.4 ps
+     - 44.5 ps
+     - 32.7 ps
      - 100 ps
 
-The top's own registers have a mean of 333.7 ps at the slow corner and
-184.6 ps at the fast corner. The sign-offs of top run T28 at 941 and 800 ps
+The top's own registers have a mean of 332.0 ps at the slow corner and
+183.8 ps at the fast corner. The sign-offs of top run T31 at 941 and 800 ps
 passed every clock check. The figures are the same at both grades, because
 both share one layout.
 
@@ -1157,12 +1157,12 @@ both grades through the arcs of the slice views.
 Status
 ------
 
-Release 3.2 is the layout of slice run 21 and top run T28, and serves both
+Release 3.3 is the layout of slice run 21 and top run T31, and serves both
 speed grades (specification, section Speed grades). It passes the sign-off
 of each level at 941 ps under the configurations ``fic_slice`` and
 ``fic_top`` and at 800 ps under ``fic_slice_1g25`` and ``fic_top_1g25``,
 flat timing at both grades and every project check, and its figures are in
-the run record of release 3.2. Releases 3.0 and 3.1 were earlier layouts of
+the run record of release 3.3. Releases 3.0 to 3.2 were earlier layouts of
 the 800 ps flow, each buildable from its commit.
 
 Release 2.0 is a layout of both levels for 941 ps alone, rebuilt by the

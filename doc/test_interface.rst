@@ -6,14 +6,14 @@ pins on the west edge of ``fic_top`` within the height of the spine. Each of
 the 20 SRAM macros has its own March C- engine behind its wrapper, and all 20
 run together at speed on ``clk``, at the core clock period of the grade
 (941 ps, or 800 ps in the 1.25 GHz grade). Every flop of both levels except
-the unclocked spare flops is an ASAP7 ``SDFHx1`` scan flop, 16,341 in all,
+the unclocked spare flops is an ASAP7 ``SDFHx1`` scan flop, 16,346 in all,
 on 72 chains that the flow stitches in the layout. The block has one clock and no clock gates, so the same ``clk``
 pin shifts, captures and runs the BIST. The modes are selected by
 ``scan_en`` and ``bist_en`` as given in the specification, section Modes.
 
-The timing figures in this manual come from the sign-off of top run T28 and
-slice run 21 (release 3.2) at 941 ps, and the BIST cycle count from their
-bench. The chain figures come from the chain file of top run T28 and slice
+The timing figures in this manual come from the sign-off of top run T31 and
+slice run 21 (release 3.3) at 941 ps, and the BIST cycle count from their
+bench. The chain figures come from the chain file of top run T31 and slice
 run 21, on which the shift simulation also ran, and the ``scan_en`` arrival
 from the routed layouts of top run T15 and slice run 10. Instance paths are those of the routed netlists, with ``/`` at
 the slice boundary.
@@ -161,10 +161,9 @@ The scan budgets are 30% of the period at either end in ``func`` and
 200 MHz at both grades, and there a ``scan_in`` bit may change from 0 to
 2.0 ns after a rising edge and must then hold until the next one. ``scan_out`` is stable from 3.0 ns after a rising
 edge until the next rising edge, which is the window in which the tester
-strobes it. The sign-off of top run T28 met these budgets in every mode at
-both grades. In ``shift`` the scan outputs had 2,499.1 ps of setup slack at
-SS (``scan_out[22]``), and no hold path of the mode had less than 8.0 ps at
-FF (``bist_en`` into its register).
+strobes it. The sign-off of top run T31 met these budgets in every mode at
+both grades. In ``shift`` no setup path of the mode had less than 309.2 ps
+of slack at SS, and no hold path less than 14.2 ps at FF.
 
 ``scan_en`` is held constant by case analysis in every mode, so its path to
 the SE pins and the macro enables is not timed. It must change only while
@@ -185,7 +184,7 @@ Memory BIST
 The engines, their March C- elements and their cycle count are described in
 the specification, section Memory BIST. A run takes 5,128 cycles from the
 first cycle in which ``bist_start`` is high to the first cycle in which
-``bist_done`` is high (the bench run +test=bist, top run T28 sign-off),
+``bist_done`` is high (the bench run +test=bist, top run T31 sign-off),
 against a bound of 8,000. The count is the same at both grades. A test
 controller runs it as follows:
 
@@ -296,7 +295,7 @@ inverter, and no lockup latch, because every chain stays inside one level on
 one clock tree and its shift paths are timed like any other.
 
 Every slice chain has 227 or 228 flops and every top chain 224 to 226, as
-traced by ``make handoff-chains`` on the routed netlists of top run T28 and
+traced by ``make handoff-chains`` on the routed netlists of top run T31 and
 slice run 21. A full load therefore takes 228 shift cycles, or 1.14 us at
 200 MHz. The table below is generated from that chain file by
 ``scripts/chain_table.py``.
@@ -370,14 +369,14 @@ Chain  Input            Output            Level      Instance      Slice chain  
 61     ``scan_in[61]``  ``scan_out[61]``  partition  ``u_slice3``  13           227    inverting
 62     ``scan_in[62]``  ``scan_out[62]``  partition  ``u_slice3``  14           227    inverting
 63     ``scan_in[63]``  ``scan_out[63]``  partition  ``u_slice3``  15           227    inverting
-64     ``scan_in[64]``  ``scan_out[64]``  top        ``fic_top``   none         224    noninverting
-65     ``scan_in[65]``  ``scan_out[65]``  top        ``fic_top``   none         224    noninverting
-66     ``scan_in[66]``  ``scan_out[66]``  top        ``fic_top``   none         224    noninverting
+64     ``scan_in[64]``  ``scan_out[64]``  top        ``fic_top``   none         225    inverting
+65     ``scan_in[65]``  ``scan_out[65]``  top        ``fic_top``   none         225    inverting
+66     ``scan_in[66]``  ``scan_out[66]``  top        ``fic_top``   none         225    inverting
 67     ``scan_in[67]``  ``scan_out[67]``  top        ``fic_top``   none         224    noninverting
 68     ``scan_in[68]``  ``scan_out[68]``  top        ``fic_top``   none         226    noninverting
 69     ``scan_in[69]``  ``scan_out[69]``  top        ``fic_top``   none         225    inverting
-70     ``scan_in[70]``  ``scan_out[70]``  top        ``fic_top``   none         225    inverting
-71     ``scan_in[71]``  ``scan_out[71]``  top        ``fic_top``   none         225    inverting
+70     ``scan_in[70]``  ``scan_out[70]``  top        ``fic_top``   none         226    noninverting
+71     ``scan_in[71]``  ``scan_out[71]``  top        ``fic_top``   none         226    noninverting
 =====  ===============  ================  =========  ============  ===========  =====  ============
 
 .. end of chain table
@@ -504,22 +503,22 @@ Verification
      - Result
      - Run
    * - Chain trace of the routed netlists (``make handoff-chains``)
-     - 72 chains, 16,341 flops, longest 228, lengths and polarities as in
+     - 72 chains, 16,346 flops, longest 228, lengths and polarities as in
        the chain reports
-     - T28 and 21
+     - T31 and 21
    * - Shift simulation of the routed netlists of both levels through all 72
        chains, with the project's shift testbench (``make check-scan``)
      - all shifted, lengths and polarities as in the chain file
-     - T28 and 21
+     - T31 and 21
    * - Bench run +test=bist
      - 5,128 cycles, no macro failed
-     - T28 sign-off
+     - T31 sign-off
    * - Bench run +test=bist_stuck, faults planted in random macros
      - ``BIST_FAIL`` names exactly the faulty macros
-     - T28 sign-off
+     - T31 sign-off
    * - Timing of the ``bist`` and ``shift`` modes
      - met at SS, TT and FF, ``bist_en`` and ``bist_start`` timed at 470 ps
-     - T28 sign-off
+     - T31 sign-off
 
 ``make bench-long`` applies ``rst_n`` at every cycle offset of a BIST run
 and checks the restart (specification, section Verification). No scan pattern has been

@@ -511,6 +511,36 @@ means little before the clock tree is built.
      - 0
      - 49,346 (81%)
      - `release_3_2.rst`_
+   * - T29
+     - ``fic_top``
+     - GDS, not signed off (first version of the slot count, set aside)
+     - 21.8 (800 ps)
+     - 0
+     - 8.6
+     - 0
+     - not judged
+     - 49,311 (81%)
+     - `release_3_3.rst`_
+   * - T30
+     - ``fic_top``
+     - GDS, sign-off PASS at 941 and 800 ps (clean-clone run of ``a9fd27b``), set aside for its SLVT swaps on the clock tree
+     - 149.9 (941 ps), 20.5 (800 ps)
+     - 0
+     - 1.9
+     - 0
+     - 0
+     - 49,401 (81%)
+     - `release_3_3.rst`_
+   * - T31
+     - ``fic_top``
+     - GDS, sign-off PASS at 941 and 800 ps, flat timing passes (release 3.3)
+     - 145.9 (941 ps), 12.5 (800 ps)
+     - 0
+     - 12.2
+     - 0
+     - 0
+     - 49,401 (81%)
+     - `release_3_3.rst`_
 
 Area counts cells, taps and macros, with the utilization of the core in
 parentheses. Runs 1 and 2 used the RTL before the counter unit took a result
@@ -579,11 +609,11 @@ their utilization is taken over a larger core.
 
 T14 gives its figures from the final database with extracted parasitics, read
 in one session for both corners, and its DRC count is that of the router.
-The pictures ``fic_top_route.png`` and ``fic_slice_route.png`` show runs T28
+The pictures ``fic_top_route.png`` and ``fic_slice_route.png`` show runs T31
 and 21 (``make top-route-image``, ``make slice-route-image``), and
 ``fic_top_spares.png`` and ``fic_slice_spares.png`` the spare clusters of
 runs T24 and 17, numbered (``make top-spares-image``, ``make
-slice-spares-image``), which were not drawn again for releases 3.1 and 3.2.
+slice-spares-image``), which were not drawn again for releases 3.1 to 3.3.
 
 Runs 11 to 13 and T16 to T18 give WNS, TNS and hold of sign-off where it ran
 (T16 and slice run 12 without the bench groups) and of the flow elsewhere.
@@ -649,6 +679,17 @@ and a clean clone of commit ``ae4326d`` rebuilt runs 21 and T28 byte for
 byte. WNS and hold of T28 are those of sign-off.
 
 .. _release_3_2.rst: release_3_2.rst
+
+Top runs T29 to T31 are the layout of release 3.3 on slice run 21
+(`release_3_3.rst`_), the bounded issue slot of the snapshot engine. T29 was
+built from a first version of the slot count, which the testbench then
+failed, and was set aside; its figures are the flow's own at 800 ps. T30 was
+signed off in a clean-clone ``make signoff`` and set aside, because its ECO
+stage had swapped clock-tree buffers and registers to SLVT. T31 is the ECO
+stage of T30 run again without those swaps, and is the release layout. WNS
+and hold of T30 and T31 are those of sign-off.
+
+.. _release_3_3.rst: release_3_3.rst
 
 The reset sweeps of the testbench (``make bench-long``) are recorded in
 `bench_long.rst`_.
