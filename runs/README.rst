@@ -686,7 +686,8 @@ built from a first version of the slot count, which the testbench then
 failed, and was set aside; its figures are the flow's own at 800 ps. T30 was
 signed off in a clean-clone ``make signoff`` and set aside, because its ECO
 stage had swapped clock-tree buffers and registers to SLVT. T31 is the ECO
-stage of T30 run again without those swaps, and is the release layout. WNS
+stage of T30 run again without those swaps, and is the release layout; a
+clean clone of commit ``b6dfd58`` rebuilt runs 21 and T31 byte for byte. WNS
 and hold of T30 and T31 are those of sign-off.
 
 .. _release_3_3.rst: release_3_3.rst

@@ -5,8 +5,8 @@ Release 3.3 repairs a fault of release 3.2 in the snapshot engine (design
 review, rows 1 and 41). A snapshot whose half's read port stays busy takes an
 issue slot from the top merge, and nothing bounded how many such slots were
 taken before the merge could make them up, so software that polls snapshots
-made the descriptor queues drop good full cells below full rate. The change
-is in ``fic_source_check`` alone. The slice keeps its layout of release 3.1
+made the descriptor queues drop good full cells below full rate. The design
+change is in ``fic_source_check`` alone. The slice keeps its layout of release 3.1
 (run 21), and the top was laid out again (runs T29 to T31, T31 released).
 
 Fault and fix
@@ -177,12 +177,32 @@ follow the changed RTL):
 
 The two top runs used ``--record`` and ``-j 6`` and ``-j 5``. Every project
 check of ``make signoff`` and its fault twin passed when run one by one with
-make on T31 and run 21. ``make handoff`` passed: every arc of the early and late views of both
-levels lies within 1.1 ps of level timing or is pessimistic (worst
+make on T31 and run 21. ``make handoff`` passed: every arc of the early and
+late views of both levels lies within 1.1 ps of level timing or is
+pessimistic (worst
 ``scan_in[70]`` of the top, fast setup), and the chain file holds 72 chains
-of 16,346 flops. The flow of T31 was not run again as
-one ``make signoff`` in a clean clone, which the run of ``a9fd27b`` above
-did for T30.
+of 16,346 flops.
+
+Release run
+-----------
+
+``make signoff THREADS=7 SIGNOFF_FLAGS=--record`` ran in a clean clone of
+commit ``b6dfd58`` with an empty ``build/``, from 02:31:51 to 04:14:34 UTC.
+It rebuilt slice run 21 and top run T31 byte for byte (``8_final.v`` and
+``8_final.def`` of both levels) and ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS fic_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fic_slice_1g25: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fic_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS fic_top_1g25: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   make signoff: SIGNED OFF, both levels pass at both grades and every check passes
+
+The figures that it recorded equal those of ``runs/signoff.csv`` from the
+working build, the top's power included (``-j 7`` there, ``-j 6`` and
+``-j 5`` here). The clone has no lock beside it, so the ``lock`` item is not
+applicable there.
 
 Before and after
 ----------------
@@ -252,9 +272,9 @@ What failed or went unchecked
 
 * The first version of the slot count let 9 held cycles fall between two
   idle merge cycles. The bench found it, and no layout of it was signed off.
-* T31 was signed off in the working build, with each check run on its own,
-  not by one ``make signoff`` from a clean clone. The clean-clone run covers
-  T30, whose flow differs from T31's only in the SLVT swap step.
+* ``signoff run --release`` was not run on release 3.3. Runs of it on the
+  working build were started and stopped to give the release run the
+  machine.
 * The sign-off command's draw of mutants put none on the new lines of
   ``fic_source_check``. Four mutants of them were built into the bench by
   hand and each failed the bench (above); they are not part of any make

@@ -42,22 +42,24 @@ slot bound (`doc/models.rst`). The slice keeps its layout of release 3.1
 (run 21). The top was laid out again (run T31), with the top's SLVT swap
 step now leaving registers and the clock tree alone.
 
-**Release 3.3 is signed off** on slice run 21 and top run T31, in the
-working build at commit `b6dfd58` (the RTL, constraints and flow of this
-release): `signoff run` gave `SIGNOFF PASS` on `fic_slice` and
-`fic_slice_1g25` (29 passed each) and on `fic_top` and `fic_top_1g25` (29
-passed each, lock compared, figures recorded in `runs/signoff.csv`), and
-every project check and fault twin of `make signoff` passed when run one by
-one with make, flat timing and IR sums at both grades included. `make
-handoff` passed (every arc of the early and late views within 1.1 ps of
-level timing or pessimistic). The flow was not run again as one `make signoff` in a
-clean clone of `b6dfd58`. Such a run of `a9fd27b`, which differs only in the
-SLVT swap step of the top's ECO stage, ran from 23:58 to 01:43 UTC and ended
-"make signoff: SIGNED OFF" on top run T30, rebuilding runs 21 and T30 byte
-for byte. T30 was set aside because that step had swapped clock-tree buffers
-and registers (record of release 3.3). CI (`.ci/run`, with an empty
-`HOME`) passed in a fresh clone of `b6dfd58` (19 passed, 0 failed, 22 min
-11 s, beside the hand-off and a sign-off run).
+**Release 3.3 is signed off.** `make signoff THREADS=7
+SIGNOFF_FLAGS=--record` in a clean clone of commit `b6dfd58` (the RTL,
+constraints and flow of this release) with an empty `build/` ran from 02:31
+to 04:14 UTC and ended with "make signoff: SIGNED OFF, both levels pass at
+both grades and every check passes": `SIGNOFF PASS` on `fic_slice`,
+`fic_slice_1g25`, `fic_top` and `fic_top_1g25`, and every project check
+with its fault twin. It rebuilt slice run 21 and top run T31 byte for byte
+(netlists and DEFs), and its recorded figures equal those of
+`runs/signoff.csv` from the working build, where the same databases gave 29
+passed on each configuration with the lock compared. In the working build
+`make handoff` passed (every arc of the early and late views within 1.1 ps
+of level timing or pessimistic). `signoff run --release` was not run on this
+release. A clean-clone run of `a9fd27b`, which differs only in the SLVT swap
+step of the top's ECO stage, had signed off top run T30 before T30 was set
+aside for swapping clock-tree buffers and registers (record of release
+3.3). CI (`.ci/run`, with an empty `HOME`) passed in a fresh clone of
+`b6dfd58` (19 passed, 0 failed, 22 min 11 s, beside the hand-off and the
+release run).
 
 Release 3.2 stays buildable from commit `ae4326d`, release 3.1 from
 `23b2180`, release 3.0 from `206c1af`, release 2.0 from `b69a689`, and
@@ -65,7 +67,7 @@ release 1.2 from `a45f3a0`. No ECO or metal change was made to the layout of
 release 3.2. The ECO of release 1.1 (`eco/`, `make release-eco`) runs at
 commit `a45f3a0`.
 
-Figures below come from slice run 21 and top run T31 (the sign-off runs
+Figures below come from slice run 21 and top run T31 (the release run
 above), with release 3.2 (slice run 21, top run T28) in parentheses where a
 row changed.
 
